@@ -1,0 +1,12 @@
+// Clock inverter kept by name
+module clk_inv (
+    input  logic clk_in,
+    output logic clk_out
+);
+
+    sg13g2_inv_4 u_cell (
+        .A(clk_in),
+        .Y(clk_out)
+    );
+
+endmodule
