@@ -1,0 +1,12 @@
+// 4 mA output pad; supply pins are connected by the flow
+module pad_out4 (
+    input  logic c2p,
+    output logic pad
+);
+
+    sg13g2_IOPadOut4mA u_cell (
+        .c2p(c2p),
+        .pad(pad)
+    );
+
+endmodule

@@ -1,0 +1,9 @@
+// Behavioural clock inverter for unit benches, in place of the kit cell
+module clk_inv (
+    input  logic clk_in,
+    output logic clk_out
+);
+
+    assign clk_out = ~clk_in;
+
+endmodule
