@@ -31,7 +31,7 @@ ring_en              in   1      south    20 ns against ``rclk``
 ring_upd             in   1      south    20 ns against ``rclk``
 ring_in              in   1      south    20 ns against ``rclk``
 ring_out             out  1      south    20 ns against ``rclk``
-rst_n                in   1      south    asynchronous
+rst_n                in   1      south    asynchronous, low at least 4 ``clk_core``
 test_mode            in   1      south    static
 scan_en              in   1      south    20 ns against ``clk_core`` in ``shift``
 scan_in              in   6      south    same
@@ -108,7 +108,13 @@ A capture freezes every counter in a ``clk_core`` snapshot within three
 ``clk_core`` cycles of the synchronized request, and the ring loads the
 snapshot into the status fields of every segment within six ``rclk`` cycles
 of the capture. The tester waits six ``rclk`` cycles before it shifts. The
-configuration fields are not changed by a capture.
+configuration fields are not changed by a capture. If the tester shifts
+earlier, a segment holds its status load off until the shifting stops, so
+the configuration fields stay in step with the other segments and the
+status fields read the snapshot only after that. A second capture less than
+three ``rclk`` cycles after the first may return the first snapshot. An
+update made while ``rst_n`` is low is lost, and the ring's contents are
+undefined at power-up until ``ring_rst_n`` has been applied.
 
 Partition segment
 ^^^^^^^^^^^^^^^^^

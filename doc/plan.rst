@@ -374,6 +374,14 @@ working configuration to its reset values, and starts the bucket clear.
 The ring keeps its held configuration, and the configuration is not loaded
 again until the next update.
 
+``rst_n`` must stay low for at least four ``clk_core`` cycles with
+``clk_core`` running, so that ``core_sync_rst_n`` sees it. In the spill unit
+the write side is reset by ``core_rst_n``, the FIFO read side by
+``d2_rst_n``, and the serializer and the output registers synchronously by
+``core_sync_rst_n``, so a line in flight is either sent whole or cut after
+a whole beat, and a line granted before the reset never lowers a count
+made after it.
+
 ``ring_rst_n`` resets the ring alone. Its assertion reaches ``clk_core``
 after two cycles, blocks the configuration load, and keeps every edge
 detector on the ``clk_core`` side equal to its synchronized input. The
@@ -390,3 +398,227 @@ the snapshot, and the ring loads the snapshot only while its own capture is
 pending and the synchronized acknowledge equals its request. A reset of
 either side alone therefore never loads an old snapshot into a ring that
 is not waiting for one.
+
+Constraints
+-----------
+
+The chip has one constraint file for each mode, ``flow/fce_chip/func.sdc``
+and ``flow/fce_chip/shift.sdc``. The partition has one file for both modes,
+``flow/fce_chan/fce_chan.sdc``, which reads the mode from ``SIGNOFF_MODE``
+and takes ``func`` when it is unset. The files are arranged by clock and by
+interface. Every budget at a chip pin is the one given under Chip pins in
+*Dezful-FCE interface*, and it is timed against the pin: an input or output
+delay counts from the clock edge at the clock's own pad, and for the fail
+and spill pins from the forwarded clock at its output pad. The partition's
+budgets count instead from the mean clock arrival at its own registers, to
+which the top's tree is balanced. The scan pins have no budget in ``func``,
+where they carry nothing. There they are timed against ``clk_core`` with no
+delay, which keeps the hold repair of each chain's first register.
+
+Clocks
+^^^^^^
+
+====================== ========================================== ==========================================
+clock                  ``func``                                   ``shift``
+====================== ========================================== ==========================================
+clk_core               7.14 ns on the ``clk_core`` port           40 ns on the ``clk_core`` port
+clk_d2                 divide by 2, at ``u_clkgen.u_d2_buf``      not defined
+clk_d4                 divide by 4, at ``u_clkgen.u_d4_buf``      not defined
+fmt_clk_w, fmt_clk_e   ``clk_d4`` on the output port              ``clk_core`` on the output port
+spill_clk              ``clk_d2`` inverted, on the output port    ``clk_core`` inverted, on the output port
+rclk                   50 ns on the ``rclk`` port                 not defined
+====================== ========================================== ==========================================
+
+Each divided clock is defined on the output of the clock buffer behind its
+divider register rather than on the register itself, because the tree
+builder fails on a generated clock at a register output. In ``shift`` the
+bypass muxes hand ``clk_core`` to every divided and ring clock net, so it is
+the only clock in the core, and the pads forward it in place of ``clk_d4``
+and ``clk_d2``. The fail, spill and ring pins therefore keep their ``func``
+budgets in ``shift``, and the ring pins are timed against ``clk_core``.
+
+The partition sees ``clk_core`` (7.14 ns), ``clk_d4`` (28.56 ns) and
+``rclk`` (50 ns) as clocks on its own ports. ``clk_d4`` is divided outside
+the partition, so it is not a generated clock there but a clock of its own
+whose rising edge is at 0, as it leaves the generator with a ``clk_core``
+edge. In ``shift`` one 40 ns clock enters on all three ports.
+
+Every mode has 0.2 ns of setup and 0.05 ns of hold uncertainty and derates
+of 5% early and late on cells and nets. The kit's SRAMs have slow, typical
+and fast views, so no instance needs the larger derate of a typical-only
+view. Every input is driven by ``sg13g2_buf_4``. Each chip output carries
+5 pF, and each partition output 50 fF (a repeater input and about 250 um of
+route at the top).
+
+Until the clock tree is built the clocks are ideal, which leaves out the
+forwarded clocks' pads while the data paths to and from the tester keep
+theirs. The chip files then give ``fmt_clk_w``, ``fmt_clk_e`` and
+``spill_clk`` a source latency of 3.4 ns, the delay of a 16 mA pad into
+5 pF at the slow corner, and drop it again once ``::clock_tree_built`` is
+set.
+
+Exceptions
+^^^^^^^^^^
+
+No path inside one clock, and no path between ``clk_core``, ``clk_d2`` and
+``clk_d4``, has an exception.
+
+================== ========== ===================================================
+exception          mode       reason
+================== ========== ===================================================
+``test_mode`` held both       0 selects the divided clocks and ``rclk`` at the
+                              bypass muxes, 1 selects ``clk_core`` there and
+                              keeps the synchronized resets inactive
+``scan_en`` held   both       0 selects functional data at every scan flop, 1
+                              selects scan data and opens every clock gate
+bypass mux arcs    ``func``   A1 to X of ``u_d2_mux``, ``u_d4_mux`` and
+                              ``u_ring_mux`` are disabled, because OpenSTA's
+                              clock network ignores constants and check_setup
+                              and the tree builder would see ``clk_core``
+                              behind these muxes too
+reset pins         both       ``rst_n`` and ``ring_rst_n`` reach only the reset
+                              synchronizers, at most 7.14 ns and with no hold
+                              check, so that every domain sees an edge within
+                              one ``clk_core`` cycle of the others
+ring crossings     ``func``   paths from ``rclk`` to ``clk_core`` and back
+                              (toggles, held configuration, acknowledge and
+                              snapshot) at most 7.14 ns, with no hold check
+================== ========== ===================================================
+
+The bound on the ring crossings is one ``clk_core`` period, with clock
+latency left out. Held configuration bits and a status snapshot are
+therefore stable at least one ``clk_core`` cycle before the toggle that
+qualifies them has passed its two-flop synchronizer. The partition has the
+same two ``rclk`` bounds and holds ``scan_en``. It does not read
+``test_mode``.
+
+Fail inputs
+^^^^^^^^^^^
+
+The formatter launches on the rising edge of ``fmt_clk_w`` or ``fmt_clk_e``
+at the pad, and the receive registers in the partition capture on the next
+rising edge of ``clk_d4``. The clock plan puts the partition's registers
+about 4.0 ns after the ``clk_core`` pad edge at the slow corner (input pad
+0.2 ns, trunk 1.3 ns, generator 0.5 ns, route to the partition 0.4 ns and
+its own tree 1.6 ns). The forwarded clock leaves the generator on the same
+branch, crosses 0.6 ns of route to its edge pad and then the 16 mA pad into
+5 pF. The fast column scales the tree by 0.45 and takes the pads from the
+kit's Liberty, so it is an estimate.
+
+========================================== ========== ==========
+step                                       slow (ns)  fast (ns)
+========================================== ========== ==========
+``clk_core`` pad edge to ``fmt_clk`` pad   6.0        2.7
+formatter, after the ``fmt_clk`` edge      12.0       2.0
+input pad and route to the partition       1.1        0.2
+arrival at the partition pin               19.1       4.9
+``clk_d4`` at the partition's registers    4.0        1.9
+========================================== ========== ==========
+
+Setup compares the slow arrival with the next edge at the registers,
+28.56 + 4.0 = 32.6 ns, and leaves about 13 ns. Hold compares the fast
+arrival with the same edge at 1.9 ns and leaves about 3 ns. Measured from
+the partition's own clock edge, the data never arrives earlier than the
+board's 2 ns, because the forwarded clock's path through the output pad is
+longer than the partition's tree at every corner.
+
+Spill outputs
+^^^^^^^^^^^^^
+
+The output registers launch ``spill_data`` and ``spill_valid`` on a rising
+``clk_d2`` edge, and ``spill_clk``, which is ``clk_d2`` through the inverter
+in the spill unit, rises 7.14 ns later. The tester needs the data from
+5.7 ns before that edge to 2.0 ns after it. Data and clock leave through the
+same 16 mA pad into the same load, so only the difference of the two paths
+counts, and we call it d (clock-to-output and route of the data, less the
+inverter and route of the clock). Setup needs d to be at most
+7.14 - 5.7 - 0.2 = 1.24 ns, and hold needs the next launch, 14.28 ns later,
+to arrive no earlier than 7.14 + 2.0 + 0.05 ns, so d may be as low as
+-5.1 ns. Setup is the side that binds. The register's clock-to-output takes
+about 0.5 ns and the 5% derates on the two 3.4 ns pads take about 0.34 ns,
+which leaves about 0.4 ns for the rest. On the synthesized netlist, with
+propagated but not yet buffered clocks, the slack was 0.3 ns. The output
+registers must therefore sit next to their pads on the same branch of the
+``clk_d2`` tree as the inverter.
+
+Partition ports
+^^^^^^^^^^^^^^^
+
+======================================================= ======== ====== ============ ===========
+ports                                                   clock    dir    max, min     inside
+======================================================= ======== ====== ============ ===========
+req_valid, req_op, req_addr, req_data                   clk_core out    4.3, 0.0     2.64
+rsp_valid, rsp_data, req_credit, pool_empty, spill_busy clk_core in     3.6, 0.0     3.34
+core_rst_n, ring_core_rst_n                             clk_core in     2.0, 0.0     4.94
+d4_rst_n                                                clk_d4   in     2.0, 0.0     26.36
+ring_rst_n                                              rclk     in     2.0, 0.0     47.8
+fail_data, fail_frame                                   clk_d4   in     20.0, 2.0    8.36
+ring_en, ring_upd, ring_in                              rclk     in     26.0, 0.0    23.8
+ring_out                                                rclk     out    31.0, 0.0    18.8
+scan_en, scan_in, test_mode in ``func``                 clk_core in     3.6, 0.0     3.34
+scan_out in ``func``                                    clk_core out    4.3, 0.0     2.64
+scan_en, scan_in, test_mode in ``shift``                clk_core in     20.0, 0.0    19.8
+scan_out in ``shift``                                   clk_core out    31.0, 0.0    8.8
+======================================================= ======== ====== ============ ===========
+
+The delays are in ns, and the last column is what is left for the
+partition's own path after the 0.2 ns setup uncertainty. In ``shift`` the
+clock on all three clock ports is ``clk_core``.
+
+The request and response registers sit at the partition's north edge, so
+the partition needs far less than 2 ns on either side of the pool port. The
+top needs more. A request from ``u_chan1`` travels about 1.5 mm, up the
+vertical channel past ``u_chan0`` and the first pool banks, which takes
+about 0.9 ns with repeaters at the slow corner. The port buffer's entry
+select and setup add 0.5 ns, and the two trees may differ by up to 0.5 ns.
+A response leaves the bank read register (0.5 ns), passes the bank select
+(0.5 ns) and the same route. We give the top 4.3 ns for requests and 3.6 ns
+for responses and the level signals.
+
+The synchronized resets leave the top's synchronizers next to the clock
+generator and reach the partition's east edge 530 um away in about 1 ns.
+With 2.0 ns for the top, the partition keeps about 4.9 ns for its reset
+tree in ``clk_core``.
+
+The fail inputs arrive at the partition's pins 15.1 ns after its ``clk_d4``
+edge at the slow corner (19.1 - 4.0 ns in the table above). We write
+20.0 ns, which leaves the top about 5 ns for its tree and pads, and the
+partition 8.4 ns for a path from the pin to a register at the edge. The
+minimum of 2.0 ns is the board's, as derived above.
+
+``ring_en`` and ``ring_upd`` come straight from their pads, 20 ns after the
+``rclk`` edge plus 0.9 ns of input pad and 1.5 ns of route, which is
+18.4 ns after the partition's own ``rclk`` edge. We write 26.0 ns.
+``ring_out`` of ``u_chan3`` drives the chip's ``ring_out`` through a 4 mA
+pad (5.3 ns into 5 pF) and 1.5 ns of route, and the tester needs it 20 ns
+before the next ``rclk`` edge, so the partition may take at most
+50 - 0.2 - 20 - 5.3 - 1.5 - 4.0 = 19.0 ns from its clock edge. That is an
+output delay of 30.8 ns, and we write 31.0 ns. Between two partitions a bit
+then reaches the next ``ring_in`` within 20 ns (18.8 ns in the partition
+and 1.2 ns of route), well inside that partition's 26.0 ns.
+
+In ``shift`` the scan pins follow the same reasoning with a 40 ns period:
+``scan_in`` arrives 18.4 ns after the partition's edge (we write 20.0 ns),
+and ``scan_out`` drives a 4 mA pad, which allows the partition at most
+40 - 0.2 - 20 - 5.3 - 1.5 - 4.0 = 9.0 ns. That is an output delay of
+30.8 ns, and we write 31.0 ns. In ``func`` the scan pins carry nothing and
+take the pool port's figures.
+
+Every minimum is 0 ns apart from the fail inputs. The top guarantees that
+nothing reaches a partition pin before the partition's mean clock edge,
+and where its own tree or pads would allow an earlier arrival, as for
+``ring_en`` and ``ring_upd`` at the fast corner, it adds the delay. Its hold
+check against the partition's timing view enforces this.
+
+Switches
+^^^^^^^^
+
+The flow reads each file again after the clock tree is built, with
+``::clock_tree_built`` set to 1. The clocks are then propagated, the
+forwarded clocks lose their stand-in latency, and ``at_mean_arrival`` gives
+each partition budget a reference pin at the register nearest the mean
+arrival. The partition's Liberty views are written with ``hand_off_views``
+set to 1 (a Tcl variable, or ``HAND_OFF_VIEWS`` in the environment), which
+leaves out the driving cells, because write_timing_model would otherwise
+count the driver into every arc. Each view is written in a session with
+one corner loaded.

@@ -1,0 +1,177 @@
+Dezful-FCE design review
+========================
+
+The plan was reviewed before any design work by reviewers who had no part
+in it and were given only the requirements and the plan. Each of them
+worked concrete cases through it, and every fault below was shown with
+such a case. A second reading of the plan and the requirements added
+R9 to R13, and the specification work added R14 to R16. The fix of each
+row is part of *Dezful-FCE specification*, and the last column names the
+bench run, model or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 38 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - Two records for one bucket issue a cycle apart. The first misses at
+       L3 and sends APPEND, while the second has already read the old
+       bucket line. Both append, the second link write overwrites the
+       first, and the first pool line holds a fail that no chain reaches,
+       so it is never spilled or freed. Evictions race the same way.
+     - A record that needs the pool moves into a walk slot and marks its
+       bucket busy. Younger records in L1 and L2 are squashed and issued
+       again, and no record issues while its bucket is busy.
+     - bench run ``test=collide``; the lookup pipeline model
+   * - R2
+     - high
+     - Records for bank 0 issue three cycles apart. The older one's L4
+       write and the younger one's L1 read fall in one cycle of a
+       single-port SRAM, so either the merge is lost or the read returns
+       the other line.
+     - Each bank alternates read and write cycles, and a record issues
+       only into a read cycle. Walk-slot writes take free write cycles.
+     - bench run ``test=collide`` at every spacing; the lookup pipeline
+       model
+   * - R3
+     - high
+     - After power-up, or after ``rst_n`` alone, the bucket banks keep old
+       lines whose links point into the pool while the fresh counter and
+       free list restart. A stale link reaches a line that another channel
+       is later given, and two chains share it.
+     - Each channel clears both bucket banks after ``core_rst_n`` releases
+       (256 cycles) and refuses records until the clear ends, counting
+       them.
+     - bench run ``test=core_reset``; gate-level runs from random SRAM
+       contents
+   * - R4
+     - high
+     - One site fails a whole column, so every record is a new address.
+       Once the pool is used up, a serial walk takes 18 to 22 cycles per
+       record and the queue overflows after about 200 records.
+     - Two walk slots, four credits per port and a ``pool_empty`` level
+       that skips the failing APPEND. Service cycles per case are derived
+       in the specification.
+     - bench run ``test=workload`` with ``FIGURE cycles_per_record``
+   * - R5
+     - medium
+     - In ``shift`` the bypass muxes hand ``clk_core`` to the divided nets
+       without the dividers' clock-to-output, while ``clk_core`` keeps its
+       matching delay, so crossing skew starts near 0.4 ns of the 0.5 ns
+       allowed.
+     - The bypass inputs are taken after ``clk_core``'s matching delay, so
+       every branch leaves the generator with the same delay in both
+       modes.
+     - the crossing skew script in both modes, per partition instance
+   * - R6
+     - medium
+     - ``rst_n`` falls 2 ns after a ``clk_d2`` rise. An asynchronously
+       reset divider ends the ``clk_d2`` high phase early, ``spill_clk``
+       rises about 4.5 ns early and ``spill_data`` clears while the tester
+       samples.
+     - The dividers and the spill output registers take a synchronized
+       reset as a synchronous reset.
+     - bench run ``test=spill_reset``
+   * - R7
+     - medium
+     - A capture arrives as the drop counter goes from 0x00FF to 0x0100,
+       and the ring shifts out a torn value such as 0x01FF.
+     - Status is frozen in a ``clk_core`` snapshot on a synchronized
+       request and loaded into the ring after an acknowledge synchronized
+       into ``rclk``. The crossing is listed as qualified.
+     - bench run ``test=capture``; sign-off crossings
+   * - R8
+     - medium
+     - The tester loads a seed, then pulses ``ring_rst_n`` in mid-traffic.
+       The update toggle clears, the ``clk_core`` side sees an edge and
+       loads the reset values, so records hash to other buckets and
+       stored fails are duplicated.
+     - The ``clk_core`` side of the update crossing is reset by the ring
+       reset alone, blocks the load while it is asserted, and follows the
+       synchronized level meanwhile.
+     - bench run ``test=ring_reset``
+   * - R9
+     - high
+     - A full four-line chain, and the site keeps reading the cell held in
+       the third pool line. Each record costs 2 + 3 x 5 = 17 cycles, the
+       second slot cannot help because the bucket is busy, and the queue
+       fills after about 544 records. New addresses that share a full
+       bucket take 22 cycles each.
+     - A walk slot keeps the last walked chain's pool lines and addresses,
+       so the next record for that bucket compares there without reading
+       the pool again.
+     - bench run ``test=workload`` (both streams)
+   * - R10
+     - high
+     - After one update the update toggle is 1. ``rst_n`` alone resets the
+       ``clk_core`` synchronizer to 0, and after release the 1 looks like
+       a new update that reloads the held configuration and repeats a held
+       drain command. After an even number of updates nothing loads. The
+       status toggle has the same fault in the other direction.
+     - The toggles and edge detectors of both crossings belong to the ring
+       reset alone, so ``rst_n`` always leaves the reset configuration.
+       The status path returns the request level as its acknowledge, and
+       the ring loads a snapshot only while its own capture is pending.
+     - bench run ``test=ring_reset`` with an odd and an even number of
+       updates
+   * - R11
+     - high
+     - The dividers sample an asynchronously asserted reset, which can
+       leave a runt pulse on ``clk_d4`` and ``fmt_clk``, and a clean sample
+       still cuts a ``clk_d4`` high phase in half. Held low, ``clk_d2``
+       never clocks the spill output registers' synchronous reset, so
+       ``spill_valid`` can stay high through the reset.
+     - Both edges of the dividers' reset are synchronized. The dividers
+       run on until ``clk_d2`` has clocked the spill outputs to zero and
+       stop at the end of a full ``clk_d4`` period.
+     - bench run ``test=spill_reset`` (pulse widths at the pins)
+   * - R12
+     - high
+     - A burst leaves 20 records in the queue and the tester starts a
+       drain. Depending on how drain and queue share the lookup, the last
+       record is stored unspilled or all 20 are stored after the drain,
+       and nothing tells the tester when the drain has ended.
+     - The drain starts once every record received before the command has
+       finished, later records issue between buckets, and a ring status
+       bit is set when the drain's last line has left the spill port.
+     - bench run ``test=drain``
+   * - R13
+     - high
+     - ``ring_rst_n`` falls just before a ``clk_core`` edge while the
+       update synchronizer's output and its history are both 1. Cleared
+       asynchronously at slightly different times, they differ for a
+       moment and load ring bits that are themselves being cleared.
+     - The ring reset is synchronized on both edges into ``clk_core`` and
+       ``rclk``. The ``clk_core`` side blocks the load two cycles after
+       the pin, and the ``rclk`` side clears its toggles no earlier than a
+       whole ``rclk`` cycle after the pin.
+     - bench run ``test=ring_reset``
+   * - R14
+     - medium
+     - The plan sets no rule for a ring reset that is shorter than the
+       synchronizers, or for a stopped ``rclk`` during it, in which case
+       the ``rclk`` side never clears.
+     - ``ring_rst_n`` must be low for at least four ``rclk`` cycles with
+       ``rclk`` running, as the interface states.
+     - none; a rule for the tester
+   * - R15
+     - medium
+     - A drain must know when its last line has left the chip, but the
+       spill FIFO is shared by all channels and may never empty while
+       another channel evicts.
+     - The spill unit counts each port's lines from grant to the fourth
+       beat and gives each partition its own ``spill_busy``.
+     - bench run ``test=drain``
+   * - R16
+     - low
+     - The plan gives no measure for the required service rate that a
+       bench can read at the pins.
+     - Each partition counts busy cycles and processed records, readable
+       on the ring, and the workload run prints their worst ratio.
+     - bench run ``test=workload``

@@ -1,0 +1,107 @@
+include = "signoff/fce_chip.limits.toml"
+design = "design.json"
+patience = 8
+
+[files]
+synth = "build/fce_chip/results/ihp-sg13g2/fce_chip/base/1_2_yosys.v"
+odb = "build/fce_chip/results/ihp-sg13g2/fce_chip/base/6_final.odb"
+gds = "build/fce_chip/results/ihp-sg13g2/fce_chip/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/fce_chip/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/fce_chip/shift.sdc"]
+
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Hardened channel partition; its views come from its own run
+[[macro]]
+name = "fce_chan"
+lef = "build/fce_chan/views/fce_chan.lef"
+gds = "build/fce_chan/results/ihp-sg13g2/fce_chan/base/6_final.gds"
+lib = { slow = "build/fce_chan/views/fce_chan_slow.lib", typical = "build/fce_chan/views/fce_chan_typ.lib", fast = "build/fce_chan/views/fce_chan_fast.lib" }
+
+# Scan pins in func carry nothing; their delays only keep every port timed
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
+# In shift the pads forward the bypassed clk_core, and the fail, spill and
+# ring pins keep their func budgets against it
+[[timing.port]]
+name = ["fail*"]
+modes = ["shift"]
+input_ns = [2.0, 12.0]
+
+[[timing.port]]
+name = ["spill_data*", "spill_valid"]
+modes = ["shift"]
+output_ns = [-2.0, 5.7]
+
+[[timing.port]]
+name = ["ring_en", "ring_upd", "ring_in", "ring_out"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+# Board load beyond the output pads' own Liberty limits
+[[timing.macro_pin]]
+name = ["u_pad_fmt_clk_w.u_cell/pad", "u_pad_fmt_clk_e.u_cell/pad", "u_pad_spill_clk.u_cell/pad",
+        "u_pad_spill_valid.u_cell/pad", "g_spill_data*.u_pad_spill_data.u_cell/pad",
+        "u_pad_ring_out.u_cell/pad", "g_scan_out*.u_pad_scan_out.u_cell/pad"]
+reason = "the board's 5 pF load lies above the pads' Liberty limit of 0.66 or 2.1 pF and within their delay tables"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "reset pins, each synchronized once per domain in rst_gen"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode holds every synchronized reset inactive in shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_head.capture_toggle"]
+reason = "ring capture toggle into clk_core through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_head.ack"]
+reason = "snapshot acknowledge into rclk through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_head.snapshot"]
+reason = "status snapshot, loaded into the ring only once the synchronized acknowledge equals the request"
+
+# Scan flops and chains come from the flow after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and the chains stitched after placement"
