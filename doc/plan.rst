@@ -385,8 +385,9 @@ made after it.
 ``ring_rst_n`` resets the ring alone. Its assertion reaches ``clk_core``
 after two cycles, blocks the configuration load, and keeps every edge
 detector on the ``clk_core`` side equal to its synchronized input. The
-``rclk`` side clears the shift registers, the held configuration and the
-toggles at least one ``rclk`` cycle later. Because the update toggle's
+``rclk`` side resets the shift registers, the held configuration and the
+toggles to the values in the interface's ring tables at least one ``rclk``
+cycle later. Because the update toggle's
 change reaches ``clk_core`` while the load is blocked, ``ring_rst_n``
 alone changes neither the working configuration nor the traffic, and fires
 no update. ``ring_rst_n`` must stay low for at least four ``rclk`` cycles,

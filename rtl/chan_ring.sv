@@ -83,7 +83,7 @@ module chan_ring (
 
     always_ff @(posedge rclk) begin
         if (!ring_rst_n) begin
-            shift <= '0;
+            shift <= {84'd0, HELD_RESET};
         end else if (shift_cmd) begin
             shift <= {ring_in, shift[103:1]};
         end else if (snapshot_load) begin
