@@ -28,7 +28,7 @@ bench run, model or check that covers it.
      - A record that needs the pool moves into a walk slot and marks its
        bucket busy. Younger records in L1 and L2 are squashed and issued
        again, and no record issues while its bucket is busy.
-     - bench run ``test=collide``; the lookup pipeline model
+     - bench run ``test=hazards``; the lookup pipeline model
    * - R2
      - high
      - Records for bank 0 issue three cycles apart. The older one's L4
@@ -37,7 +37,7 @@ bench run, model or check that covers it.
        the other line.
      - Each bank alternates read and write cycles, and a record issues
        only into a read cycle. Walk-slot writes take free write cycles.
-     - bench run ``test=collide`` at every spacing; the lookup pipeline
+     - bench run ``test=hazards`` at every spacing; the lookup pipeline
        model
    * - R3
      - high
@@ -48,7 +48,7 @@ bench run, model or check that covers it.
      - Each channel clears both bucket banks after ``core_rst_n`` releases
        (256 cycles) and refuses records until the clear ends, counting
        them.
-     - bench run ``test=core_reset``; gate-level runs from random SRAM
+     - bench run ``test=reset``; gate-level runs from random SRAM
        contents
    * - R4
      - high
@@ -118,8 +118,8 @@ bench run, model or check that covers it.
        reset alone, so ``rst_n`` always leaves the reset configuration.
        The status path returns the request level as its acknowledge, and
        the ring loads a snapshot only while its own capture is pending.
-     - bench run ``test=ring_reset`` with an odd and an even number of
-       updates
+     - bench runs ``test=ring_reset`` (after an odd number of updates)
+       and ``test=reset`` (after an even number)
    * - R11
      - high
      - The dividers sample an asynchronously asserted reset, which can

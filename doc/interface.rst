@@ -2,7 +2,8 @@ Dezful-FCE interface
 ====================
 
 This page gives what the tester and the board see of Dezful-FCE: its pins,
-their timing, the fail and spill protocols and the register ring. The
+their timing, the fail and spill protocols, the register ring, and the
+outcome wherever two requests meet or a reset falls into traffic. The
 behaviour behind them is in *Dezful-FCE specification*.
 
 Chip pins
@@ -39,17 +40,22 @@ scan_out             out  6      south    same
 ==================== ==== ====== ======== =========================================
 
 The board is taken as a 5 pF load on each output and a driver no stronger
-than ``sg13g2_buf_4`` on each input.
+than ``sg13g2_buf_4`` on each input. The order of the pads on each edge is
+given in the specification under Floorplan, Pads.
 
 Scan chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``: chains 0 to 3
 are those of ``u_chan0`` to ``u_chan3``, and chains 4 and 5 are the top's.
+In ``func`` (``test_mode`` low) the partitions' chain outputs,
+``scan_out[3:0]``, read 0. In ``test_mode`` ``rst_n`` and ``ring_rst_n``
+have no effect.
 
 Fail port
 ---------
 
 The formatter launches on the rising edge of ``fmt_clk_*`` and the chip
 samples on the next one. A record is four beats with ``failN_frame`` high
-in the first. See the record format in the specification.
+in the first, so a channel takes at most one record every four ``fmt_clk``
+cycles. See the record format in the specification.
 
 ======================================= ===================================
 input                                   outcome
@@ -59,14 +65,16 @@ four beats, frame only in the first     record accepted, or dropped when
 frame high in beat 1, 2 or 3            frame error counted, partial record
                                         dropped, this beat starts a record
 frame low with no record open           idle
-record completed during ``rst_n`` low   lost, nothing counted
+record begun while the receive domain   lost, nothing counted
+is in reset
 record completed during the bucket      refused and counted
 clear or with ``enable`` low
 ======================================= ===================================
 
-The first record that can be accepted after ``rst_n`` is the one completed
-after ``clear_done`` is set, which is 256 ``clk_core`` cycles after the
-``clk_core`` domain leaves reset.
+Every record that the receive domain assembles is counted exactly once, as
+accepted, dropped or refused. When the queue is full and ``enable`` is
+low, the record is refused. The first record accepted after ``rst_n`` is
+given under Resets.
 
 Spill port
 ----------
@@ -78,7 +86,30 @@ and the tester samples them on the rising edge of ``spill_clk``, half a
 back, so the tester counts beats in groups of four from the rising edge of
 ``spill_valid``. ``rst_n`` can end a line early; ``spill_valid`` then falls
 on a ``clk_d2`` launch edge after a whole beat, and the tester discards a
-group of fewer than four beats.
+group of fewer than four beats. The port carries one line per four
+``spill_clk`` cycles for the whole chip.
+
+A line leaves for one of three reasons, given in its word:
+
+* 0, chain full: a record missed a chain at its limit, and the chain's
+  head (its oldest line) leaves,
+* 1, pool empty: a record missed a chain below its limit while the pool
+  had no line, and the head leaves,
+* 2, drain: the line was stored when the drain reached its bucket.
+
+Lines of all channels share the port in the order in which the pool grants
+their evictions. The lines of one bucket leave oldest first. A drain sends
+each channel's buckets in order from 0 to 511, each chain head first, but
+the lines of two neighbouring buckets may interleave, and other lines of
+the channel (reasons 0 and 1) and of other channels may come between them.
+A row and column can appear in several lines over time, because a record
+for an address that has left starts a new line, so the tester merges lines
+of one address by OR of their masks and sum of their counts. A count of
+255 means 255 or more.
+
+The spill FIFO holds 256 lines. When evictions come faster than the port,
+the FIFO fills and the channels wait, and no line is lost. Records that
+then find a full queue are dropped and counted (see Requests that meet).
 
 Register ring
 -------------
@@ -87,7 +118,19 @@ The ring is one shift register of 448 bits on ``rclk``, from ``ring_in``
 through the top's segment (32 bits), ``u_chan1``, ``u_chan0``, ``u_chan2``
 and ``u_chan3`` (104 bits each) to ``ring_out``. In each segment bits enter
 at the highest position and leave from bit 0, so after a capture the first
-bit on ``ring_out`` is bit 0 of ``u_chan3``.
+bit on ``ring_out`` is bit 0 of ``u_chan3``. Shifting 448 bits reads the
+whole ring and replaces it, and a bit shifted in at position ``k`` of the
+sequence ends where the bit read out at position ``k`` came from.
+
+========= ===============================
+sequence  segment bits
+========= ===============================
+0-103     ``u_chan3``, bits 0 to 103
+104-207   ``u_chan2``, bits 0 to 103
+208-311   ``u_chan0``, bits 0 to 103
+312-415   ``u_chan1``, bits 0 to 103
+416-447   top, bits 0 to 31
+========= ===============================
 
 ============ ========= ==================================================
 ring_en      ring_upd  action on the rising edge of ``rclk``
@@ -101,20 +144,36 @@ ring_en      ring_upd  action on the rising edge of ``rclk``
 ============ ========= ==================================================
 
 An update reaches ``clk_core`` through a toggle and a two-flop synchronizer
-and loads the working configuration there within four ``rclk`` cycles.
-Updates must be at least four ``rclk`` cycles apart.
+and loads the working configuration there within four ``clk_core`` cycles
+of the ``rclk`` edge, one more if the synchronizer resolves late. The
+held configuration is loaded on the update edge itself, so the ring may be
+shifted again at once.
 
-A capture freezes every counter in a ``clk_core`` snapshot within three
-``clk_core`` cycles of the synchronized request, and the ring loads the
-snapshot into the status fields of every segment within six ``rclk`` cycles
-of the capture. The tester waits six ``rclk`` cycles before it shifts. The
-configuration fields are not changed by a capture. If the tester shifts
-earlier, a segment holds its status load off until the shifting stops, so
-the configuration fields stay in step with the other segments and the
-status fields read the snapshot only after that. A second capture less than
-three ``rclk`` cycles after the first may return the first snapshot. An
-update made while ``rst_n`` is low is lost, and the ring's contents are
-undefined at power-up until ``ring_rst_n`` has been applied.
+A capture freezes every counter of a segment in a ``clk_core`` snapshot
+within three ``clk_core`` cycles of the synchronized request, and the ring
+loads the snapshot into the status fields of every segment within six
+``rclk`` cycles of the capture. The configuration fields are not changed by
+a capture. If the tester shifts earlier, a segment holds its status load
+off until the shifting stops, so the configuration fields stay in step
+with the other segments and the status fields read the snapshot only after
+that.
+
+================================================ ===========================
+rule                                             value
+================================================ ===========================
+spacing of updates                               at least 4 ``rclk`` cycles
+wait after a capture before shifting             6 ``rclk`` cycles
+spacing of captures                              at least 3 ``rclk`` cycles;
+                                                 a closer second capture may
+                                                 return the first snapshot
+``ring_rst_n`` low                               at least 4 ``rclk`` cycles
+                                                 with ``rclk`` running
+update while ``rst_n`` is low                    lost; repeat it after the
+                                                 release
+ring contents at power-up                        undefined until
+                                                 ``ring_rst_n`` has been
+                                                 applied
+================================================ ===========================
 
 Partition segment
 ^^^^^^^^^^^^^^^^^
@@ -139,10 +198,28 @@ bits   field         reset   meaning
 ====== ============= ======= ==================================================
 
 The reset column gives the shift register after ``ring_rst_n`` and the
-held and working configuration after their resets. Counters reset with
-``rst_n`` and read zero until the first capture. A segment whose
-configuration bits are shifted without an update keeps working with its
-held configuration.
+held and working configuration after their resets. The counters and both
+flags reset with ``rst_n``, and the ring shows them at the next capture.
+After ``ring_rst_n`` the status fields read zero until a capture. A
+segment whose configuration bits are shifted without an update keeps
+working with its held configuration.
+
+Every update loads all four configuration fields. An update with the drain
+bit set starts a drain unless one is running, in which case the drain bit
+is ignored and the other fields still load. To change the other fields
+without starting a drain, the tester shifts in the drain bit as 0. The
+tester reads the end of a drain by repeated captures until ``drain_done``
+reads 1. A capture made on any ``rclk`` edge after the update reads
+``drain_done`` as 0 until that drain has finished.
+
+The counters hold these relations, counted modulo their widths:
+
+* accepted, dropped and refused add up to the records that the receive
+  domain assembled,
+* processed equals accepted once the lookup is idle,
+* busy_cycles over processed is the mean service of a record in
+  ``clk_core`` cycles, which bench run ``test=workload`` reports for the
+  worst channel as ``FIGURE cycles_per_record``.
 
 Top segment
 ^^^^^^^^^^^
@@ -156,6 +233,167 @@ bits   field           reset   meaning
 28     pool_empty_seen 0       ``pool_empty`` has been high since reset
 31:29  zero
 ====== =============== ======= =============================================
+
+The top's segment has no configuration, and an update does not change it.
+Pool lines are freed only by a drain, so ``pool_in_use`` reads 0 after every
+channel has drained and stays at 1,024 once the pool has run out until
+then.
+
+Requests that meet
+------------------
+
+The table gives the outcome wherever requests can meet on one address or
+one resource. Where the order is free, each order gives a correct result,
+and the table says what the tester may see.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - outcome
+   * - records of one channel for one bucket, at any spacing
+     - The same result as processing them one at a time in arrival order:
+       every merge is counted, no line is lost or held twice, and the
+       lines of one bucket leave the spill port oldest first. A record
+       waits while its bucket is being walked, and the records behind it
+       wait too.
+   * - records of one channel for one bucket bank, at any spacing
+     - No effect on the result, and no merge is lost.
+   * - records of one channel for different buckets
+     - The stored lines are those of processing in arrival order. Their
+       evicted lines may leave in a different order from the records,
+       because two records can walk at once.
+   * - two channels take a pool line in one cycle
+     - The pool hands out one line per cycle for the chip. One channel
+       takes it and the other takes the next line a cycle or more later,
+       and which goes first is free. Seen only in ``pool_in_use``.
+   * - channels take pool lines as the pool runs out
+     - The last lines go to the requests granted first, in a free order.
+       Every request waiting while the pool is empty is answered with the
+       empty flag, and its record evicts the chain's head with reason 1.
+       ``pool_empty_seen`` is set.
+   * - two channels free pool lines in one cycle (drains)
+     - One line is freed per cycle for the chip, and the turn passes
+       among the channels that are freeing. Only the drains' duration is
+       affected.
+   * - one line freed and another taken in one cycle
+     - A line being freed is never handed out in the same cycle. It can be
+       handed out to a request granted two cycles after the free at the
+       earliest.
+   * - evictions of several channels in one cycle
+     - One per cycle, in round-robin order among the channels with an
+       eviction waiting. Their lines interleave on the spill port in that
+       order.
+   * - eviction against a full spill FIFO
+     - The eviction waits in the pool with the channel's later pool
+       requests, and no line is lost. ``fifo_full_seen`` is set. The
+       channel's walk slots stop once its four pool credits are out. When
+       both slots wait, no record issues and the queue fills, and records
+       that find it full are dropped and counted.
+   * - drain against arriving records
+     - Records received before the update are finished before the bucket
+       walk. A later record whose bucket has not been drained is spilled
+       by the drain with reason 2, one whose bucket has been drained stays
+       stored, and one whose bucket is being drained waits and then stays
+       stored. ``drain_done`` also waits for the channel's other lines in
+       the spill path, so a stream of evicting records can hold it off.
+   * - update against traffic
+     - The working configuration changes between two records. Records
+       that move from the queue into the lookup from about four
+       ``clk_core`` cycles after the update edge use the new seed, and
+       which record is the first is free within that window. A record
+       whose arrival is seen after ``enable`` has gone low is refused,
+       while accepted records are processed. A new chain limit applies at
+       the next walk, and longer stored chains keep their length and
+       rotate. A new seed sends later records of stored addresses to other
+       buckets, where they start new lines, so the tester changes the seed
+       only with an empty store (after a drain or ``rst_n``).
+   * - capture against traffic
+     - Each segment's counters come from one ``clk_core`` cycle, and the
+       cycles of different segments may differ by one. An event in the
+       cycle of the snapshot is counted in this capture or in the next.
+   * - update or capture while ``rst_n`` is low
+     - The update is lost (the held configuration changes, the working
+       configuration stays at its reset values). A capture reads every
+       counter and both flags as zero.
+
+Resets
+------
+
+``rst_n`` alone
+^^^^^^^^^^^^^^^
+
+``rst_n`` in mid-traffic clears the channels, the pool and the spill FIFO.
+What the tester sees:
+
+* Lines still stored in the chip, and lines waiting in the spill FIFO, are
+  lost without being sent. A drain before ``rst_n`` keeps them.
+* ``spill_valid`` falls on the first ``clk_d2`` launch edge after the reset
+  has passed its synchronizer, within four ``clk_core`` cycles of the fall
+  of ``rst_n``, and a line in progress is cut after a whole beat.
+* ``fmt_clk_w``, ``fmt_clk_e`` and ``spill_clk`` run on for up to ten
+  ``clk_core`` cycles, then stop at the end of a whole ``fmt_clk`` period,
+  ``fmt_clk`` low and ``spill_clk`` high, until the chip leaves reset.
+  This holds when ``rst_n`` is low for at least eight ``clk_core`` cycles.
+  A shorter pulse may leave them running with their phase unchanged.
+* Records begun while the receive domain is in reset are lost and not
+  counted, and records completed during the bucket clear are refused and
+  counted.
+* The counters read zero at the next capture, and ``clear_done`` reads 1
+  once the clear has ended. The working configuration returns to its
+  reset values (seed 0xFFFF, enable 1, chain limit 4 lines), while the
+  ring keeps its contents and its held configuration, so the tester
+  repeats its update. No update fires by itself.
+
+Let E0 be the ``clk_core`` edge on which the chip leaves reset, the second
+rising edge at which ``rst_n`` is sampled high. The bucket clear ends on the
+256th edge after E0. A record is accepted when the chip registers its
+fourth beat on a ``clk_d4`` edge at least 252 ``clk_core`` cycles after
+E0, and it then reaches the queue one ``clk_d4`` period later, after the
+clear. A record whose fourth beat is registered earlier is refused.
+
+When the dividers have stopped, they restart on the first edge after E0,
+where ``fmt_clk`` rises for the first time. Counting that rising edge as
+``fmt_clk`` edge 1, edge n comes 4n - 3 ``clk_core`` cycles after E0, and
+the chip registers on edge n the beat launched on edge n - 1.
+
+========================================== ================================
+the chip registers                         outcome
+========================================== ================================
+beat 0 on ``fmt_clk`` edge 2 or earlier    lost, nothing counted
+beat 3 on edges 6 to 63                    refused and counted
+beat 3 on edge 64 or later                 accepted, or dropped when the
+                                           queue is full
+========================================== ================================
+
+Bench run ``test=reset`` sends a record on every fourth edge and checks
+that records completed up to edge 62 are refused and records from edge 66
+are accepted, at power-up and after ``rst_n`` alone in mid-traffic.
+
+``ring_rst_n`` alone
+^^^^^^^^^^^^^^^^^^^^
+
+``ring_rst_n`` in mid-traffic changes nothing at the fail and spill pins.
+The working configuration, the counters, a running drain and the bucket
+clear go on, and no update fires at the release. The ring's shift register
+takes the reset column of the segment tables (configuration fields at
+their reset values, status fields zero), the held configuration takes its
+reset values, and a capture in progress is abandoned. An update made at
+least one ``rclk`` cycle before ``ring_rst_n`` falls always takes effect,
+and one made on the last ``rclk`` edge before it may or may not. After the
+release the ring works normally, and the first update loads whatever
+configuration has been shifted in.
+
+Power-up
+^^^^^^^^
+
+At power-up the tester applies both resets. The ring's contents are
+undefined until ``ring_rst_n`` has been applied with ``rclk`` running.
+``rst_n`` acts as above, and because the working configuration takes its
+reset values, records are accepted after the bucket clear without any
+ring access, by the rule above. After a session in ``shift`` the tester
+applies both resets again before functional use.
 
 Partition ports
 ---------------
@@ -186,8 +424,13 @@ ring_en            in   1     rclk      shift
 ring_upd           in   1     rclk      update or capture
 ring_in            in   1     rclk      serial in
 ring_out           out  1     rclk      serial out
-test_mode          in   1     static    test mode
+test_mode          in   1     static    test mode, not used inside
 scan_en            in   1               scan enable, clock gate test enable
 scan_in            in   1               chain input
 scan_out           out  1               chain output
 ================== ==== ===== ========= =======================================
+
+A request is valid for one cycle, and the partition sends one only while
+it holds a credit. The operation codes, the fields that each write
+changes, the responses and their order are given in the specification
+under Overflow pool.

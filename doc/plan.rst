@@ -26,10 +26,11 @@ synchronizers, the ring head and the pad ring.
 level       units                              memories
 =========== ================================== =========================
 fce_chan    chan_rx, chan_queue, chan_hash,     2 x RM_IHPSG13_1P_256x64
-            chan_lookup, chan_port, chan_ring   (bucket banks)
-fce_chip    pool, spill, clock generator,       4 x RM_IHPSG13_1P_256x64
-            reset synchronizers, ring head,     (pool banks),
-            pad ring                            2 x RM_IHPSG13_2P_256x32
+            chan_lookup, chan_slot (two),       (bucket banks)
+            chan_port, chan_ring
+fce_chip    pool, spill, clk_gen, rst_gen,      4 x RM_IHPSG13_1P_256x64
+            ring_head, pad ring                 (pool banks),
+                                                2 x RM_IHPSG13_2P_256x32
                                                 (spill FIFO)
 =========== ================================== =========================
 
@@ -95,10 +96,11 @@ Receive (chan_rx, clk_d4)
 The data and frame pins are registered at the partition's edge on every
 rising ``clk_d4`` edge. A beat with the frame high starts a record. Three
 beats with the frame low complete it, and the record is held in a register
-and handed to ``clk_core`` by toggling a flag. A frame high in beats 1 to 3
-is a frame error: the partial record is dropped, the error counter
-increments and the beat starts a new record. Beats with the frame low
-outside a record are idle. While ``d4_rst_n`` is low nothing is assembled.
+and handed to ``clk_core`` by toggling a flag one ``clk_d4`` cycle after
+the fourth beat was registered. A frame high in beats 1 to 3 is a frame
+error: the partial record is dropped, the error counter increments and the
+beat starts a new record. Beats with the frame low outside a record are
+idle. While ``d4_rst_n`` is low nothing is assembled.
 
 Because ``clk_d4`` is divided from ``clk_core`` and its edges coincide with
 ``clk_core`` edges, the record and the flag cross as ordinary timed paths.
@@ -107,15 +109,28 @@ Queue (chan_queue, clk_core)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 A flag edge pushes the record into the pending-fail queue, ``PEND_DEPTH``
-entries of 40 bits in flip-flops with a clock gate on each entry. A record
-is counted as
+entries of 40 bits in flip-flops with a clock gate on each entry. The
+queue is a shifting FIFO with its head always in entry 0, so the head
+reaches the lookup straight from a register. A pop moves every held entry
+down by one, and a push writes the first free entry after that move. The
+data select depends on the count alone, and the late pop reaches only the
+clock gates. ``PEND_DEPTH`` is derived under Service and queue depth.
+
+A record is counted as
 
 * accepted, when it is pushed,
 * dropped, when the queue is full,
 * refused, when the channel is disabled by the ring or the bucket clear is
   still running.
 
-The lookup pops the head when it issues it.
+A record that is refused is never counted as dropped. The flag is not
+looked at in the first ``clk_core`` cycle after reset, while its history
+register takes its level, so a flag left over from before the reset is
+never taken for a record.
+
+The lookup pops the head into its own head register whenever that register
+is empty, so a channel holds ``PEND_DEPTH`` records in the queue and one
+more in the head register.
 
 Hash (chan_hash)
 ^^^^^^^^^^^^^^^^
@@ -124,8 +139,14 @@ The bucket is a CRC-16 with polynomial 0x1021 over the 24 bits
 ``{row, column}``, most significant bit first, with the working seed as
 initial value and no final inversion. The 16-bit result is folded to
 9 bits as ``crc[8:0] ^ {2'b00, crc[15:9]}``. Bit 8 selects the bucket bank
-and bits 7:0 the line in it. The hash is computed in L0 from the working
-seed at that moment.
+and bits 7:0 the line in it.
+
+The bucket is computed as the record moves from the queue into the
+lookup's head register, with the working seed of that cycle. The pop
+therefore never waits for the issue decision, and the issue decision never
+waits for the CRC. A record that is already in the head register or the
+replay register when an update loads a new seed keeps the bucket of the
+old seed.
 
 Lookup (chan_lookup, clk_core)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -135,95 +156,223 @@ most three pool lines, linked by ``link``. New lines are added at the tail,
 so the head is the oldest line. The chain limit from the ring allows 1 to 4
 lines and is 4 after reset.
 
-The pipeline has five stages:
+Two registers feed the pipeline. The head register holds the next record
+from the queue with its bucket, and the replay register holds a record that
+was squashed, which goes first because it is older. When both are empty,
+a running drain offers its next bucket instead (a drain step).
 
 ===== ===========================================================
 stage work
 ===== ===========================================================
-L0    pop the queue head, hash, check the busy buckets
-L1    bucket address at the SRAM pins (read cycle of that bank)
-L2    bucket line in the read register at the SRAM's outputs
-L3    compare, forwarding select and merge into the write register
-L4    write of the merged bucket line (write cycle of that bank)
+L0    candidate from the replay register, the head register or the
+      drain; issue decision
+L1    bucket address at the bank pins (read cycle)
+L2    bank output into the read register of its bank; forwarding
+      and kept-chain matches
+L3    compare, forwarding select and merge into the write register;
+      a record that needs the pool takes a walk slot
+L4    write of the bucket line (write cycle)
 ===== ===========================================================
 
-Each bank alternates between read cycles and write cycles, and a record
-issues only into a read cycle of its bank, so at most one record issues
-every second cycle. L4 falls three cycles after L1, so a read and a write
-never meet in one bank. The only older write that a read can miss is that
-of the record just ahead, and L3 takes the line from that record's write
-register instead (forwarding).
+Both banks read in the same cycles and write in the cycles between, so at
+most one candidate issues every second cycle. L4 falls three cycles after
+L1, so a read and a write never meet in one bank. The only older write that
+a read can miss is that of the record issued two cycles before it, and L3
+then takes the line from that record's write register instead
+(forwarding).
+
+A candidate issues only when all of these hold:
+
+* its L1 falls in a read cycle,
+* the bucket clear has finished,
+* its bucket is not owned by a walk slot,
+* at least one walk slot is idle,
+* no slot waits for a write cycle for its bucket line.
+
+Issue is in order. A record that waits for a busy bucket holds up every
+record behind it, and the drain too, even where their buckets are idle. A
+drain step issues only when no record waits to issue and no other drain
+step is in the pipeline.
 
 The outcomes at L3 are:
 
 * bucket line invalid: the record becomes the bucket line (count 1),
+  written in L4,
 * bucket line holds the row and column: mask OR, count plus one,
   written in L4,
 * otherwise the record needs the chain or the pool, and moves into one of
   two walk slots.
 
-A walk slot marks its bucket busy. Younger records in L1 and L2 are
-squashed and issued again, and no record issues while its bucket is busy,
-so a record never compares against a line that an unfinished older record
-will still write. A record for another bucket can issue and walk in the
-second slot meanwhile. A slot's bucket writes take free write cycles.
+A drain step takes a walk slot when its bucket line is valid, and is
+finished at L3 when it is not.
 
-In a walk the slot reads the chain's pool lines in order (READ) and
-compares each. On a hit it sends the merged mask and count (WRITE_MERGE).
-On a miss at the tail:
+The record or drain step that takes a slot squashes the record in L1,
+which returns to the replay register with its bucket and issues again. L2
+is always empty at that moment, because issue is every second cycle, so
+every record that reaches L3 finds an idle slot. A slot owns its bucket
+until it has finished, so no record compares against a bucket line that an
+unfinished older record will still write, while a record for another
+bucket can issue and walk in the second slot.
+
+In a write cycle the L4 write goes first. A slot's bucket line write takes
+a write cycle in which its bank has no L4 write, slot 0 before slot 1. No
+candidate issues while a slot waits for such a cycle, so the L4 writes
+run out and the wait is short.
+
+Walk slots (chan_slot)
+^^^^^^^^^^^^^^^^^^^^^^
+
+A slot takes the record, or the drain's bucket, together with the bucket
+line from L3. In a walk it reads the chain's pool lines in order (READ) and
+compares each response in the cycle it arrives. On a miss with a link the
+next READ leaves in that same cycle, so each pool line costs one read round
+trip. On a hit the slot sends the merged mask and count (WRITE_MERGE). On a
+miss at the tail:
 
 * chain shorter than the limit and ``pool_empty`` low: APPEND the record,
   then write the old tail's link to the returned line (WRITE_LINK, or the
-  bucket write if the tail is the bucket line),
+  bucket line write if the tail is the bucket line),
 * APPEND answered with the empty flag, or ``pool_empty`` high, or chain at
-  the limit: evict.
+  the limit: evict (see Chains).
 
-An eviction sends the head (the bucket line) to the spill unit with
-EVICT, reason 0 when the chain was at its limit and 1 when the pool was
-empty. If the chain has a second line, its contents move into the bucket
-line, the record is written into that freed pool line with its link
-cleared (WRITE_LINE), and the old tail's link is set to it, so the freed
-line becomes the new tail. A lone bucket line is simply replaced by the
-record.
+The two slots share the pool port. A round robin between them picks one
+pending request a cycle. The choice is made from registers, so it never
+waits for a compare, and a slot that was picked but has nothing to send
+after its compare leaves the cycle unused. A four-entry list of which slot
+sent each READ and APPEND routes the responses, which return in request
+order.
 
 After a walk the slot keeps the chain's pool lines and their addresses.
 A later record for the same bucket that misses the bucket line compares
-against the kept lines at once instead of reading the pool again. The
-kept lines are updated by every write that the slot itself makes, and are
-dropped when the slot takes another bucket, at a drain and at reset. No
-other unit writes a pool line that belongs to a chain, so the copy stays
-exact.
+against the kept lines at once instead of reading the pool again, and
+reads on from the last kept line only when the earlier walk stopped short
+of the tail at a hit. The kept lines are updated by every write that the
+slot itself makes, and are dropped when the slot takes another bucket, at
+the start of a drain's bucket walk and at reset. No other unit writes a
+pool line that belongs to a chain, so the copy stays exact.
+
+A record goes to the slot that keeps its bucket's chain when that slot is
+idle, else to an idle slot without a kept chain, else to the idle slot
+taken less recently. A slot reports a record as processed when it returns
+to idle.
+
+Chains
+^^^^^^
+
+A chain starts as a lone bucket line. It grows at the tail by APPEND while
+it is shorter than the chain limit and the pool has lines. The APPEND
+writes the record as a whole new line with link valid 0, and the slot then
+links the old tail to it. The head is therefore always the oldest line of
+the chain, and every line in it holds a different row and column.
+
+An eviction sends the head (the bucket line) to the spill unit with EVICT,
+reason 0 when the chain was at its limit and 1 when it was shorter but the
+pool was empty. If the chain has a second line, its contents move into the
+bucket line, the record is written into that freed pool line with its link
+cleared (WRITE_LINE), and the old tail's link is set to it, so the freed
+line becomes the new tail. A lone bucket line is simply replaced by the
+record. The chain keeps its length and its lines keep their order, and the
+pool lines rotate.
+
+As an example, take a full chain of the bucket line B and the pool lines
+P1, P2 and P3 at pool addresses a1, a2 and a3, and a new address R for the
+same bucket. The slot has read (or kept) P1 to P3 and none matches, so it
+sends EVICT with B's contents and reason 0, then WRITE_LINE of R to a1 and
+WRITE_LINK of a1 into a3, and writes P1's contents into the bucket line in
+a free write cycle.
+
+=========== =============== ========== ========== ==========
+            bucket line     a1         a2         a3
+=========== =============== ========== ========== ==========
+before      B, link a1      P1, a2     P2, a3     P3, none
+after       P1, link a2     R, none    P2, a3     P3, a1
+=========== =============== ========== ========== ==========
+
+The chain is then P1, P2, P3, R. With only B and P1 the slot sends EVICT and
+WRITE_LINE of R to a1, and the bucket line takes P1 with its link set to a1.
+The pool requests leave in the order given, and the bucket line write takes
+the first free write cycle after the EVICT. The bucket stays owned by the
+slot until all of them have left, and the pool port keeps a channel's
+requests in order, so a later walk of the bucket reads the lines as
+written.
+
+Lowering the chain limit does not shorten stored chains. A chain longer
+than the new limit keeps its length, and each miss on it evicts its head
+with reason 0 and rotates it as above. With a limit of one line, a miss
+on a lone bucket line evicts it and puts the record in its place.
+
+Pool lines return to the free list only in a drain. An eviction reuses the
+line that it frees in the same chain, so once the pool has run out it
+stays empty until the next drain or ``rst_n``, and every further miss in a
+chain below the limit evicts with reason 1.
 
 Bucket clear
 ^^^^^^^^^^^^
 
 After ``core_rst_n`` releases, the lookup writes zero into every line of
-both banks at once, one line a cycle, 256 cycles. Records are refused until
-it ends, and the ring's ``clear_done`` bit is then set. A stale bucket link
-would otherwise point into a pool whose allocator has restarted.
+both banks at once, one line a cycle, 256 cycles. ``clear_done`` rises on
+the 256th ``clk_core`` edge after the release, records whose flag edge is
+seen before that are refused, and the ring's ``clear_done`` bit then reads
+1. A stale bucket link would otherwise point into a pool whose allocator
+has restarted. The rule for the first accepted record at the pins is
+given in *Dezful-FCE interface*, Resets.
 
 Drain
 ^^^^^
 
-An update with the drain bit set starts a drain. Every record received
-before the command (in the queue, the pipeline or a walk slot) is finished
-first, as usual. The drain then walks the buckets from 0 to 511. For each
-it reads the bucket line, spills every valid line of its chain with reason
-2, frees each pool line (FREE) and writes the bucket line to zero. The
-bucket is busy while it is drained. Records that arrive after the command
-keep issuing between buckets, so a later record whose bucket has not been
-drained yet is spilled by the drain, and one whose bucket has been drained
-stays stored. ``drain_done`` clears when the drain starts and is set when
-every bucket has been walked, all four credits are back (so no EVICT waits
-in the port buffer) and ``spill_busy`` is low, which means that the drain's last line has left the spill port. A
-drain command during a drain is ignored.
+An update with the drain bit set starts a drain one ``clk_core`` cycle
+after the working configuration has loaded. A drain command during a drain
+is ignored, but the same update still loads the other configuration
+fields. ``drain_done`` clears when the drain starts.
+
+Every record received before the command is finished first, as usual.
+These are the records in the lookup at that cycle and the number of
+records that the queue held then, which are marked as they leave it. The
+bucket walk starts when no marked record is left and the bucket clear has
+finished, and every kept chain is dropped at that moment. The walk takes
+the buckets from 0 to 511 as drain steps. A step whose bucket line is valid
+takes a walk slot, which spills the bucket line and then every pool line of
+the chain with reason 2, reading each pool line (or using the kept line),
+sending EVICT and freeing it (FREE), and finally writes the bucket line to
+zero. The bucket is busy while it is drained.
+
+Only one drain step is in the pipeline at a time, and the next issues as
+soon as the last has passed L3, so empty buckets pass at one per four
+cycles and a drain of an empty store takes about 2,050 cycles. While one
+slot drains a chain the other can take the next bucket. Buckets therefore
+start in order and each chain leaves head first, but the lines of two
+neighbouring buckets may interleave on the spill port.
+
+Records that arrive after the command keep issuing between the drain's
+steps and go first when both wait. A later record whose bucket has not
+been drained yet is spilled by the drain, one whose bucket has been
+drained stays stored, and one whose bucket is being drained waits until
+that bucket is finished and then stays stored. Such records may also evict
+with reason 0 or 1 as usual.
+
+``drain_done`` is set when every bucket has been walked and then, for two
+consecutive cycles, all four credits are back (so no request of the
+channel waits in the pool's port buffer) and ``spill_busy`` is low (so
+every line of the channel, the drain's last line included, has left the
+spill port). When an EVICT is granted, its credit and its count in the
+spill unit reach the lookup through two registers each (the port buffer's
+credit register and the port's credit counter, the spill unit's busy
+register and the lookup's input register). The credit therefore reaches
+the port's counter in exactly the cycle in which the raised ``spill_busy``
+reaches the lookup, and no cycle shows the credit back while the line is
+not yet counted. One cycle with both conditions would already be enough,
+and the second cycle is margin for a register added to either path, for
+example on the long route from the top. ``spill_busy`` falls at the
+``clk_core`` edge at which the tester samples the line's fourth beat, and
+``drain_done`` rises three cycles later.
 
 Pool port (chan_port)
 ^^^^^^^^^^^^^^^^^^^^^
 
 The port holds the request register and the response register. It starts
-with four credits after reset, spends one per request and gets one back on
-each ``req_credit`` pulse. The requests are described under the pool.
+with four credits after reset, spends one when a request enters the
+request register and gets one back on each ``req_credit`` pulse. The
+requests are described under the pool.
 
 Ring segment (chan_ring)
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -238,67 +387,230 @@ Top
 Overflow pool
 ^^^^^^^^^^^^^
 
-The pool holds 1,024 lines in four single-port banks of 256 lines; the
-bank of line ``a`` is ``a[1:0]`` and its row is ``a[9:2]``. Each partition
-has a port into the pool with a four-entry input buffer, which is where its
-four credits come from. A buffer entry is served in order: its head
-request takes part in the arbitration of the resource it needs (the bank
-of its address, the allocator for APPEND, the spill unit for EVICT), and a
-credit returns when the entry leaves the buffer.
+The pool holds 1,024 lines in four single-port banks of 256 lines. The bank
+of line ``a`` is ``a[1:0]`` and its row is ``a[9:2]``. Each partition has a
+port into the pool with a four-entry input buffer, which is where its four
+credits come from. The buffer is a shifting FIFO with its head in entry 0,
+and only its head request takes part in arbitration, for the resource it
+needs: the bank of its line, the bank of the next stock line (APPEND), or
+the spill unit (EVICT). A credit pulse follows in the cycle after an entry
+leaves the buffer.
 
-======= ====== =================== ========================================
-op      code   response            action
-======= ====== =================== ========================================
-READ    0      the line            read line ``req_addr``
-WRITE_LINK 1   none                write lvalid and link from ``req_data``
-WRITE_MERGE 2  none                write mask and count from ``req_data``
-WRITE_LINE 3   none                write the whole line from ``req_data``
-APPEND  4      address, empty flag take a free line and write ``req_data``
-EVICT   5      none                send ``req_data`` to the spill unit
-FREE    6      none                put line ``req_addr`` on the free list
-======= ====== =================== ========================================
+=========== ==== ================== ========================= ============
+op          code response           action                    fields
+                                                              written
+=========== ==== ================== ========================= ============
+READ        0    the line           read line ``req_addr``    none
+WRITE_LINK  1    none               write into ``req_addr``   14:4
+WRITE_MERGE 2    none               write into ``req_addr``   38:15
+WRITE_LINE  3    none               write into ``req_addr``   all
+APPEND      4    line, empty flag   take a stock line and     all
+                                    write ``req_data`` there
+EVICT       5    none               send ``req_data`` to the
+                                    spill unit
+FREE        6    none               put line ``req_addr`` on  14:4, from
+                                    the free list             the list
+                                                              head
+(none)      7    none               dropped
+=========== ==== ================== ========================= ============
 
-The APPEND response carries the line's address in bits 9:0 and the empty
-flag in bit 10. With the flag set no line was taken and nothing was
-written. Responses of one port return in the order of its requests, one
-per cycle at most, with ``rsp_valid`` high for one cycle.
+Each write takes the written fields from ``req_data`` at their own
+positions through the SRAM's bit mask, in three groups: link valid and link
+(14:4), mask and count (38:15), and the rest of the line (63:39 and 3:0).
+APPEND writes the whole of ``req_data``, so the partition sends the new
+line with link valid 0. FREE writes the free list's head into the freed
+line's link field and ignores ``req_data``. Code 7 leaves the buffer at
+once, its credit returns, and it has no response.
+
+The APPEND response has bits 63:11 zero, the empty flag in bit 10 and the
+line in bits 9:0, which are zero when the flag is set. With the flag set no
+line was taken and nothing was written. READ and APPEND respond exactly two
+cycles after their grant, so the responses of one port return in the order
+of its requests, one per cycle at most, with ``rsp_valid`` high for one
+cycle. An APPEND at a buffer head while ``pool_empty`` is high leaves at
+once and is answered with the empty flag.
 
 Without contention a READ takes five register stages: the partition's
-request register (cycle 0), the top's port buffer (cycle 1), the bank SRAM
-sampling the address (cycle 2), the bank read register at the SRAM's pins
-(cycle 3, driving ``rsp_valid`` and ``rsp_data``) and the partition's
-response register (cycle 4). Requirement 7 allows six.
+request register (cycle 0), the top's port buffer, whose head is granted
+and drives the bank SRAM's pins (cycle 1), the SRAM's access (cycle 2), the
+bank read register at the SRAM's outputs, which drives ``rsp_valid`` and
+``rsp_data`` (cycle 3), and the partition's response register (cycle 4).
+The requirements allow six.
 
-Each bank has a round-robin arbiter over the four ports and the free-list
-manager. Free lines are chained through their link fields from a head
-pointer. A fresh counter hands out lines never used since reset, so the
-pool needs no initialization sweep. The allocator takes a line from the
-free list first and from the fresh counter when the list is empty, and it
-prefetches the next free pointer. ``pool_empty`` goes to every partition
-and is high when neither has a line.
+Each bank has a round-robin arbiter over the four ports and gives the
+free-list manager priority over them. The manager asks at most every
+second cycle, so the ports keep at least half of each bank, and its grants
+do not move the ports' rotation. Only the port holding the FREE turn may
+ask for a bank with a FREE, so at most one FREE is granted per cycle for
+the chip. The turn stays with its holder while the holder's FREE waits,
+and otherwise passes to the next port in port order with a FREE at its
+head.
+
+Free lines are chained through their link fields from a head pointer, and
+a fresh counter hands out lines never used since reset (0, 1, 2 and so on,
+so they rotate through the banks), which is why the pool needs no
+initialization sweep. APPENDs are served from a stock of two lines. The
+allocator refills the stock from the free list while the list holds a line
+and from the fresh counter only when the list is empty. It can move the
+list head into the stock once the head's own link is known, either from
+a FREE (which makes the freed line the head and its link the old head) or
+from a read of the head line by the free-list manager, which also reads
+the next line as soon as a link returns. An APPEND takes the first stock
+line, so one APPEND is granted per cycle for the chip and a second port
+with an APPEND waits for the next stock line. The pool's unit bench
+measured 0.997 APPEND per cycle from fresh lines and 0.500 per cycle
+while walking the free list.
+
+A FREE and an APPEND can be granted in the same cycle, but the APPEND
+never gets the line being freed. The freed line becomes the list head in
+the next cycle and reaches the stock one cycle later, so it can be handed
+out at the earliest to an APPEND granted two cycles after the FREE's grant.
+
+``pool_empty`` goes to every partition and is high when the stock, the
+free list and the fresh counter are all empty. It is registered from the
+allocator's next state, so it follows a grant by one cycle, and a FREE
+clears it in the next cycle. ``pool_in_use``, the number of lines handed
+out and not freed, follows the grants by two cycles and is only read on
+the ring.
 
 Spill unit
 ^^^^^^^^^^
 
-EVICT requests from the four ports are arbitrated round robin, one a
-cycle, and granted only while the FIFO is not full. The tagged word is
-written on ``clk_core`` into a 256-entry FIFO built from two two-port
-256x32 SRAMs (low and high word). The read side runs on ``clk_d2``: a word
-leaves as four beats on ``spill_data`` with ``spill_valid`` high, so one
-line takes four ``clk_d2`` cycles, eight ``clk_core`` cycles. Lines may
-follow each other with ``spill_valid`` staying high. The FIFO pointers
-cross between ``clk_core`` and ``clk_d2`` as timed paths.
+EVICT requests at the heads of the four port buffers are arbitrated round
+robin, one a cycle, and granted only while ``evict_ready`` is high. The
+spill word is formed at the grant: the channel is the port number, and the
+reason, count and record come from ``req_data``. It is written on
+``clk_core`` into a 256-entry FIFO built from two two-port 256x32 SRAMs
+(low and high word), from a write register in the cycle after the grant.
+``evict_ready`` is registered from the number of words in the FIFO and its
+write stage, counted against the read pointer as ``clk_core`` sees it, so
+the FIFO never holds more than 256 words.
+
+The read side runs on ``clk_d2``: a word leaves as four beats on
+``spill_data`` with ``spill_valid`` high, so one line takes four ``clk_d2``
+cycles, eight ``clk_core`` cycles. Lines may follow each other with
+``spill_valid`` staying high. The next word is read ahead of its line, and
+with the port idle the first beat of a line leaves 7 or 8 ``clk_core``
+cycles after its grant. The FIFO pointers cross between ``clk_core`` and
+``clk_d2`` as timed paths, and each side sees the other's pointer late but
+never early.
 
 The spill port carries one line per eight ``clk_core`` cycles for the
 whole chip. When evictions come faster, the FIFO fills, EVICT waits at the
-head of its port buffer, the port runs out of credits, the walk slots stop
-and the queues fill; records that find a full queue are dropped and
-counted.
+head of its port buffer with the port's later requests behind it, the port
+runs out of credits, the walk slots stop and the queues fill, and records
+that find a full queue are dropped and counted. Service and queue depth
+gives the rates.
 
 For each port the spill unit keeps the number of its lines that have been
 granted and have not yet left the serializer, and drives that partition's
-``spill_busy`` high while it is not zero. A line counts as gone once its
-fourth beat has been sent.
+``spill_busy`` high while it is not zero, from the cycle after the grant.
+A line counts as gone once its fourth beat has been launched, and
+``spill_busy`` falls one ``clk_core`` cycle later, which is when the
+tester samples that beat. The same event counts the line in
+``spill_lines``, and ``fifo_full_seen`` records that the FIFO has held 256
+words since reset.
+
+Ring head
+^^^^^^^^^
+
+The ring head is the top's 32-bit segment of the ring. It carries the
+top's status and no configuration, and takes its snapshot by the same
+request and acknowledge as a partition segment.
+
+Service and queue depth
+-----------------------
+
+Service cycles
+^^^^^^^^^^^^^^
+
+The table gives the mean service per record in the lookup's unit bench,
+with records back to back in steady state, the chain limit at four lines,
+no pool contention and a spill sink taking one line per cycle unless
+stated.
+
+=============================================== ======================
+case                                            cycles per record
+=============================================== ======================
+bucket hit                                      2.02
+walk of 1, 2, 3 pool lines, buckets in turn     6.03, 8.03, 11.03
+walk of 1, 2, 3 pool lines in one bucket,       6.04, 6.05, 6.08
+kept chain
+the same without the kept chain                 12.02, 16.04, 22.02
+3rd pool line, two buckets alternating          4.08
+append after the bucket line, 1, 2 pool lines   7.03, 9.03, 11.04
+full-chain eviction, buckets in turn            12.03
+the same, spill one line per 8 cycles           14.03
+the same, pool busy 1 cycle in 3                13.79
+walk of 3 lines in turn, pool busy 1 cycle in 3 11.96
+pool-empty eviction of a lone bucket line       4.03
+new addresses all in one full bucket            8.08 (24.03 without
+                                                the kept chain)
+new addresses over many buckets, pool           8.53
+exhausted
+new addresses in full chains, pool exhausted    12.03
+=============================================== ======================
+
+A repeated record on the third pool line of a full chain is the 6.08 case.
+Without kept chains it would cost 22 cycles and the queue would fill, which
+is why the slots keep chains. Every case of the design is within the 16
+cycles that a channel's arrivals allow. The top-level bench's workload
+(bench run ``test=workload``) runs all four channels at one record per 16
+cycles and gives ``FIGURE cycles_per_record`` 12.05 for the worst channel,
+as ``busy_cycles`` over ``processed`` read from the ring.
+
+Chip-wide spill limit
+^^^^^^^^^^^^^^^^^^^^^
+
+The table is for one channel with the spill port to itself. The spill port
+carries one line per eight ``clk_core`` cycles for the chip, so while all
+four channels evict on every record each gets about one line per 32 cycles,
+and the channels then serve about one record per 32 cycles each. Up to two
+channels evicting at their full arrival rate fit the port (two lines per
+16 cycles). Beyond that the FIFO fills, EVICT waits, the credits run out,
+the queues fill and records are dropped and counted, as described under
+the spill unit.
+
+Queue depth
+^^^^^^^^^^^
+
+Arrivals come at most every 16 cycles, so the queue grows only while the
+service of the records takes longer than 16 cycles, by 1/16 - 1/S records
+per cycle at a service of S cycles. A run of full-chain evictions at 12 to
+14 cycles never grows it. Service exceeds 16 cycles in these cases:
+
+* The spill port is shared by more than two evicting channels. With all
+  four evicting on every record, the FIFO gains 4/16 - 1/8 = 1/8 word per
+  cycle and is full after about 2,050 cycles (128 records per channel).
+  Each queue then grows by 1/16 - 1/32 = 1/32 record per cycle, so 32
+  entries last another 1,024 cycles (64 records). With three channels
+  evicting, the FIFO lasts about 4,100 cycles and each queue grows by 1/48
+  record per cycle, so 32 entries last about 1,540 cycles.
+* A drain runs. A record waits while both slots drain, and with all four
+  channels draining long chains through the shared spill port a slot can
+  hold one bucket for about 130 cycles, in which about eight records
+  arrive (estimate).
+* A record waits for a busy bucket, and the records behind it wait too.
+  This lasts for the rest of one walk, about 22 cycles for a full-chain
+  eviction without contention (estimate).
+
+A sustained overload of the spill port loses records at any depth, so a
+deeper queue only postpones the first drop. We set ``PEND_DEPTH`` = 32. It
+absorbs the drain case several times over and gives four evicting channels
+about 3,070 cycles (192 records per channel, together with the FIFO)
+before the first drop. The requirements plan 32 and accept 16 to 48.
+
+An entry is 40 flip-flops (scan flip-flops after scan insertion) behind
+one clock gate, with a 40-bit two-input select and its load decode.
+Synthesis maps the select to about two gates per bit, and run chan-p1,
+which synthesized the partition at 16 and 48 entries as well, found about
+156 cells per entry, or about 170 with synthesis buffers. With scan
+flip-flops an entry takes about 3,400 um2 (estimate).
+Sixteen entries more or fewer therefore move the partition's side by about
+50 um at 52% utilization. Run chan-p3 synthesized ``fce_chan`` at
+``PEND_DEPTH`` = 32 to 16,959 cells and placed 18,162. ``PEND_DEPTH`` is a
+parameter of ``fce_chan`` and can be revisited until the outline is fixed
+at RTL freeze.
 
 Clocks
 ------
@@ -316,15 +628,27 @@ rclk       pad ``rclk``, asynchronous   50 ns    register ring
 ========== ============================ ======== ============================
 
 The clock generator sits at the crossing of the channels. Two registers on
-``clk_core`` divide it: the ``clk_d2`` register toggles every cycle, and
-the ``clk_d4`` register toggles on the cycles in which the ``clk_d2``
-register is low, so both divided clocks rise on the same ``clk_core``
-edge. Each divided clock leaves its register through a clock buffer, where
-the generated clock is defined, and a bypass mux. ``clk_core``'s own branch
-passes a delay cell that stands for the dividers' clock-to-output and a mux
-like theirs. The bypass inputs are taken after that delay, so every branch
-leaves the generator with the same delay in both modes. The ring's clock
-also passes a mux, which selects ``clk_core`` in ``shift``.
+the pad side of ``clk_core`` divide it: the ``clk_d2`` register toggles
+every cycle, and the ``clk_d4`` register toggles on the cycles in which the
+``clk_d2`` register is low, so both divided clocks rise on the same
+``clk_core`` edge. Each divided clock leaves its register through a clock
+buffer, where the generated clock is defined, and a bypass mux.
+``clk_core``'s own branch passes a delay cell that stands for the
+dividers' clock-to-output and a mux like theirs. The bypass inputs are
+taken after that delay, so every branch leaves the generator with the same
+delay in both modes. The ring's clock also passes a mux, which selects
+``clk_core`` in ``shift``.
+
+The dividers stop and restart with ``core_sync_rst_n``. Once it has been
+low for four cycles, they hold at the next cycle in which both registers
+are low, which ends a whole ``clk_d4`` period, and they restart on the
+first ``clk_core`` edge after it releases, where both divided clocks rise.
+``rst_n`` low for eight cycles or more therefore always stops them, and a
+shorter pulse may leave them running with their phase unchanged. The extra
+four cycles let ``clk_d2`` clock the spill output registers to zero first.
+After seven cycles with the reset low they are also cleared outright,
+which changes nothing in silicon but gives a four-state simulation a known
+state after power-up.
 
 Paths among ``clk_core``, ``clk_d2`` and ``clk_d4`` are timed in the
 default one-edge relationship, with no synchronizer, no false path and no
@@ -333,13 +657,22 @@ multicycle. Only ``rclk`` crossings are synchronized.
 Modes
 -----
 
-In ``func`` ``test_mode`` and ``scan_en`` are low. In ``shift`` the tester
-drives 25 MHz (40 ns) on the ``clk_core`` pad with ``test_mode`` and
-``scan_en`` high, the bypass muxes hand ``clk_core`` to every divided and
-ring clock, the synchronized resets are held inactive, and the clock gates
-are opened by their test enable. There are six scan chains, one in each
-partition, crossing its clock domains through lockup latches, and two in
-the top.
+In ``func`` ``test_mode`` and ``scan_en`` are low, the divided clocks and
+``rclk`` run, and the chip works as described above. ``scan_out`` is held
+low at the chip pins for the four partition chains, so no partition path
+reaches a pin that is timed only in ``shift``.
+
+In ``shift`` the tester drives 25 MHz (40 ns) on the ``clk_core`` pad with
+``test_mode`` and ``scan_en`` high. The bypass muxes hand ``clk_core`` to
+every divided and ring clock net and the pads forward it in place of
+``clk_d4`` and ``clk_d2``, the synchronized resets are held inactive by
+``test_mode`` after their synchronizers, so ``rst_n`` and ``ring_rst_n``
+have no effect, and every clock gate is opened by its test enable on
+``scan_en``. There are six scan chains, one in each partition, crossing its
+clock domains through lockup latches, and two in the top, which the flow
+stitches. The partition does not read ``test_mode``. ``test_mode`` is
+static, and after a scan session the chip holds whatever the patterns left,
+so the tester applies ``rst_n`` and ``ring_rst_n`` before functional use.
 
 Resets
 ------
@@ -359,6 +692,11 @@ ring_rst_n (rclk)       rclk     ring_rst_n, both edges through two flops,
 ring_core_rst_n         clk_core ring_rst_n, both edges through two flops,
                                  synchronous reset
 ======================= ======== =========================================
+
+The reset generator holds one synchronizer per domain next to the clock
+generator, and each output is distributed as a timed reset.
+``core_rst_n`` and ``core_sync_rst_n`` release on the same ``clk_core``
+edge, the second at which ``rst_n`` is sampled high.
 
 ``rst_n`` resets the ``clk_core``, ``clk_d2`` and ``clk_d4`` domains and
 the dividers. When ``core_sync_rst_n`` falls the dividers keep running
@@ -398,7 +736,227 @@ the synchronized request level into its acknowledge register when it takes
 the snapshot, and the ring loads the snapshot only while its own capture is
 pending and the synchronized acknowledge equals its request. A reset of
 either side alone therefore never loads an old snapshot into a ring that
-is not waiting for one.
+is not waiting for one. The acknowledge is cleared by the ring reset alone.
+While the ring is in reset a partition may take a snapshot, which is
+harmless because its acknowledge is held at 0. The ring head takes none.
+
+Reset of each domain
+^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - reset
+     - cleared
+     - kept
+   * - ``rst_n`` alone
+     - Queues, lookup, walk slots and kept chains, pool (free list, fresh
+       counter, stock, buffers, credits), spill FIFO and serializer,
+       receive registers, counters, ``drain_done`` and ``clear_done``,
+       working configuration (reset values). The dividers stop and
+       restart, and the bucket clear runs for 256 cycles after the
+       release.
+     - Ring shift registers, held configuration, update and capture
+       toggles, both edge detectors and the acknowledge, so no update
+       fires. Contents of the bucket banks until the clear, and of the
+       pool banks, which no link reaches any longer.
+   * - ``ring_rst_n`` alone
+     - Ring shift registers (configuration fields to their reset values,
+       status fields to zero), held configuration, update and capture
+       toggles, pending capture, acknowledge. The configuration load is
+       blocked while it is low.
+     - Working configuration, traffic, every counter, the drain and the
+       bucket clear in progress.
+   * - both, at power-up
+     - Everything above. The ring is undefined until ``ring_rst_n`` has
+       been applied with ``rclk`` running. The working configuration takes
+       its reset values, so records are accepted after the bucket clear
+       without any ring access.
+     - Nothing. The SRAMs start with undefined contents, which the bucket
+       clear and the fresh counter make harmless.
+
+Floorplan
+---------
+
+Partition
+^^^^^^^^^
+
+In a partition at R0, bank 0 sits flush with the south-west corner,
+mirrored (MX) so that its pins face north, and bank 1 sits flush with the
+north-west corner at R0 so that its pins face south. Each bank has a 20 um
+halo. The logic fills the 722 um between the banks and a 176 um strip along
+the east edge. The fail pins are on the west edge at mid-height, and the
+clock, reset, ring and test pins on the east edge at mid-height, both on
+Metal3. The 146 pool port pins are on the north edge in the east strip, on
+Metal2 and Metal4 at 0.96 um pitch, and end 8 um short of the north-east
+corner.
+
+The partition routes signals on Metal2 to Metal5. Its grid is Metal1
+rails, TopMetal1 straps in pairs at 75.6 um pitch, which are its supply
+pins, and Metal5 stripes at 12 um pitch over the banks, which join the
+banks' Metal4 supply pins to TopMetal1. The gaps between the TopMetal1
+pairs stay free, and the partition's abstract shows them.
+
+Chip
+^^^^
+
+``u_chan0`` is north-west and ``u_chan1`` south-west, both at R0.
+``u_chan2`` is north-east and ``u_chan3`` south-east, both mirrored (MY).
+The channels between them are 50 um, and the array is centred in the core
+40 um above its south edge. Every partition's clock ports then face the
+vertical channel at its own mid-height, about 530 um from the crossing of
+the channels, where the clock generator's cells are fenced, and every north
+edge's pool ports lie within about 150 um of the vertical channel. The
+buses of ``u_chan1`` and ``u_chan3`` run north through the vertical channel
+on Metal2 and Metal4 and over the inner 400 um of ``u_chan0`` and
+``u_chan2`` on TopMetal1, between their straps. A 50 um channel has about
+210 vertical tracks below TopMetal1, and the two buses of about 150 signals
+do not fit in it alone.
+
+The top's logic and memories form a strip along the north side of the
+array. From south to north it has 30 um of space, pool banks 0 and 1 (MX,
+pins up) at the two ends with about 400 um between them through which the
+buses arrive, the 124 um pool band (port buffers, arbiters, bank read
+registers, allocator), pool banks 2 and 3 (R0, pins down into the band),
+the spill buffers (MX, pins up) with about 565 um between them, and the
+spill band against the north pads. Core margins of 40 um on the west, east
+and south carry the clock trunk from the southwest pad, the pad
+connections and the repeaters.
+
+The top routes signals up to TopMetal1 and keeps TopMetal2 for power. A
+TopMetal1 and TopMetal2 ring between pads and core is fed by the core
+supply pads, and TopMetal2 straps cross the whole core and meet the
+partitions' TopMetal1 straps and the top's own TopMetal1 stripes. The top's
+SRAMs get Metal5 stripes over their Metal4 supply pins, as in the
+partition.
+
+Pads
+^^^^
+
+The pad ring takes 350 um on each side of the core: 70 um from the die
+edge to the bond pads, 70 um of bond pad, the 180 um I/O cell and 30 um to
+the core. A pad is 80 um wide, so the present die has 26 pad slots on the
+north and south edges and 33 on the west and east.
+
+====== ========================================================== ===== =====
+edge   pads, in order (west to east, south to north)              used  slots
+====== ========================================================== ===== =====
+west   ``clk_core``, fail0, two supply pairs, ``fmt_clk_w``,      32    33
+       fail1, two supply pairs
+east   fail3, two supply pairs, ``fmt_clk_e``, fail2, two supply  31    33
+       pairs
+north  two supply pairs, ``spill_data[7:0]``, ``spill_clk``,      26    26
+       ``spill_data[15:8]``, ``spill_valid``, two supply pairs
+south  one supply pair of each kind, ring pins, ``rst_n``,        25    26
+       ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+====== ========================================================== ===== =====
+
+A supply pair here is a core pair (VDD, VSS) and an I/O pair (IOVDD,
+IOVSS), four pads. The north edge is full with 18 signal pads and two of
+each pair. The south edge has 21 signal pads, which leave room for only
+one core and one I/O pair, while every other edge has two of each.
+
+Sizes and margins
+-----------------
+
+Area
+^^^^
+
+========================================= ============================= ====================
+item                                      size                          source
+========================================= ============================= ====================
+RM_IHPSG13_1P_256x64 (bucket, pool bank)  784.48 x 118.78 um, 93,180    kit LEF
+                                          um2
+RM_IHPSG13_2P_256x32 (spill FIFO)         702.83 x 136.97 um, 96,267    kit LEF
+                                          um2
+partition cells                           16,959 synthesized, 18,162    run chan-p3
+                                          placed
+partition cells and banks                 about 507,000 um2 (55% of     run chan-p3
+                                          960.48 x 960.12 um)
+of which the two banks                    186,361 um2                   kit LEF
+partition outline at 52%                  about 975,000 um2, 990 um     derived
+                                          square
+top SRAMs (four pool banks, two spill)    565,255 um2                   kit LEF
+top cells                                 about 9,000                   estimate
+========================================= ============================= ====================
+
+The present partition outline, 960.48 by 960.12 um, was sized from the
+first estimate of 16,000 cells (about 290,000 um2 with 15% scan
+flip-flops) and the two banks at 52%. Run chan-p3 placed the partition at
+55% of it, so at the present placed area the 52% outline is about 990 um
+square. The outline is fixed at RTL freeze from the placed area at that
+time, and the array, core and die follow from it.
+
+================ ======================= =======================
+                 present (960 um)        with a 990 um partition
+================ ======================= =======================
+array            1,971 x 1,970 um        2,030 x 2,030 um
+top strip        630 um                  630 um
+core             2,050 x 2,640 um        about 2,110 x 2,700 um
+die              2,750 x 3,340 um        about 2,810 x 3,400 um
+north, south     26 slots                27 slots
+pad slots
+================ ======================= =======================
+
+The core is the array plus 40 um margins on the west, east and south and
+the top strip on the north. The strip is 2,050 by 630 um, about
+1,290,000 um2, and holds 565,000 um2 of SRAM and about 160,000 um2 of cells
+(9,000 cells, estimate), which leaves the pool band and the spill band
+room for the buses and repeaters.
+
+Timing budgets
+^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - item
+     - budget
+     - plan
+   * - clock insertion, ``clk_core`` pad to the farthest flip-flop or SRAM
+     - 6.0 ns
+     - pad 0.3, trunk to the crossing 1.3, generator 0.5, route to the
+       partition ports 0.4, the partition's own tree 1.6, about 4.1 ns at
+       the slow corner (the fail-input derivation under Constraints takes
+       the pad at 0.2 ns and so 4.0 ns)
+   * - skew within a domain
+     - 0.8 ns
+     - SRAM clock pins on the register tree; any early SRAM clock used for
+       hold counts here
+   * - skew ``clk_core`` to ``clk_d2`` or ``clk_d4`` at each crossing pair
+     - 0.5 ns, both modes
+     - matched branches from the generator in both modes, and the
+       partition's ``clk_d4`` tree built to ``clk_core``'s latency
+   * - SRAM read, clock to captured data
+     - 7.14 ns
+     - 5.3 ns access at the slow corner, which leaves about 1.6 ns for the
+       0.2 ns uncertainty, setup and route, so every read register (L2 in
+       the lookup, the bank read register in the pool) sits within 50 um
+       of its SRAM's pins
+   * - pool read round trip
+     - 6 cycles
+     - 5 register stages, so one output register can be added in the top
+       if the return route needs it
+   * - fail inputs
+     - 28.56 ns
+     - ``fmt_clk`` leaves about 6 ns after the ``clk_core`` pad edge, the
+       data arrives 12 ns after that, and the capture edge comes about
+       32.6 ns after the pad edge, so about 13 ns are left (derived under
+       Constraints, Fail inputs)
+   * - spill outputs
+     - 5.7 ns before, 2.0 ns after the rising ``spill_clk`` edge
+     - the data may change from 5.14 ns before to 1.44 ns after the
+       falling ``spill_clk`` edge, which is the launch edge, less 0.2 ns
+       of uncertainty (derived under Constraints, Spill outputs)
+   * - static IR drop
+     - 3% per rail
+     - 1.5% in the top and 1.5% in each partition, because their drops add
+   * - channel throughput
+     - 16 cycles per record
+     - 12.05 on the worst channel in bench run ``test=workload`` (see
+       Service and queue depth)
 
 Constraints
 -----------
