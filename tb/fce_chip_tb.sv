@@ -375,6 +375,20 @@ module fce_chip_tb;
             fail("fmt_clk_w rises without a clk_d2 rise (spill_clk fall)");
     end
 
+    // clk_d2 (spill_clk falling) rises only with a clk_core rise at the pad
+    realtime core_rise = -1.0;
+
+    always @(posedge clk_core)
+        core_rise = $realtime;
+
+    always @(negedge spill_clk) begin
+        realtime fall;
+        fall = $realtime;
+        #0.001;
+        if (monitors_on && (fall - core_rise > 0.0005 || fall - core_rise < -0.0005))
+            fail("spill_clk falls away from a clk_core rising edge");
+    end
+
     always @(spill_valid or spill_data) begin
         realtime change;
         change = $realtime;
@@ -414,8 +428,13 @@ module fce_chip_tb;
         ring_known = '0;
     end
 
+    // The base goes through a local first: Verilator 5.046 with line
+    // coverage computes the select from a temporary that is not yet set when
+    // the base is a function call in the select itself.
     function automatic logic [103:0] segment(input int c);
-        return ring_now[segment_base(c) +: SEGMENT_BITS];
+        int base;
+        base = segment_base(c);
+        return ring_now[base +: SEGMENT_BITS];
     endfunction
 
     // Waits for an rclk rise, reads ring_out as that edge left it, and drives
@@ -579,9 +598,25 @@ module fce_chip_tb;
         rst_n = 1'b0;
         flush_beats();
         #(real'(low_ns));
+        check_clocks_stopped(real'(low_ns));
         rst_n = 1'b1;
         release_time = $realtime;
         lines_since_release = 0;
+    endtask
+
+    // A long rst_n stops the dividers low within a few clk_d4 periods, so the
+    // forwarded clocks rest with fmt_clk low and spill_clk high.
+    localparam int STOP_CYCLES = 16;
+
+    task automatic check_clocks_stopped(input realtime low_ns);
+        realtime quiet_from;
+        if (low_ns < real'(STOP_CYCLES + 4) * period_ns)
+            return;
+        quiet_from = $realtime - low_ns + real'(STOP_CYCLES) * period_ns;
+        if (fmt_w_change > quiet_from || fmt_e_change > quiet_from || spill_clk_change > quiet_from)
+            fail($sformatf("forwarded clocks still toggle %0d clk_core cycles into rst_n", STOP_CYCLES));
+        if (fmt_clk_w !== 1'b0 || fmt_clk_e !== 1'b0 || spill_clk !== 1'b1)
+            fail("forwarded clocks do not rest with fmt_clk low and spill_clk high during rst_n");
     endtask
 
     task automatic op_ring_reset(input int cycles);
