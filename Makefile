@@ -1,0 +1,249 @@
+# Dezful-FCE build
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_DIR    := $(PROJECT_DIR)/flow
+BUILD       ?= $(PROJECT_DIR)/build
+PYTHON      ?= python3
+NUM_CORES   ?= 8
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT  ?= /opt/pdk
+
+.PHONY: help
+help:
+	@echo "fce_chan:  chan-synth chan-floorplan chan-place chan-abstract chan-cells chan-report"
+	@echo "fce_chip:  chip-synth chip-floorplan chip-place chip-report"
+	@echo "checks:    ci-flow check-floorplan chan-flow-checks chip-flow-checks"
+
+# ---------------------------------------------------------------------------
+# Flow plumbing
+# ---------------------------------------------------------------------------
+
+# A stage runs again when the content of its inputs, the settings of its own
+# and earlier stages, the earlier stage or the tools change (flow/tools/stage.py).
+STAGE = $(PYTHON) $(FLOW_DIR)/tools/stage.py
+ORFS  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+        PROJECT_DIR=$(PROJECT_DIR) FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES)
+LIB_SCRIPTS = $(wildcard $(FLOW_DIR)/lib/*.tcl)
+RESULTS = results/ihp-sg13g2
+
+# The installed flow and kit views enter the synthesis key, so every stage
+# runs again when they change.
+KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+TOOL_INPUTS = $(FLOW_HOME)/Makefile \
+              $(wildcard $(FLOW_HOME)/scripts/*.tcl $(FLOW_HOME)/scripts/*.mk $(FLOW_HOME)/scripts/*.sh) \
+              $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/*.tcl $(FLOW_HOME)/platforms/ihp-sg13g2/*.mk) \
+              $(wildcard $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_*.lef) \
+              $(wildcard $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_*_1p*.lib) \
+              $(wildcard $(KIT)/sg13g2_sram/lef/RM_IHPSG13_*P_256x*.lef $(KIT)/sg13g2_sram/lib/RM_IHPSG13_*P_256x*.lib) \
+              $(wildcard $(KIT)/sg13g2_io/lef/sg13g2_io.lef $(KIT)/sg13g2_io/lib/sg13g2_io_*_1p*V_3p*.lib)
+
+include $(FLOW_DIR)/fce_chan/files.mk
+
+# ---------------------------------------------------------------------------
+# fce_chan
+# ---------------------------------------------------------------------------
+
+CHAN_WORK     = $(BUILD)/fce_chan
+CHAN_RESULTS  = $(CHAN_WORK)/$(RESULTS)/fce_chan/base
+CHAN_STAMPS   = $(CHAN_WORK)/stamps
+CHAN_SETTINGS = $(FLOW_DIR)/common.mk $(FLOW_DIR)/fce_chan/config.mk $(FLOW_DIR)/fce_chan/files.mk
+CHAN_ORFS     = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/fce_chan/config.mk WORK_HOME=$(CHAN_WORK) \
+                CHAN_SDC=$(CHAN_SDC)
+CHAN_SCRIPTS  = $(LIB_SCRIPTS) $(wildcard $(FLOW_DIR)/fce_chan/*.tcl)
+
+.PHONY: chan-synth chan-floorplan chan-gp chan-place chan-abstract chan-cells chan-flow-checks \
+        chan-report
+chan-synth:
+	@mkdir -p $(CHAN_STAMPS)
+	$(STAGE) --stamp $(CHAN_STAMPS)/synth --stage synthesis --tools yosys openroad \
+	  --inputs $(CHAN_RTL) $(CHAN_SDC) $(TOOL_INPUTS) --settings $(CHAN_SETTINGS) \
+	  --outputs $(CHAN_RESULTS)/1_synth.odb -- \
+	  $(CHAN_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+chan-floorplan: chan-synth
+	$(STAGE) --stamp $(CHAN_STAMPS)/floorplan --stage floorplan --after $(CHAN_STAMPS)/synth \
+	  --inputs $(CHAN_SCRIPTS) --settings $(CHAN_SETTINGS) \
+	  --outputs $(CHAN_RESULTS)/2_floorplan.odb -- \
+	  $(CHAN_ORFS) do-floorplan
+
+chan-place: chan-floorplan
+	$(STAGE) --stamp $(CHAN_STAMPS)/place --stage placement --after $(CHAN_STAMPS)/floorplan \
+	  --inputs $(CHAN_SCRIPTS) --settings $(CHAN_SETTINGS) \
+	  --outputs $(CHAN_RESULTS)/3_place.odb -- \
+	  $(CHAN_ORFS) do-place
+
+# Through global placement only, for the flow checks
+chan-gp: chan-floorplan
+	$(STAGE) --stamp $(CHAN_STAMPS)/gp --stage placement --after $(CHAN_STAMPS)/floorplan \
+	  --inputs $(CHAN_SCRIPTS) --settings $(CHAN_SETTINGS) \
+	  --values "$(GPL_TIMING_DRIVEN) $(GPL_ROUTABILITY_DRIVEN)" \
+	  --outputs $(CHAN_RESULTS)/3_3_place_gp.odb -- \
+	  $(CHAN_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# Constraints read strictly, unconstrained endpoints, macro legality and
+# supply connections on a placed database
+CHECK_STAGE ?= 3_place
+CHECK_LEGAL ?= 1
+CHECK_SDC   ?= $(CHAN_SDC)
+CHECK_CASE  ?=
+chan-flow-checks:
+	$(CHAN_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/tools/flow_checks.tcl RUN_LOG_NAME_STEM=flow_checks \
+	  CHECK_ODB=$(CHECK_STAGE).odb CHECK_SDC=$(CHECK_SDC) CHECK_LEGAL=$(CHECK_LEGAL) \
+	  CHECK_CASE=$(CHECK_CASE) CHECK_REPORT=$(CHAN_WORK)/reports/flow_checks.txt
+
+# Slow-corner timing summary and a layout picture of a stage
+REPORT_STAGE ?= 3_place
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+# The partition's constraints pick their mode from SIGNOFF_MODE.
+chan-report:
+	for mode in func shift; do \
+	  SIGNOFF_MODE=$$mode $(CHAN_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/tools/timing.tcl \
+	    RUN_LOG_NAME_STEM=timing_$$mode TIMING_ODB=$(REPORT_STAGE).odb TIMING_SDC=$(CHAN_SDC) \
+	    TIMING_REPORT=$(CHAN_WORK)/reports/timing_$(REPORT_STAGE)_$$mode.txt || exit 1; \
+	done
+	$(CHAN_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/tools/picture_shapes.tcl RUN_LOG_NAME_STEM=picture \
+	  PICTURE_ODB=$(REPORT_STAGE).odb PICTURE_SHAPES=$(CHAN_WORK)/$(REPORT_STAGE).shapes
+	$(KLAYOUT_PYTHON) $(FLOW_DIR)/tools/picture.py --shapes $(CHAN_WORK)/$(REPORT_STAGE).shapes \
+	  --png $(CHAN_WORK)/$(REPORT_STAGE).png
+
+# Views for the top: LEF and one Liberty file per corner, each written in a
+# session of its own. ABSTRACT_STAGE picks the database (placement for now).
+CHAN_VIEWS     = $(CHAN_WORK)/views
+ABSTRACT_STAGE ?= 3_place
+chan-abstract: chan-place
+	$(STAGE) --stamp $(CHAN_STAMPS)/abstract --stage abstract --after $(CHAN_STAMPS)/place \
+	  --inputs $(FLOW_DIR)/tools/abstract.tcl --settings $(CHAN_SETTINGS) --values $(ABSTRACT_STAGE) \
+	  --outputs $(CHAN_VIEWS)/fce_chan.lef $(CHAN_VIEWS)/fce_chan_slow.lib $(CHAN_VIEWS)/fce_chan_fast.lib -- \
+	  $(MAKE) --no-print-directory chan-views
+
+.PHONY: chan-views
+chan-views:
+	$(CHAN_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/tools/abstract.tcl RUN_LOG_NAME_STEM=abstract_lef \
+	  ABSTRACT_ODB=$(ABSTRACT_STAGE).odb ABSTRACT_DIR=$(CHAN_VIEWS) ABSTRACT_VIEW=lef
+	for corner in slow fast; do \
+	  $(CHAN_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/tools/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    CORNERS=$$corner ABSTRACT_ODB=$(ABSTRACT_STAGE).odb ABSTRACT_DIR=$(CHAN_VIEWS) \
+	    ABSTRACT_VIEW=$$corner || exit 1; \
+	done
+
+# Cell counts after synthesis, with and without synthesis buffers and ties
+chan-cells: chan-synth
+	$(PYTHON) $(FLOW_DIR)/tools/cell_count.py \
+	  $(CHAN_WORK)/reports/ihp-sg13g2/fce_chan/base/synth_stat.txt
+
+# ---------------------------------------------------------------------------
+# fce_chip
+# ---------------------------------------------------------------------------
+
+include $(FLOW_DIR)/fce_chip/files.mk
+
+CHIP_WORK     = $(BUILD)/fce_chip
+CHIP_RESULTS  = $(CHIP_WORK)/$(RESULTS)/fce_chip/base
+CHIP_STAMPS   = $(CHIP_WORK)/stamps
+CHIP_SETTINGS = $(FLOW_DIR)/common.mk $(FLOW_DIR)/fce_chip/config.mk $(FLOW_DIR)/fce_chip/files.mk
+CHIP_ORFS     = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/fce_chip/config.mk WORK_HOME=$(CHIP_WORK) \
+                CHIP_SDC=$(CHIP_SDC) CHAN_VIEWS=$(CHAN_VIEWS)
+CHIP_SCRIPTS  = $(LIB_SCRIPTS) $(wildcard $(FLOW_DIR)/fce_chip/*.tcl)
+CHIP_VIEWS    = $(CHAN_VIEWS)/fce_chan.lef $(CHAN_VIEWS)/fce_chan_slow.lib $(CHAN_VIEWS)/fce_chan_fast.lib
+
+# CHIP_NEEDS= runs the top on the fce_chan views as they stand, without
+# bringing the partition up to date first.
+CHIP_NEEDS ?= chan-abstract
+
+.PHONY: chip-synth chip-floorplan chip-place chip-report chip-flow-checks
+chip-synth: $(CHIP_NEEDS)
+	@mkdir -p $(CHIP_STAMPS)
+	$(STAGE) --stamp $(CHIP_STAMPS)/synth --stage synthesis --tools yosys openroad \
+	  --inputs $(CHIP_RTL) $(CHIP_SDC) $(PROJECT_DIR)/rtl/fce_chan.sv $(TOOL_INPUTS) \
+	  --settings $(CHIP_SETTINGS) \
+	  --outputs $(CHIP_RESULTS)/1_synth.odb -- \
+	  $(CHIP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+chip-floorplan: chip-synth
+	$(STAGE) --stamp $(CHIP_STAMPS)/floorplan --stage floorplan --after $(CHIP_STAMPS)/synth \
+	  --inputs $(CHIP_SCRIPTS) $(CHIP_VIEWS) --settings $(CHIP_SETTINGS) \
+	  --outputs $(CHIP_RESULTS)/2_floorplan.odb -- \
+	  $(CHIP_ORFS) do-floorplan
+
+chip-place: chip-floorplan
+	$(STAGE) --stamp $(CHIP_STAMPS)/place --stage placement --after $(CHIP_STAMPS)/floorplan \
+	  --inputs $(CHIP_SCRIPTS) --settings $(CHIP_SETTINGS) \
+	  --outputs $(CHIP_RESULTS)/3_place.odb -- \
+	  $(CHIP_ORFS) do-place
+
+# Reports and checks of the top read its results as they stand.
+chip-flow-checks:
+	for mode in func shift; do \
+	  $(CHIP_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/tools/flow_checks.tcl RUN_LOG_NAME_STEM=flow_checks_$$mode \
+	    CHECK_ODB=$(CHECK_STAGE).odb CHECK_SDC=$(FLOW_DIR)/fce_chip/$$mode.sdc CHECK_LEGAL=$(CHECK_LEGAL) \
+	    CHECK_REPORT=$(CHIP_WORK)/reports/flow_checks_$$mode.txt || exit 1; \
+	done
+
+chip-report:
+	for mode in func shift; do \
+	  $(CHIP_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/tools/timing.tcl RUN_LOG_NAME_STEM=timing_$$mode \
+	    TIMING_ODB=$(REPORT_STAGE).odb TIMING_SDC=$(FLOW_DIR)/fce_chip/$$mode.sdc \
+	    TIMING_REPORT=$(CHIP_WORK)/reports/timing_$(REPORT_STAGE)_$$mode.txt || exit 1; \
+	done
+	$(CHIP_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/tools/picture_shapes.tcl RUN_LOG_NAME_STEM=picture \
+	  PICTURE_ODB=$(REPORT_STAGE).odb PICTURE_SHAPES=$(CHIP_WORK)/$(REPORT_STAGE).shapes
+	$(KLAYOUT_PYTHON) $(FLOW_DIR)/tools/picture.py --shapes $(CHIP_WORK)/$(REPORT_STAGE).shapes \
+	  --png $(CHIP_WORK)/$(REPORT_STAGE).png
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+# The CI run of fce_chan through global placement, in a folder of its own.
+# Placement quality is not judged there, so the placer's timing and
+# routability modes are off to keep the run short. Each spoiled input after
+# it must fail its own check.
+CI_WORK  = $(BUILD)/ci/fce_chan
+CASES    = $(PROJECT_DIR)/tests/cases
+CI_CASES = sdc:CHECK_SDC=$(CASES)/unmatched_constraint.sdc \
+           constrained:CHECK_SDC=$(CASES)/unconstrained_output.sdc \
+           macros:CHECK_CASE=$(CASES)/bank_overlap.tcl \
+           supply_pins:CHECK_CASE=$(CASES)/sram_supply_open.tcl
+.PHONY: ci-flow
+ci-flow:
+	$(MAKE) --no-print-directory chan-gp CHAN_WORK=$(CI_WORK) \
+	  GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+	$(MAKE) --no-print-directory chan-flow-checks CHAN_WORK=$(CI_WORK) \
+	  CHECK_STAGE=3_3_place_gp CHECK_LEGAL=0
+	@for entry in $(CI_CASES); do \
+	  check=$${entry%%:*}; setting=$${entry#*:}; log=$(CI_WORK)/case_$$check.log; \
+	  if $(MAKE) --no-print-directory chan-flow-checks CHAN_WORK=$(CI_WORK) \
+	      CHECK_STAGE=3_3_place_gp CHECK_LEGAL=0 "$$setting" > $$log 2>&1; then \
+	    echo "FAIL ci-flow passed a spoiled input ($$setting)"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL $$check " $$log || { echo "FAIL ci-flow: $$setting failed for another reason"; exit 1; }; \
+	  if [ $$check != sdc ] && grep -q "^FAIL sdc " $$log; then \
+	    echo "FAIL ci-flow: $$setting did not read"; exit 1; \
+	  fi; \
+	  echo "PASS rejected $${setting##*/}: $$(grep "^FAIL $$check " $$log | head -1 | cut -c1-100)"; \
+	done
+
+# Floorplan and scan targets on both placed levels, then a spoiled design
+# that the check must reject
+CHECK_FLOORPLAN = $(PROJECT_DIR)/tests/check_floorplan.tcl
+BAD_FLOORPLAN   = $(PROJECT_DIR)/tests/cases/bank0_flipped.tcl
+.PHONY: check-floorplan check-floorplan-chan check-floorplan-chip
+check-floorplan: check-floorplan-chan check-floorplan-chip
+
+check-floorplan-chan: chan-place
+	$(CHAN_ORFS) run RUN_SCRIPT=$(CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_BLOCK=fce_chan CHECK_ODB=3_place.odb
+	@if $(CHAN_ORFS) run RUN_SCRIPT=$(CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=check_floorplan_bad \
+	    CHECK_BLOCK=fce_chan CHECK_ODB=3_place.odb CHECK_CASE=$(BAD_FLOORPLAN) \
+	    > $(CHAN_WORK)/check_floorplan_bad.log 2>&1; then \
+	  echo "check_floorplan passed a spoiled design"; exit 1; \
+	fi
+	@grep '^FAIL' $(CHAN_WORK)/check_floorplan_bad.log
+	@grep -q '^FAIL macro .*bank0' $(CHAN_WORK)/check_floorplan_bad.log || \
+	  { echo "check_floorplan failed on $(notdir $(BAD_FLOORPLAN)) for another reason"; exit 1; }
+	@echo "check_floorplan rejected $(notdir $(BAD_FLOORPLAN)) as expected"
+
+check-floorplan-chip: chip-place
+	$(CHIP_ORFS) run RUN_SCRIPT=$(CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_BLOCK=fce_chip CHECK_ODB=3_place.odb

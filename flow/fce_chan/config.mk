@@ -1,0 +1,32 @@
+export DESIGN_NAME     = fce_chan
+export DESIGN_NICKNAME = fce_chan
+
+include $(FLOW_DIR)/common.mk
+include $(FLOW_DIR)/fce_chan/files.mk
+
+export VERILOG_FILES      = $(CHAN_RTL)
+export SDC_FILE           = $(CHAN_SDC)
+export FLOW_SDC           = $(CHAN_SDC)
+export ADDITIONAL_LEFS    = $(SRAM_LEFS)
+export ADDITIONAL_LIBS    = $(SRAM_SLOW)
+export ADDITIONAL_GDS     = $(SRAM_GDS)
+
+# synthesis
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_MINIMUM_KEEP_SIZE = 2000
+export ABC_CLOCK_PERIOD_IN_PS  = 7140
+
+# floorplan
+# A square of 2,001 sites by 254 rows, with the core on the die edge so
+# that the banks sit flush with the corners.
+export DIE_AREA            = 0 0 960.48 960.12
+export CORE_AREA           = 0 0 960.48 960.12
+export SRAM_HALO           = 20
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/fce_chan/floorplan.tcl
+export IO_CONSTRAINTS      = $(FLOW_DIR)/fce_chan/pins.tcl
+export PDN_TCL             = $(FLOW_DIR)/fce_chan/pdn.tcl
+export MIN_ROUTING_LAYER   = Metal2
+export MAX_ROUTING_LAYER   = Metal5
+
+# placement
+export PLACE_DENSITY = 0.60

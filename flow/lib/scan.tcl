@@ -1,0 +1,27 @@
+# Scan flip-flops
+# scan_replace must run before the power grid is built, where it crashes on
+# this kit.
+scan_replace
+
+# Until the chains are stitched, each scan flop's SCE is on the scan_en port
+# and its SCD takes its own Q. Every pin is then loaded and timed much as in
+# a chain, and no scan pin is left as an unconstrained endpoint.
+set block [ord::get_db_block]
+set enable [[$block findBTerm scan_en] getNet]
+set count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![$master isSequential] || [$master findMTerm SCD] == "NULL" } {
+    continue
+  }
+  set select [$inst findITerm SCE]
+  if { [$select getNet] == "NULL" } {
+    $select connect $enable
+  }
+  set data [$inst findITerm SCD]
+  if { [$data getNet] == "NULL" } {
+    $data connect [[$inst findITerm Q] getNet]
+  }
+  incr count
+}
+puts "Scan flops: $count"

@@ -1,0 +1,49 @@
+# Hand-off views of a hardened block
+# One session writes the LEF, and one session per corner writes its timing
+# view, so that no view takes a clock-to-output from another corner.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set view $::env(ABSTRACT_VIEW)
+set name $::env(DESIGN_NAME)
+file mkdir $::env(ABSTRACT_DIR)
+
+if { $view == "lef" } {
+  # Metal1 to Metal5 are the partition's and are blocked whole. TopMetal1
+  # holds only the supply straps, which are pins, so its blockage is taken
+  # out and the gaps between the pairs stay open for the top's buses.
+  set lef $::env(ABSTRACT_DIR)/$name.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+  set handle [open $lef]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set kept {}
+  set in_obstruction 0
+  set skipping 0
+  foreach line $lines {
+    set word [lindex $line 0]
+    if { $word == "OBS" } {
+      set in_obstruction 1
+    } elseif { $in_obstruction && $word == "END" } {
+      set in_obstruction 0
+      set skipping 0
+    } elseif { $in_obstruction && $word == "LAYER" } {
+      set skipping [expr { [lindex $line 1] == "TopMetal1" }]
+    }
+    if { !$skipping } {
+      lappend kept $line
+    }
+  }
+  set handle [open $lef w]
+  puts -nonewline $handle [join $kept "\n"]
+  close $handle
+} else {
+  # Views leave out the driving cells (see the constraints).
+  set ::hand_off_views 1
+  read_sdc $::env(FLOW_SDC)
+  estimate_parasitics -placement
+  set_clock_latency -source 0 [all_clocks]
+  write_timing_model -library_name ${name}_$view -scene $view $::env(ABSTRACT_DIR)/${name}_$view.lib
+}

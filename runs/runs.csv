@@ -1,0 +1,14 @@
+run,level,stage,mode,pend_depth,synth_cells,placed_cells,utilization_pct,clk_core_ns,clk_d2_ns,clk_d4_ns,spill_clk_ns,rclk_ns,runtime_min,record
+chan-p1,fce_chan,3_place,func,32,17955,22253,59.0,-0.951,,24.025,,5.876,10.7,chan-p1.rst
+chan-p2,fce_chan,3_place,func,32,,20704,57.3,0.398,,7.613,,5.771,7.6,chan-p3.rst
+chan-p3,fce_chan,3_place,func,32,16959,18162,55.0,0.589,,7.655,,5.975,7.2,chan-p3.rst
+chan-p4,fce_chan,3_place,func,32,16580,17805,54.9,0.809,,7.592,,5.879,10.1,chan-x1.rst
+chan-x1,fce_chan,3_place,func,32,16878,17679,54.8,0.753,,7.158,,5.996,9.6,chan-x1.rst
+chip-p1,fce_chip,3_place,func,,,,82.5,-2.820,2.577,5.790,-0.467,5.113,3.7,chip-p2.rst
+chip-p2,fce_chip,3_place,func,,,,83,0.004,2.572,5.790,0.070,5.113,7.9,chip-p2.rst
+chip-p3,fce_chip,3_place,func,,10277,11462,82.5,-0.029,2.582,5.790,0.070,5.113,10.2,chip-p3.rst
+chip-p3,fce_chip,3_place,shift,,10277,11462,82.5,5.001,,,12.930,,10.2,chip-p3.rst
+chan-p5,fce_chan,3_place,func,32,16580,17805,54.9,0.809,,7.592,,5.879,10.9,chip-p4.rst
+chan-p5,fce_chan,3_place,shift,32,16580,17805,54.9,7.678,,,,,10.9,chip-p4.rst
+chip-p4,fce_chip,3_place,func,,10277,11455,82.5,-0.033,2.371,5.781,0.083,5.120,10.9,chip-p4.rst
+chip-p4,fce_chip,3_place,shift,,10277,11455,82.5,4.996,,,12.943,,10.9,chip-p4.rst
