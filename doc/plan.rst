@@ -582,10 +582,10 @@ per cycle at a service of S cycles. A run of full-chain evictions at 12 to
 * The spill port is shared by more than two evicting channels. With all
   four evicting on every record, the FIFO gains 4/16 - 1/8 = 1/8 word per
   cycle and is full after about 2,050 cycles (128 records per channel).
-  Each queue then grows by 1/16 - 1/32 = 1/32 record per cycle, so 32
-  entries last another 1,024 cycles (64 records). With three channels
+  Each queue then grows by 1/16 - 1/32 = 1/32 record per cycle, so 38
+  entries last another 1,216 cycles (76 records). With three channels
   evicting, the FIFO lasts about 4,100 cycles and each queue grows by 1/48
-  record per cycle, so 32 entries last about 1,540 cycles.
+  record per cycle, so 38 entries last about 1,820 cycles.
 * A drain runs. A record waits while both slots drain, and with all four
   channels draining long chains through the shared spill port a slot can
   hold one bucket for about 130 cycles, in which about eight records
@@ -595,10 +595,9 @@ per cycle at a service of S cycles. A run of full-chain evictions at 12 to
   eviction without contention (estimate).
 
 A sustained overload of the spill port loses records at any depth, so a
-deeper queue only postpones the first drop. We set ``PEND_DEPTH`` = 32. It
-absorbs the drain case several times over and gives four evicting channels
-about 3,070 cycles (192 records per channel, together with the FIFO)
-before the first drop. The requirements plan 32 and accept 16 to 48.
+deeper queue only postpones the first drop. Every depth from 16 up absorbs
+the drain case several times over, and the requirements accept 16 to 48
+and plan 32. Within that range we let the partition's size decide.
 
 An entry is 40 flip-flops (scan flip-flops after scan insertion) behind
 one clock gate, with a 40-bit two-input select and its load decode.
@@ -606,11 +605,17 @@ Synthesis maps the select to about two gates per bit, and run chan-p1,
 which synthesized the partition at 16 and 48 entries as well, found about
 156 cells per entry, or about 170 with synthesis buffers. With scan
 flip-flops an entry takes about 3,400 um2 (estimate).
-Sixteen entries more or fewer therefore move the partition's side by about
-50 um at 52% utilization. Run chan-p3 synthesized ``fce_chan`` at
-``PEND_DEPTH`` = 32 to 16,959 cells and placed 18,162. ``PEND_DEPTH`` is a
-parameter of ``fce_chan`` and can be revisited until the outline is fixed
-at RTL freeze.
+
+The planned size of a partition is 16,000 cells, counted as sign-off
+counts them: synthesized cells without buffers and tie cells. Run chan-p1,
+the first synthesis at ``PEND_DEPTH`` = 32, gave 16,286 such cells
+(17,955 with buffers and ties). After the lookup's timing work the same
+depth gave 15,038 (16,580 with buffers, run chan-p5). Six more entries at
+156 cells bring this to about 15,970, the nearest to 16,000 in the
+allowed range, so we set ``PEND_DEPTH`` = 38. With four channels evicting
+on every record, 38 entries and the FIFO then hold out about 3,260 cycles
+(204 records per channel) before the first drop. ``PEND_DEPTH`` is a
+parameter of ``fce_chan`` and is fixed with the outline at RTL freeze.
 
 Clocks
 ------
