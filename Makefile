@@ -121,7 +121,7 @@ chan-abstract: chan-place
 chan-views:
 	$(CHAN_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/tools/abstract.tcl RUN_LOG_NAME_STEM=abstract_lef \
 	  ABSTRACT_ODB=$(ABSTRACT_STAGE).odb ABSTRACT_DIR=$(CHAN_VIEWS) ABSTRACT_VIEW=lef
-	for corner in slow fast; do \
+	for corner in slow typ fast; do \
 	  $(CHAN_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/tools/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
 	    CORNERS=$$corner ABSTRACT_ODB=$(ABSTRACT_STAGE).odb ABSTRACT_DIR=$(CHAN_VIEWS) \
 	    ABSTRACT_VIEW=$$corner || exit 1; \
@@ -247,3 +247,60 @@ check-floorplan-chan: chan-place
 check-floorplan-chip: chip-place
 	$(CHIP_ORFS) run RUN_SCRIPT=$(CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=check_floorplan \
 	  CHECK_BLOCK=fce_chip CHECK_ODB=3_place.odb
+
+# ---------------------------------------------------------------------------
+# Tests and CI
+# ---------------------------------------------------------------------------
+
+SIGNOFF   ?= signoff
+CI_CHIP   = $(BUILD)/ci/fce_chip
+CI_VIEWS  = $(CI_WORK)/views
+CI_GP_ODB = $(CI_WORK)/$(RESULTS)/fce_chan/base/3_3_place_gp.odb
+CI_SYNTH  = $(CI_CHIP)/$(RESULTS)/fce_chip/base/1_2_yosys.v
+
+# The README's test command
+.PHONY: ci ci-bench ci-floorplan ci-early
+ci: ci-bench ci-flow ci-floorplan ci-early
+
+# Bench and mutants at both levels
+ci-bench:
+	$(SIGNOFF) run signoff/fce_chan.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/ci_fce_chan
+	$(SIGNOFF) run signoff/fce_chip.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/ci_fce_chip
+
+# Floorplan and scan targets on the CI placement, and the spoiled design
+ci-floorplan: ci-flow
+	$(MAKE) --no-print-directory check-floorplan-run CHAN_WORK=$(CI_WORK) CHECK_ODB=3_3_place_gp.odb CHECK_LEGAL=0
+
+.PHONY: check-floorplan-run
+check-floorplan-run:
+	$(CHAN_ORFS) run RUN_SCRIPT=$(CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_BLOCK=fce_chan CHECK_ODB=$(CHECK_ODB) CHECK_LEGAL=$(CHECK_LEGAL)
+	@if $(CHAN_ORFS) run RUN_SCRIPT=$(CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=check_floorplan_bad \
+	    CHECK_BLOCK=fce_chan CHECK_ODB=$(CHECK_ODB) CHECK_LEGAL=$(CHECK_LEGAL) CHECK_CASE=$(BAD_FLOORPLAN) \
+	    > $(CHAN_WORK)/check_floorplan_bad.log 2>&1; then \
+	  echo "check_floorplan passed a spoiled design"; exit 1; \
+	fi
+	@grep -q '^FAIL macro .*bank0' $(CHAN_WORK)/check_floorplan_bad.log || \
+	  { echo "check_floorplan failed on $(notdir $(BAD_FLOORPLAN)) for another reason"; exit 1; }
+	@echo "check_floorplan rejected $(notdir $(BAD_FLOORPLAN)) as expected"
+
+# Early sign-off: the partition on its CI placement, the top on its
+# synthesized netlist with the partition's views from that placement
+ci-early: ci-flow
+	$(SIGNOFF) run signoff/fce_chan.toml --early $(CI_GP_ODB) --out $(BUILD)/signoff/ci_fce_chan_early
+	$(MAKE) --no-print-directory chan-views CHAN_WORK=$(CI_WORK) ABSTRACT_STAGE=3_3_place_gp
+	$(MAKE) --no-print-directory chip-synth CHIP_NEEDS= CHIP_WORK=$(CI_CHIP) CHAN_VIEWS=$(CI_VIEWS)
+	$(SIGNOFF) run signoff/fce_chip.toml --early $(CI_SYNTH) -D chan_views=$(CI_VIEWS) \
+	  --out $(BUILD)/signoff/ci_fce_chip_early
+
+# Unit benches of the RTL units and the protocol models, outside CI
+.PHONY: units model
+units:
+	sh tests/unit/run_chan_units.sh
+	sh tests/unit/run_lookup.sh
+	sh tests/unit/run_pool.sh
+	sh tests/unit/run_top_units.sh
+
+model:
+	$(MAKE) -C model
+	$(PYTHON) model/make_cases.py --check

@@ -582,10 +582,10 @@ per cycle at a service of S cycles. A run of full-chain evictions at 12 to
 * The spill port is shared by more than two evicting channels. With all
   four evicting on every record, the FIFO gains 4/16 - 1/8 = 1/8 word per
   cycle and is full after about 2,050 cycles (128 records per channel).
-  Each queue then grows by 1/16 - 1/32 = 1/32 record per cycle, so 38
-  entries last another 1,216 cycles (76 records). With three channels
+  Each queue then grows by 1/16 - 1/32 = 1/32 record per cycle, so 40
+  entries last another 1,280 cycles (80 records). With three channels
   evicting, the FIFO lasts about 4,100 cycles and each queue grows by 1/48
-  record per cycle, so 38 entries last about 1,820 cycles.
+  record per cycle, so 40 entries last about 1,920 cycles.
 * A drain runs. A record waits while both slots drain, and with all four
   channels draining long chains through the shared spill port a slot can
   hold one bucket for about 130 cycles, in which about eight records
@@ -610,12 +610,14 @@ The planned size of a partition is 16,000 cells, counted as sign-off
 counts them: synthesized cells without buffers and tie cells. Run chan-p1,
 the first synthesis at ``PEND_DEPTH`` = 32, gave 16,286 such cells
 (17,955 with buffers and ties). After the lookup's timing work the same
-depth gave 15,038 (16,580 with buffers, run chan-p5). Six more entries at
-156 cells bring this to about 15,970, the nearest to 16,000 in the
-allowed range, so we set ``PEND_DEPTH`` = 38. With four channels evicting
-on every record, 38 entries and the FIFO then hold out about 3,260 cycles
-(204 records per channel) before the first drop. ``PEND_DEPTH`` is a
-parameter of ``fce_chan`` and is fixed with the outline at RTL freeze.
+depth gave 15,038 (16,580 with buffers, run chan-p5). At 38 entries the
+count was 15,776 (run chan-p6), so an entry of the present queue costs
+about 123 cells, and 40 entries come nearest to 16,000. Run chan-p7 at
+``PEND_DEPTH`` = 40 synthesized to 15,982 cells (17,650 with buffers and
+ties). With four channels evicting on every record, 40 entries and the
+FIFO then hold out about 3,330 cycles (208 records per channel) before the
+first drop. ``PEND_DEPTH`` is a parameter of ``fce_chan`` and is fixed with
+the outline at RTL freeze.
 
 Clocks
 ------
@@ -875,31 +877,32 @@ RM_IHPSG13_1P_256x64 (bucket, pool bank)  784.48 x 118.78 um, 93,180    kit LEF
                                           um2
 RM_IHPSG13_2P_256x32 (spill FIFO)         702.83 x 136.97 um, 96,267    kit LEF
                                           um2
-partition cells                           16,959 synthesized, 18,162    run chan-p3
+partition cells                           15,982 synthesized without    run chan-p7
+                                          buffers and ties, 18,886
                                           placed
-partition cells and banks                 about 507,000 um2 (55% of     run chan-p3
+partition cells and banks                 about 533,000 um2 (58% of     run chan-p7
                                           960.48 x 960.12 um)
 of which the two banks                    186,361 um2                   kit LEF
-partition outline at 52%                  about 975,000 um2, 990 um     derived
-                                          square
+partition outline at 52%                  about 1,025,000 um2, 1,013    derived
+                                          um square
 top SRAMs (four pool banks, two spill)    565,255 um2                   kit LEF
 top cells                                 about 9,000                   estimate
 ========================================= ============================= ====================
 
 The present partition outline, 960.48 by 960.12 um, was sized from the
 first estimate of 16,000 cells (about 290,000 um2 with 15% scan
-flip-flops) and the two banks at 52%. Run chan-p3 placed the partition at
-55% of it, so at the present placed area the 52% outline is about 990 um
+flip-flops) and the two banks at 52%. Run chan-p7 placed the partition at
+58% of it, so at the present placed area the 52% outline is about 1,013 um
 square. The outline is fixed at RTL freeze from the placed area at that
 time, and the array, core and die follow from it.
 
 ================ ======================= =======================
-                 present (960 um)        with a 990 um partition
+                 present (960 um)        with a 1,013 um partition
 ================ ======================= =======================
-array            1,971 x 1,970 um        2,030 x 2,030 um
+array            1,971 x 1,970 um        2,076 x 2,076 um
 top strip        630 um                  630 um
-core             2,050 x 2,640 um        about 2,110 x 2,700 um
-die              2,750 x 3,340 um        about 2,810 x 3,400 um
+core             2,050 x 2,640 um        about 2,156 x 2,746 um
+die              2,750 x 3,340 um        about 2,856 x 3,446 um
 north, south     26 slots                27 slots
 pad slots
 ================ ======================= =======================

@@ -4,7 +4,7 @@
 // straight from a register. A pop moves every held entry down by one, and a
 // push writes the first free entry after that move.
 module chan_queue #(
-    parameter int PEND_DEPTH = 38
+    parameter int PEND_DEPTH = 40
 ) (
     input  logic        clk_core,
     input  logic        core_rst_n,

@@ -3,7 +3,7 @@
 // floorplan places them directly. test_mode is not used inside the
 // partition, and scan_out is tied low until scan insertion builds the chain.
 module fce_chan #(
-    parameter int PEND_DEPTH = 38
+    parameter int PEND_DEPTH = 40
 ) (
     input  logic        clk_core,
     input  logic        clk_d4,

@@ -12,3 +12,9 @@ chan-p5,fce_chan,3_place,func,32,16580,17805,54.9,0.809,,7.592,,5.879,10.9,chip-
 chan-p5,fce_chan,3_place,shift,32,16580,17805,54.9,7.678,,,,,10.9,chip-p4.rst
 chip-p4,fce_chip,3_place,func,,10277,11455,82.5,-0.033,2.371,5.781,0.083,5.120,10.9,chip-p4.rst
 chip-p4,fce_chip,3_place,shift,,10277,11455,82.5,4.996,,,12.943,,10.9,chip-p4.rst
+chan-p6,fce_chan,3_place,func,38,17445,18639,57.1,0.819,,7.789,,5.939,11.0,chan-p7.rst
+chan-p6,fce_chan,3_place,shift,38,17445,18639,57.1,7.732,,,,,11.0,chan-p7.rst
+chan-p7,fce_chan,3_place,func,40,17650,18886,57.8,0.365,,7.304,,5.940,11.0,chan-p7.rst
+chan-p7,fce_chan,3_place,shift,40,17650,18886,57.8,7.751,,,,,11.0,chan-p7.rst
+chip-p5,fce_chip,3_place,func,,,11455,82.5,-0.051,2.351,5.777,0.083,5.120,4.0,chan-p7.rst
+chip-p5,fce_chip,3_place,shift,,,11455,82.5,4.992,,,12.943,,4.0,chan-p7.rst

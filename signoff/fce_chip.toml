@@ -2,6 +2,9 @@ include = "signoff/fce_chip.limits.toml"
 design = "design.json"
 patience = 8
 
+[vars]
+chan_views = "build/fce_chan/views"
+
 [files]
 synth = "build/fce_chip/results/ihp-sg13g2/fce_chip/base/1_2_yosys.v"
 odb = "build/fce_chip/results/ihp-sg13g2/fce_chip/base/6_final.odb"
@@ -36,9 +39,9 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 # Hardened channel partition; its views come from its own run
 [[macro]]
 name = "fce_chan"
-lef = "build/fce_chan/views/fce_chan.lef"
+lef = "$chan_views/fce_chan.lef"
 gds = "build/fce_chan/results/ihp-sg13g2/fce_chan/base/6_final.gds"
-lib = { slow = "build/fce_chan/views/fce_chan_slow.lib", typical = "build/fce_chan/views/fce_chan_typ.lib", fast = "build/fce_chan/views/fce_chan_fast.lib" }
+lib = { slow = "$chan_views/fce_chan_slow.lib", typical = "$chan_views/fce_chan_typ.lib", fast = "$chan_views/fce_chan_fast.lib" }
 
 # Scan pins in func carry nothing; their delays only keep every port timed
 [[timing.port]]

@@ -225,7 +225,8 @@ if { $design == "fce_chip" } {
   }
 }
 
-# Keep-outs: no standard cell within the halo of a macro
+# Keep-outs: no row and no standard cell within the halo of a macro
+set legal [expr { ![info exists ::env(CHECK_LEGAL)] || $::env(CHECK_LEGAL) != 0 }]
 set halos [dict get $target halo]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -241,7 +242,17 @@ foreach inst [$block getInsts] {
   set y2 [expr { [$box yMax] + $reach }]
   set intruders 0
   set nearest 1e9
-  foreach other [$block getInsts] {
+  set rows_inside 0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if { [$row_box xMin] < $x2 && [$row_box xMax] > $x1 &&
+         [$row_box yMin] < $y2 && [$row_box yMax] > $y1 } {
+      incr rows_inside
+    }
+  }
+
+  # Global placement is not legal yet, so there only the cut rows are judged.
+  foreach other [expr { $legal ? [$block getInsts] : {} }] {
     set other_master [$other getMaster]
     if { [$other_master isBlock] || [$other_master isPad] || ![$other isPlaced] ||
          [$other_master getType] != "CORE" } {
@@ -255,8 +266,8 @@ foreach inst [$block getInsts] {
   }
   set setting [expr { [string match "RM_IHPSG13_*" [$master getName]] || ![info exists ::env(BLOCK_HALO)] ?
                       $::env(SRAM_HALO) : $::env(BLOCK_HALO) }]
-  result "keep-out [$inst getName]" [expr { $intruders == 0 && $setting >= $halo }] \
-    "$intruders cells within $halo um, flow setting $setting um"
+  result "keep-out [$inst getName]" [expr { $intruders == 0 && $rows_inside == 0 && $setting >= $halo }] \
+    "$intruders cells and $rows_inside rows within $halo um, flow setting $setting um"
 }
 
 # Pin sides and layers

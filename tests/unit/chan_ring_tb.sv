@@ -399,7 +399,7 @@ module chan_ring_tb;
         #(offset);
         ring_rst_pin_n = 1'b1;
         idle_ring(4);
-        ring_model      = '0;
+        ring_model      = {84'd0, CONFIG_RESET};
         status_known    = 1'b1;
     endtask
 
@@ -443,7 +443,7 @@ module chan_ring_tb;
         core_offset  = random_ns(CORE_PERIOD);
         ring_offset  = random_ns(RING_PERIOD);
         last_config  = CONFIG_RESET;
-        ring_model   = '0;
+        ring_model   = {84'd0, CONFIG_RESET};
         clocks_ready = 1'b1;
         #1.0;
         rst_pin_n      = 1'b0;

@@ -3,7 +3,7 @@
 set -u
 
 cd "$(dirname "$0")/../.."
-out=build/h_chan
+out=build/unit/chan
 mkdir -p "$out"
 failures=0
 

@@ -3,7 +3,7 @@
 set -e
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=${BUILD:-$root/build/h_lookup/unit}
+build=${BUILD:-$root/build/unit/lookup}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 rtl=${RTL:-$root/rtl}
 tests=${*:-hash basic limits spacing pool_empty evict_stall drain_live saturate reset latency throughput}

@@ -4,7 +4,7 @@
 set -e
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=${BUILD:-$root/build/h_top/unit}
+build=${BUILD:-$root/build/unit/top}
 rtl=$root/rtl
 unit=$root/tests/unit
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
