@@ -304,3 +304,27 @@ units:
 model:
 	$(MAKE) -C model
 	$(PYTHON) model/make_cases.py --check
+
+# Four-state reset check of fce_chip in Icarus, then the same bench on a copy
+# of clk_gen.sv whose dividers are never cleared, which must fail at fmt_clk_w
+FOUR_STATE_OUT = $(BUILD)/four_state
+FOUR_STATE_RUN = $(PROJECT_DIR)/tests/four_state/run.sh
+
+.PHONY: four-state
+four-state:
+	@status=0; \
+	FOUR_STATE_OUT=$(FOUR_STATE_OUT) sh $(FOUR_STATE_RUN) || status=1; \
+	mkdir -p $(FOUR_STATE_OUT)/bad/rtl; \
+	sed 's/if (stopped) begin/if (0) begin/' $(PROJECT_DIR)/rtl/clk_gen.sv > $(FOUR_STATE_OUT)/bad/rtl/clk_gen.sv; \
+	if cmp -s $(PROJECT_DIR)/rtl/clk_gen.sv $(FOUR_STATE_OUT)/bad/rtl/clk_gen.sv; then \
+	  echo "the divider clear was not found in clk_gen.sv"; exit 1; \
+	fi; \
+	if FOUR_STATE_RTL=$(FOUR_STATE_OUT)/bad/rtl FOUR_STATE_OUT=$(FOUR_STATE_OUT)/bad \
+	    sh $(FOUR_STATE_RUN) > $(FOUR_STATE_OUT)/bad/run.log 2>&1; then \
+	  echo "four-state check passed a clk_gen.sv with uncleared dividers"; status=1; \
+	elif grep -q '^FAIL fmt_clk_w:' $(FOUR_STATE_OUT)/bad/run.log; then \
+	  echo "four-state check rejected clk_gen.sv with uncleared dividers as expected"; \
+	else \
+	  echo "four-state check failed on the spoiled clk_gen.sv for another reason"; status=1; \
+	fi; \
+	exit $$status

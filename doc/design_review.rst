@@ -5,7 +5,8 @@ The plan was reviewed before any design work by reviewers who had no part
 in it and were given only the requirements and the plan. Each of them
 worked concrete cases through it, and every fault below was shown with
 such a case. A second reading of the plan and the requirements added
-R9 to R13, and the specification work added R14 to R16. The fix of each
+R9 to R13, the specification work added R14 to R16, and the four-state
+reset simulation found R17. The fix of each
 row is part of *Dezful-FCE specification*, and the last column names the
 bench run, model or check that covers it.
 
@@ -175,3 +176,14 @@ bench run, model or check that covers it.
      - Each partition counts busy cycles and processed records, readable
        on the ring, and the workload run prints their worst ratio.
      - bench run ``test=workload``
+   * - R17
+     - medium
+     - After power-up the dividers start from an unknown state and can stop
+       low before ``clk_d2`` ever rose. The spill serializer and output
+       registers, reset synchronously on ``clk_d2``, then keep their
+       power-up state and can send a line of garbage after the release.
+     - Twelve cycles into a reset, with ``clk_d2`` held low, a register in
+       the clock generator clears them asynchronously. It releases a cycle
+       before the dividers restart.
+     - the four-state reset simulation (``make four-state``); the clock
+       generator's unit bench

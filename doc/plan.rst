@@ -649,13 +649,25 @@ delay in both modes. The ring's clock also passes a mux, which selects
 The dividers stop and restart with ``core_sync_rst_n``. Once it has been
 low for four cycles, they hold at the next cycle in which both registers
 are low, which ends a whole ``clk_d4`` period, and they restart on the
-first ``clk_core`` edge after it releases, where both divided clocks rise.
+second ``clk_core`` edge after it releases, where both divided clocks rise.
 ``rst_n`` low for eight cycles or more therefore always stops them, and a
 shorter pulse may leave them running with their phase unchanged. The extra
 four cycles let ``clk_d2`` clock the spill output registers to zero first.
 After seven cycles with the reset low they are also cleared outright,
 which changes nothing in silicon but gives a four-state simulation a known
 state after power-up.
+
+After power-up the dividers start from an unknown state and may stop
+before ``clk_d2`` ever rose, so the spill output registers would never
+see their synchronous reset and could send a line of garbage after the
+release. The four-state reset simulation showed this as ``spill_valid``
+unknown until the next ``rst_n``. Twelve cycles into a reset, when
+``clk_d2`` has been held low for at least five cycles, a register of the
+generator therefore clears the serializer and the spill output registers
+asynchronously (``spill_clear_n``). It releases on the edge after
+``core_sync_rst_n`` rises, a ``clk_core`` cycle before the first
+``clk_d2`` edge, and ``test_mode`` holds it inactive. In a normal reset
+those registers are already zero when it acts.
 
 Paths among ``clk_core``, ``clk_d2`` and ``clk_d4`` are timed in the
 default one-edge relationship, with no synchronizer, no false path and no

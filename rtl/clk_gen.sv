@@ -10,6 +10,7 @@ module clk_gen (
     input  logic rclk_in,
     input  logic test_mode,
     input  logic core_sync_rst_n,
+    output logic spill_clear_n,
     output logic clk_core_out,
     output logic clk_d2_out,
     output logic clk_d4_out,
@@ -20,8 +21,9 @@ module clk_gen (
     logic       core_buffered;
     logic       d2_buffered;
     logic       d4_buffered;
-    logic [6:0] reset_age;
+    logic [11:0] reset_age;
     logic       stopping;
+    logic       spill_clear_q;
     logic       stopped;
     logic       div2_q;
     logic       div4_q;
@@ -49,7 +51,7 @@ module clk_gen (
         if (core_sync_rst_n) begin
             reset_age <= '0;
         end else begin
-            reset_age <= {reset_age[5:0], 1'b1};
+            reset_age <= {reset_age[10:0], 1'b1};
         end
     end
 
@@ -57,8 +59,23 @@ module clk_gen (
     // registers are low. Three cycles later they have certainly stopped, and
     // the outright clear then changes nothing in silicon but gives a
     // four-state simulation a known divider state after power-up.
-    assign stopping = ~core_sync_rst_n & reset_age[3];
-    assign stopped  = ~core_sync_rst_n & reset_age[6];
+    // reset_age clears one cycle after core_sync_rst_n rises, so the
+    // dividers restart a cycle after the release.
+    assign stopping = reset_age[3];
+    assign stopped  = reset_age[6];
+
+    // Spill output clear
+    // After power-up the dividers may stop before clk_d2 has risen, so the
+    // spill outputs would never see their synchronous reset. Twelve cycles
+    // into the reset, when clk_d2 has long been held low, this register
+    // clears them asynchronously. It releases on the edge after
+    // core_sync_rst_n rises, a clk_core cycle before the dividers' first
+    // clk_d2 edge, and test_mode holds it inactive for scan.
+    always_ff @(posedge clk_core_in) begin
+        spill_clear_q <= ~(reset_age[11] & ~core_sync_rst_n);
+    end
+
+    assign spill_clear_n = spill_clear_q | test_mode;
 
     // Dividers
     always_ff @(posedge clk_core_in) begin

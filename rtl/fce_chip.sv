@@ -57,6 +57,7 @@ module fce_chip (
     logic         rclk_tree;
     logic         core_rst_n;
     logic         core_sync_rst_n;
+    logic         spill_clear_n;
     logic         d2_rst_n;
     logic         d4_rst_n;
     logic         ring_rst_n_rclk;
@@ -264,6 +265,7 @@ module fce_chip (
         .rclk_in        (rclk_in),
         .test_mode      (test_mode_in),
         .core_sync_rst_n(core_sync_rst_n),
+        .spill_clear_n  (spill_clear_n),
         .clk_core_out   (clk_core_tree),
         .clk_d2_out     (clk_d2_tree),
         .clk_d4_out     (clk_d4_tree),
@@ -313,6 +315,7 @@ module fce_chip (
         .core_rst_n     (core_rst_n),
         .d2_rst_n       (d2_rst_n),
         .core_sync_rst_n(core_sync_rst_n),
+        .spill_clear_n  (spill_clear_n),
         .scan_en        (scan_en_in),
         .evict_valid    (evict_valid),
         .evict_word     (evict_word),

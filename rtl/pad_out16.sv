@@ -1,7 +1,7 @@
 // 16 mA output pad; supply pins are connected by the flow
 module pad_out16 (
     input  logic c2p,
-    output logic pad
+    output wire  pad
 );
 
     sg13g2_IOPadOut16mA u_cell (

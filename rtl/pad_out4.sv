@@ -1,7 +1,7 @@
 // 4 mA output pad; supply pins are connected by the flow
 module pad_out4 (
     input  logic c2p,
-    output logic pad
+    output wire  pad
 );
 
     sg13g2_IOPadOut4mA u_cell (

@@ -11,6 +11,7 @@ module spill (
     input  logic        core_rst_n,
     input  logic        d2_rst_n,
     input  logic        core_sync_rst_n,
+    input  logic        spill_clear_n,
     input  logic        scan_en,
     input  logic        evict_valid,
     input  logic [63:0] evict_word,
@@ -152,19 +153,25 @@ module spill (
     // synchronous reset, so a line in progress keeps whole beats. The
     // asynchronous d2_rst_n reaches them only through load, at a line
     // boundary, and a line started there is cut after its first beat.
+    // spill_clear_n acts only once clk_d2 has been held low in a long reset,
+    // for the power-up case in which it never rose.
     assign line_end = line_active & (beat == 2'd3);
     assign load     = prefetch_valid & (~line_active | line_end);
 
-    always_ff @(posedge clk_d2) begin
-        if (!core_sync_rst_n) begin
+    always_ff @(posedge clk_d2 or negedge spill_clear_n) begin
+        if (!spill_clear_n) begin
+            line_active <= 1'b0;
+        end else if (!core_sync_rst_n) begin
             line_active <= 1'b0;
         end else begin
             line_active <= load | (line_active & ~line_end);
         end
     end
 
-    always_ff @(posedge clk_d2) begin
-        if (!core_sync_rst_n) begin
+    always_ff @(posedge clk_d2 or negedge spill_clear_n) begin
+        if (!spill_clear_n) begin
+            beat <= 2'd0;
+        end else if (!core_sync_rst_n) begin
             beat <= 2'd0;
         end else if (line_active) begin
             beat <= beat + 2'd1;
@@ -192,8 +199,11 @@ module spill (
     end
 
     // Output registers, placed at the north pads
-    always_ff @(posedge clk_d2) begin
-        if (!core_sync_rst_n) begin
+    always_ff @(posedge clk_d2 or negedge spill_clear_n) begin
+        if (!spill_clear_n) begin
+            spill_valid <= 1'b0;
+            spill_data  <= '0;
+        end else if (!core_sync_rst_n) begin
             spill_valid <= 1'b0;
             spill_data  <= '0;
         end else begin

@@ -11,6 +11,7 @@ module clk_gen_tb;
     logic rclk_in = 1'b0;
     logic test_mode = 1'b0;
     logic core_sync_rst_n = 1'b0;
+    logic spill_clear_n;
     logic reset_level = 1'b0;
     logic clk_core_out;
     logic clk_d2_out;
@@ -27,6 +28,7 @@ module clk_gen_tb;
         .rclk_in        (rclk_in),
         .test_mode      (test_mode),
         .core_sync_rst_n(core_sync_rst_n),
+        .spill_clear_n  (spill_clear_n),
         .clk_core_out   (clk_core_out),
         .clk_d2_out     (clk_d2_out),
         .clk_d4_out     (clk_d4_out),
@@ -60,12 +62,42 @@ module clk_gen_tb;
         end
     end
 
+    // The spill output clear falls only with clk_d2 held low, and clk_d2
+    // never rises while it is low
+    realtime last_d2_rise = -1.0e9;
+
+    always @(posedge clk_d2_out) begin
+        last_d2_rise = $realtime;
+        if (checking && !test_mode && spill_clear_n !== 1'b1) begin
+            $display("ERROR %0t: clk_d2 rises while the spill output clear is asserted", $realtime);
+            errors++;
+        end
+    end
+
+    // Leaving test_mode in a long reset releases the clear's test override
+    // as the bypass hands clk_d2 back to the stopped divider, which is no
+    // clk_d2 edge.
+    realtime last_mode_change = -1.0e9;
+
+    always @(posedge test_mode or negedge test_mode)
+        last_mode_change = $realtime;
+
+    always @(negedge spill_clear_n) begin
+        #0.001;
+        if (checking && $realtime - last_mode_change > 4.0 * PERIOD &&
+            ($realtime - last_d2_rise < 4.0 * PERIOD || clk_d2_out !== 1'b0)) begin
+            $display("ERROR %0t: spill output clear asserted with clk_d2 not held low", $realtime);
+            errors++;
+        end
+    end
+
     // Sequence check in the middle of each clk_core cycle
     // The state is {clk_d4, clk_d2}. A running divider goes 00, 11, 10, 01.
     // With the reset seen low on five or more edges in a row it holds at 00.
     logic [1:0] state_previous;
     logic       reset_seen;
     int         low_edges = 0;
+    int         last_low = 0;
     bit         d2_rise_in_reset = 1'b1;
     bit         have_previous = 1'b0;
 
@@ -83,12 +115,17 @@ module clk_gen_tb;
         logic [1:0] expected;
         state = {clk_d4_out, clk_d2_out};
         if (have_previous) begin
+            last_low = low_edges;
             if (reset_seen) begin
                 low_edges = 0;
             end else begin
                 low_edges++;
             end
+            // Held at 00 from the fifth low edge, and for one edge more after a
+            // release, until the reset count clears.
             if (!reset_seen && low_edges >= 5 && state_previous == 2'b00) begin
+                expected = 2'b00;
+            end else if (reset_seen && last_low >= 4 && state_previous == 2'b00) begin
                 expected = 2'b00;
             end else begin
                 expected = advance(state_previous);
@@ -123,7 +160,7 @@ module clk_gen_tb;
 
     // Reset episodes at every phase of clk_d4 and for several lengths
     task automatic reset_sweep();
-        int lengths [9] = '{1, 2, 3, 4, 5, 6, 7, 8, 12};
+        int lengths [10] = '{1, 2, 3, 4, 5, 6, 7, 8, 12, 16};
         for (int phase = 0; phase < 8; phase++) begin
             foreach (lengths[i]) begin
                 wait_cycles(9 + phase);

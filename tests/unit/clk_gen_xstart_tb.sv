@@ -5,6 +5,7 @@ module clk_gen_xstart_tb;
 
     logic clk_core_in = 1'b0;
     logic core_sync_rst_n = 1'b0;
+    logic spill_clear_n;
     logic clk_core_out;
     logic clk_d2_out;
     logic clk_d4_out;
@@ -16,6 +17,7 @@ module clk_gen_xstart_tb;
         .rclk_in        (1'b0),
         .test_mode      (1'b0),
         .core_sync_rst_n(core_sync_rst_n),
+        .spill_clear_n  (spill_clear_n),
         .clk_core_out   (clk_core_out),
         .clk_d2_out     (clk_d2_out),
         .clk_d4_out     (clk_d4_out),

@@ -32,12 +32,14 @@ module spill_tb;
     logic [15:0] spill_data;
     logic        spill_valid;
     logic        spill_clk;
+    logic        spill_clear_n;
 
     clk_gen u_clkgen (
         .clk_core_in    (clk_core_pad),
         .rclk_in        (1'b0),
         .test_mode      (test_mode),
         .core_sync_rst_n(core_sync_rst_n),
+        .spill_clear_n  (spill_clear_n),
         .clk_core_out   (clk_core),
         .clk_d2_out     (clk_d2),
         .clk_d4_out     (clk_d4),
@@ -66,6 +68,7 @@ module spill_tb;
         .core_rst_n     (core_rst_n),
         .d2_rst_n       (d2_rst_n),
         .core_sync_rst_n(core_sync_rst_n),
+        .spill_clear_n  (spill_clear_n),
         .scan_en        (scan_en),
         .evict_valid    (evict_valid),
         .evict_word     (evict_word),
