@@ -262,10 +262,10 @@ CI_SYNTH  = $(CI_CHIP)/$(RESULTS)/fce_chip/base/1_2_yosys.v
 .PHONY: ci ci-bench ci-floorplan ci-early
 ci: ci-bench ci-flow ci-floorplan ci-early
 
-# Bench and mutants at both levels
+# Bench, coverage and mutants at both levels
 ci-bench:
-	$(SIGNOFF) run signoff/fce_chan.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/ci_fce_chan
-	$(SIGNOFF) run signoff/fce_chip.toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/ci_fce_chip
+	$(SIGNOFF) run signoff/fce_chan.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/ci_fce_chan
+	$(SIGNOFF) run signoff/fce_chip.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/ci_fce_chip
 
 # Floorplan and scan targets on the CI placement, and the spoiled design
 ci-floorplan: ci-flow

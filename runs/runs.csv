@@ -18,3 +18,5 @@ chan-p7,fce_chan,3_place,func,40,17650,18886,57.8,0.365,,7.304,,5.940,11.0,chan-
 chan-p7,fce_chan,3_place,shift,40,17650,18886,57.8,7.751,,,,,11.0,chan-p7.rst
 chip-p5,fce_chip,3_place,func,,,11455,82.5,-0.051,2.351,5.777,0.083,5.120,4.0,chan-p7.rst
 chip-p5,fce_chip,3_place,shift,,,11455,82.5,4.992,,,12.943,,4.0,chan-p7.rst
+chip-p6,fce_chip,3_place,func,,,11156,82.5,-0.035,2.694,5.698,-0.010,5.132,5.0,chip-p6.rst
+chip-p6,fce_chip,3_place,shift,,,11156,82.5,4.903,,,12.850,,5.0,chip-p6.rst

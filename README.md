@@ -20,7 +20,7 @@ that needs them stands open in `signoff/pending`.
 
 ## Targets and results
 
-Figures from commit 219ae51 (RTL with `PEND_DEPTH` = 40), slow corner
+Figures from commit 0959232 (RTL with `PEND_DEPTH` = 40 and the spill output clear), slow corner
 (1.08 V, 125 C) with 5% derates and 0.2 ns setup uncertainty unless stated.
 Placement figures use ideal clocks and estimated wires.
 
@@ -31,9 +31,9 @@ Placement figures use ideal clocks and estimated wires.
 | line and branch coverage | 90% | passes | `signoff run --only coverage`, both levels | met |
 | mutants | 85% of 30, 70% of 20 in control | passes, 4 survivors listed below | `signoff run --only mutants`, both levels | met |
 | partition size | 16,000 cells | 15,982 synthesized without buffers and ties, 18,886 placed | run chan-p7 | met |
-| top size | 9,000 cells (estimate) | 11,455 placed | run chip-p5 | above the estimate, below the locked ceiling |
+| top size | 9,000 cells (estimate) | 11,156 placed | run chip-p6 | above the estimate, below the locked ceiling |
 | clk_core setup at placement, fce_chan | no worse than -0.36 ns (5%) | +0.365 ns func, +7.751 ns shift | run chan-p7 | met |
-| clk_core setup at placement, fce_chip | no worse than -0.36 ns (5%) | -0.051 ns func (one endpoint), +4.992 ns shift | run chip-p5 | met |
+| setup at placement, fce_chip | no worse than -0.36 ns (5%) | clk_core -0.035 ns and spill_clk -0.010 ns func, +4.903 ns shift | run chip-p6 | met |
 | setup and hold slack at sign-off, both modes and corners | 0 | not run | no routed layout | open |
 | clock insertion, pad to any flop or SRAM | 6.0 ns | not run | no clock tree | open |
 | skew within a domain / between crossing domains | 0.8 ns / 0.5 ns | not run | no clock tree | open |
@@ -77,7 +77,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs lock, design, bench and mutants at both levels with `signoff`, takes
+It runs lock, design, bench, coverage and mutants at both levels with `signoff`, takes
 `fce_chan` through global placement with the flow's checks (each shown to fail
 on a spoiled input from `tests/cases`), holds that placement to the floorplan
 and scan targets, and runs early sign-off on both levels. Other targets:
