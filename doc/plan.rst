@@ -556,8 +556,14 @@ Without kept chains it would cost 22 cycles and the queue would fill, which
 is why the slots keep chains. Every case of the design is within the 16
 cycles that a channel's arrivals allow. The top-level bench's workload
 (bench run ``test=workload``) runs all four channels at one record per 16
-cycles and gives ``FIGURE cycles_per_record`` 12.05 for the worst channel,
-as ``busy_cycles`` over ``processed`` read from the ring.
+cycles and gives ``FIGURE cycles_per_record`` 11.50 for the worst channel,
+as ``busy_cycles`` over ``processed`` read from the ring. The same run
+measures the two streams of review row R9 on their own channels between
+two captures: the cell held in the third pool line of a full chain takes
+5.99 cycles per record and new addresses in one full bucket 7.95, and the
+run fails above 16. Records alternating between two such cells in two
+chains take about 6.0 cycles, against a bound of 8 that the kept chains
+in both slots must meet.
 
 Chip-wide spill limit
 ^^^^^^^^^^^^^^^^^^^^^
@@ -975,7 +981,7 @@ Timing budgets
      - 1.5% in the top and 1.5% in each partition, because their drops add
    * - channel throughput
      - 16 cycles per record
-     - 12.05 on the worst channel in bench run ``test=workload`` (see
+     - 11.50 on the worst channel in bench run ``test=workload`` (see
        Service and queue depth)
 
 Constraints

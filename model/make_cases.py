@@ -34,6 +34,9 @@ OP_CHECK_SUM = 0x0E
 OP_WAIT_SPILL_IDLE = 0x0F
 OP_BOUNDARY = 0x10
 OP_CAPTURE_STRESS = 0x11
+OP_SERVICE = 0x12
+OP_SAMPLE = 0x13
+OP_CHECK_SAMPLES = 0x14
 
 RING_CAPTURE = 0x01
 RING_IMAGE = 0x02
@@ -46,6 +49,7 @@ EXACT_SUBSET = 0x01
 EXACT_PREFIX = 0x02
 
 RESET_ON_SPILL = 0x01
+RESET_ON_FMT_CLK = 0x02
 
 POLL_FIRST_ZERO = 0x10
 POLL_FAST = 0x20
@@ -180,8 +184,9 @@ class Case:
         self.model.ring_reset()
         self.configs = [Config() for _ in range(4)]
 
-    def reset(self, low_ns=300, spill_beats=0, phase_ps=0):
-        flags = RESET_ON_SPILL if spill_beats else 0
+    def reset(self, low_ns=300, spill_beats=0, phase_ps=0, on_fmt_clk=False):
+        """rst_n low for low_ns, after spill_beats beats or at a fmt_clk rise, plus phase_ps."""
+        flags = (RESET_ON_SPILL if spill_beats else 0) | (RESET_ON_FMT_CLK if on_fmt_clk else 0)
         self.op(OP_RESET, flags, low_ns)
         self.word((phase_ps << 32) | spill_beats)
         self.model.core_reset()
@@ -301,6 +306,28 @@ class Case:
     def figure(self):
         self.op(OP_FIGURE)
 
+    def service(self, trigger, mark=(), check=(), bound=16.0):
+        """Capture when channel trigger[0] has completed trigger[1] records; check
+        busy_cycles over processed since the last capture of each checked channel."""
+        chan, count = trigger
+        flags = sum(1 << c for c in mark) | sum(1 << (4 + c) for c in check) | (chan << 8)
+        self.op(OP_SERVICE, flags, (int(round(bound * 100)) << 16) | count)
+
+    def records_sent(self, c):
+        chan = self.model.channels[c]
+        return chan.accepted + chan.refused + chan.optional_sent
+
+    def sample(self, c, first, last, minimum):
+        """Captures of the accepted counter between records first and last of channel c."""
+        self.op(OP_SAMPLE, c, first)
+        self.word((minimum << 16) | last)
+
+    def check_samples(self, c, first, accepted):
+        """The samples against the records after the first ones that have lines in the
+        window; accepted counts those first records."""
+        self.op(OP_CHECK_SAMPLES, c)
+        self.word((accepted << 16) | first)
+
     def end(self):
         self.op(OP_END)
 
@@ -401,7 +428,8 @@ def case_workload():
     rng = cs.rng
     seed = ref.SEED_RESET
     per_channel = 720
-    cs.summary.append("all four channels at one record per 16 clk_core cycles, 720 records each")
+    cs.summary.append("all four channels at one record per 16 clk_core cycles, 720 records each, "
+                      "then 80 on channel 3 that read two kept chains by turns")
     cs.powerup()
     cs.wait(CLEAR_NS)
     cs.mark()
@@ -481,9 +509,30 @@ def case_workload():
 
     for c in range(4):
         assert len(streams[c]) + fill_length[c] == per_channel
-    cs.beats([cs.stream(s) for s in streams])
+    cs.beats([cs.stream(s) for s in streams], background=True)
     if not cs.model.pool_empty_seen:
         raise ref.ModelError("workload: the pool never runs empty")
+
+    # R9: the streams that open channels 2 and 3, each measured alone between
+    # captures taken as its channel completes records
+    cs.service(trigger=(3, fill_length[3] + 8), mark=(2, 3))
+    cs.service(trigger=(3, fill_length[3] + 119), check=(3,), bound=16.0)
+    cs.service(trigger=(2, fill_length[2] + 259), check=(2,), bound=16.0)
+    cs.beats_wait()
+
+    # two cells held in the third pool lines of two full chains, read by turns:
+    # each walk slot keeps one of the chains, so no record reads the pool again.
+    # Such a record costs its pass through the pipeline and one WRITE_MERGE,
+    # about 6 cycles; one that reads its three pool lines again costs at least
+    # 15 more, so a mean above 8 means that a kept chain went unused.
+    chains = cs.model.channels[3].chains
+    pair = [b for b in sorted(chains) if len(chains[b]) == 4][:2]
+    cells = [chains[b][3].key() for b in pair]
+    first = cs.records_sent(3)
+    cs.beats([[], [], [], cs.stream([cs.rec(cells[i % 2]) for i in range(80)])], background=True)
+    cs.service(trigger=(3, first + 8), mark=(3,))
+    cs.service(trigger=(3, first + 78), check=(3,), bound=8.0)
+    cs.beats_wait()
 
     cs.ring(capture=True, quiet=True, configs=[Config(drain=1) for _ in range(4)], update=True,
             expect={c: {"drain_done": exact(0)} for c in range(4)})
@@ -641,8 +690,13 @@ def case_pool_spill():
     rng = cs.rng
     seed = ref.SEED_RESET
     cs.summary.append("pool filled to exactly 1,024 lines, pool-empty evictions, then every "
-                      "channel evicting at full rate until the spill FIFO is full")
+                      "channel evicting at full rate until the spill FIFO and the queues are full")
     cs.powerup()
+    cs.wait(CLEAR_NS)
+    # A pulse this short leaves the dividers running, so clk_d4 keeps its
+    # phase while the core restarts: records then reach the queue in the
+    # cycles in which the lookup pops it, which a longer reset never gives.
+    cs.reset(low_ns=29, phase_ps=21420, on_fmt_clk=True)
     cs.wait(CLEAR_NS)
     cs.mark()
 
@@ -701,16 +755,38 @@ def case_pool_spill():
     cs.check_exact()
     cs.mark()
 
-    # overload: every record evicts, so the spill port limits the whole chip
-    overload = 260
+    # overload: every record evicts, so the spill port limits the whole chip and
+    # the queues fill. Then each channel in turn pauses while the other three
+    # keep the spill port full, so its queue drops a few entries below full and
+    # climbs back, and pushes meet pops at every depth near the top.
+    steady = 520
+    cycles = 6
+    pause = 8
+    burst = 24
+    overload = steady + cycles * burst
+    first = cs.records_sent(3)
+    base = cs.model.counters(3)["accepted"]
     streams = []
     for c in range(4):
         book = cs.books[c]
         full = [b for b in chains[c] if len(chains[c][b]) == 4]
-        items = [cs.rec(book.in_bucket(seed, full[i % len(full)]), status="optional")
-                 for i in range(overload)]
+        records = [cs.rec(book.in_bucket(seed, full[i % len(full)]), status="optional")
+                   for i in range(overload)]
+        lead = steady + c * pause
+        items = records[:lead]
+        rest = records[lead:]
+        for k in range(cycles):
+            items.append(4 * pause)
+            for r in rest[k * burst:(k + 1) * burst]:
+                items.append(r)
+                if cs.rng.random() < 0.25:
+                    # an idle beat moves the records against the pops
+                    items.append(1)
         streams.append(cs.stream(items))
-    cs.beats(streams)
+    cs.beats(streams, background=True)
+    # the queues are full from about the 220th record on
+    cs.sample(3, first + 220, first + overload, minimum=20)
+    cs.beats_wait()
 
     over = {}
     for c in range(4):
@@ -728,6 +804,7 @@ def case_pool_spill():
     cs.check_ring(**{f"c{c}": over[c] for c in range(4)}, top=over["top"])
     cs.check_agg(0x5)
     cs.check_sum()
+    cs.check_samples(3, first, base)
     cs.end()
     return cs
 

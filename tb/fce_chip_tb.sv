@@ -18,6 +18,14 @@ module fce_chip_tb;
     localparam realtime DRAIN_DONE_MARGIN_NS = 65.0;
     localparam realtime CUT_WINDOW_NS = 200.0;
     localparam int MAX_PRINTED = 40;
+    localparam realtime RCLK_PERIOD_NS = 2.0 * RCLK_HALF_NS;
+    localparam realtime TRIGGER_TIMEOUT_NS = 400000.0;
+    // A sample's capture edge falls this long after the last beat of a record.
+    // The record is counted about 43 ns after that beat, and the snapshot
+    // follows the capture edge by 7 to 43 ns, so the record is in the snapshot
+    // and the next one, at least 114 ns later, is not.
+    localparam realtime SAMPLE_EARLIEST_NS = 58.0;
+    localparam realtime SAMPLE_LATEST_NS = 100.0;
 
     // Program operations: an operation word is {code[63:56], a[55:32], b[31:0]},
     // and the words it reads follow it.
@@ -39,6 +47,9 @@ module fce_chip_tb;
     localparam logic [7:0] OP_WAIT_SPILL_IDLE = 8'h0F;
     localparam logic [7:0] OP_BOUNDARY = 8'h10;
     localparam logic [7:0] OP_CAPTURE_STRESS = 8'h11;
+    localparam logic [7:0] OP_SERVICE = 8'h12;
+    localparam logic [7:0] OP_SAMPLE = 8'h13;
+    localparam logic [7:0] OP_CHECK_SAMPLES = 8'h14;
 
     // chip pins
     logic        clk_core;
@@ -181,21 +192,26 @@ module fce_chip_tb;
     logic [9:0] idle_pattern = 10'h2B5;
 
     int decode_pos [4] = '{0, 0, 0, 0};
+    logic [39:0] decode_value [4];
     int bench_frame_errors [4] = '{0, 0, 0, 0};
     realtime done_time [4][$];
     int done_edge [4][$];
+    logic [39:0] done_value [4][$];
 
     task automatic decode_beat(input int c, input int edge_index);
         if (fail_frame[c]) begin
             if (decode_pos[c] != 0)
                 bench_frame_errors[c]++;
             decode_pos[c] = 1;
+            decode_value[c] = 40'(fail_data[c]);
         end else if (decode_pos[c] != 0) begin
             decode_pos[c]++;
+            decode_value[c] = {decode_value[c][29:0], fail_data[c]};
             if (decode_pos[c] == 4) begin
                 decode_pos[c] = 0;
                 done_time[c].push_back($realtime);
                 done_edge[c].push_back(edge_index);
+                done_value[c].push_back(decode_value[c]);
             end
         end
     endtask
@@ -261,6 +277,7 @@ module fce_chip_tb;
             decode_pos[c] = 0;
             done_time[c].delete();
             done_edge[c].delete();
+            done_value[c].delete();
             bench_frame_errors[c] = 0;
             fail_frame[c] = 1'b0;
         end
@@ -374,6 +391,11 @@ module fce_chip_tb;
         if (monitors_on && (rise - spill_clk_fall > 0.0005 || rise - spill_clk_fall < -0.0005))
             fail("fmt_clk_w rises without a clk_d2 rise (spill_clk fall)");
     end
+
+    realtime rclk_rise = -1.0;
+
+    always @(posedge rclk)
+        rclk_rise = $realtime;
 
     // clk_d2 (spill_clk falling) rises only with a clk_core rise at the pad
     realtime core_rise = -1.0;
@@ -594,6 +616,9 @@ module fce_chip_tb;
             #(real'(param[63:32]) / 1000.0);
             $display("rst_n asserted %0.3f ns after a clk_d2 rise, after %0d spill beats",
                      real'(param[63:32]) / 1000.0, window_beats);
+        end else if (flags[1]) begin
+            @(posedge fmt_clk_w);
+            #(real'(param[63:32]) / 1000.0);
         end
         rst_n = 1'b0;
         flush_beats();
@@ -1057,6 +1082,153 @@ module fce_chip_tb;
         end
     endtask
 
+    // Service of a stream: busy_cycles over processed between two captures,
+    // each taken when the trigger channel has completed a given record.
+    logic [23:0] service_busy [4];
+    logic [15:0] service_processed [4];
+    bit service_marked [4] = '{0, 0, 0, 0};
+
+    task automatic wait_records(input int c, input int count);
+        realtime start = $realtime;
+        while (done_time[c].size() < count && $realtime - start < TRIGGER_TIMEOUT_NS)
+            @(posedge clk_core);
+        if (done_time[c].size() < count)
+            fail($sformatf("channel %0d completed %0d records, not %0d", c, done_time[c].size(), count));
+    endtask
+
+    task automatic op_service(input logic [23:0] a, input logic [31:0] b);
+        int bits = 0;
+        real bound;
+        bound = real'(b[31:16]) / 100.0;
+        for (int c = 0; c < 4; c++)
+            if (a[c] || a[4 + c])
+                bits = segment_base(c) + SEGMENT_BITS > bits ? segment_base(c) + SEGMENT_BITS : bits;
+        wait_records(int'(a[9:8]), int'(b[15:0]));
+        ring_capture();
+        ring_shift(without_drain(ring_image), bits);
+        for (int c = 0; c < 4; c++) begin
+            logic [103:0] s;
+            s = segment(c);
+            if (a[4 + c]) begin
+                logic [23:0] busy;
+                logic [15:0] processed;
+                busy = s[87:64] - service_busy[c];
+                processed = s[103:88] - service_processed[c];
+                if (!service_marked[c]) begin
+                    fail($sformatf("u_chan%0d: service checked without a start", c));
+                end else if (processed == 0) begin
+                    fail($sformatf("u_chan%0d processed no record up to record %0d of channel %0d",
+                                   c, b[15:0], a[9:8]));
+                end else begin
+                    $display("service of u_chan%0d up to record %0d of channel %0d: %0d records, %0.2f cycles per record, at most %0.2f",
+                             c, b[15:0], a[9:8], processed, real'(busy) / real'(processed), bound);
+                    if (real'(busy) / real'(processed) > bound)
+                        fail($sformatf("u_chan%0d took %0.2f cycles per record over %0d records, more than %0.2f",
+                                       c, real'(busy) / real'(processed), processed, bound));
+                end
+            end
+            if (a[c] || a[4 + c]) begin
+                service_busy[c] = s[87:64];
+                service_processed[c] = s[103:88];
+                service_marked[c] = 1;
+            end
+        end
+    endtask
+
+    // Samples of the accepted counter while a queue overflows. Each capture
+    // falls between two records, so the bench knows which records it counts;
+    // after the drain, the lines show which of them were stored.
+    typedef struct {
+        int          c;
+        int          records;
+        logic [15:0] accepted;
+    } sample_t;
+
+    sample_t samples[$];
+
+    task automatic op_sample(input logic [23:0] a, input logic [31:0] b);
+        logic [63:0] param;
+        logic unused;
+        realtime edge_time;
+        int c;
+        int first;
+        int last;
+        int seen;
+        int taken = 0;
+        realtime start = $realtime;
+        c = int'(a[1:0]);
+        first = int'(b[15:0]);
+        fetch(param);
+        last = int'(param[15:0]);
+        wait_records(c, first - 1);
+        seen = done_time[c].size();
+        while (seen < last && $realtime - start < TRIGGER_TIMEOUT_NS) begin
+            realtime done;
+            realtime target;
+            logic [103:0] s;
+            @(posedge clk_core);
+            if (done_time[c].size() == seen)
+                continue;
+            seen = done_time[c].size();
+            // even and odd records by turns, so a pattern of period two cannot hide
+            if (seen < first || seen % 2 != taken % 2)
+                continue;
+            done = done_time[c][seen - 1];
+            target = rclk_rise + RCLK_PERIOD_NS * $ceil((done + SAMPLE_EARLIEST_NS - rclk_rise) / RCLK_PERIOD_NS);
+            if (target > done + SAMPLE_LATEST_NS)
+                continue;
+            ring_step(1'b1, 1'b1, 1'b0, unused, edge_time);
+            ring_step(1'b0, 1'b0, 1'b0, unused, capture_time);
+            for (int i = 0; i < 5; i++)
+                ring_step(1'b0, 1'b0, 1'b0, unused, edge_time);
+            ring_known &= config_mask;
+            if (capture_time < target - 1.0 || capture_time > target + 1.0)
+                fail($sformatf("sample capture at %0.1f ns, planned for %0.1f ns", capture_time, target));
+            ring_shift(without_drain(ring_image), segment_base(c) + 36);
+            s = segment(c);
+            samples.push_back('{c, seen, s[35:20]});
+            taken++;
+            seen = done_time[c].size();
+        end
+        if (taken < int'(param[31:16]))
+            fail($sformatf("only %0d samples of channel %0d between records %0d and %0d", taken, c, first, last));
+    endtask
+
+    task automatic op_check_samples(input logic [23:0] a);
+        logic [63:0] param;
+        bit stored_key [logic [23:0]];
+        int c;
+        int first;
+        int checked = 0;
+        int mismatched = 0;
+        c = int'(a[1:0]);
+        fetch(param);
+        first = int'(param[15:0]);
+        foreach (window[i])
+            if (window[i].word[63:62] == 2'(c))
+                stored_key[window[i].word[39:16]] = 1;
+        foreach (samples[j]) begin
+            int stored = 0;
+            logic [15:0] accepted;
+            if (samples[j].c != c)
+                continue;
+            for (int i = first; i < samples[j].records; i++)
+                if (stored_key.exists(done_value[c][i][39:16]))
+                    stored++;
+            accepted = param[31:16] + 16'(stored);
+            checked++;
+            if (samples[j].accepted != accepted) begin
+                mismatched++;
+                fail($sformatf("u_chan%0d counted %0d accepted after its first %0d records, but %0d of records %0d to %0d have lines, which makes %0d",
+                               c, samples[j].accepted, samples[j].records, stored, first + 1,
+                               samples[j].records, accepted));
+            end
+        end
+        $display("u_chan%0d: %0d samples of the accepted counter against the stored records, %0d differ",
+                 c, checked, mismatched);
+        samples.delete();
+    endtask
+
     initial begin
         string path;
         logic [63:0] word;
@@ -1134,6 +1306,12 @@ module fce_chip_tb;
                     op_boundary(b);
                 OP_CAPTURE_STRESS:
                     op_capture_stress(int'(a), int'(b));
+                OP_SERVICE:
+                    op_service(a, b);
+                OP_SAMPLE:
+                    op_sample(a, b);
+                OP_CHECK_SAMPLES:
+                    op_check_samples(a);
                 default: begin
                     fail($sformatf("unknown program operation %02h at word %0d", code, pc - 1));
                     running = 0;

@@ -27,7 +27,7 @@ Placement figures use ideal clocks and estimated wires.
 | target | limit | measured | source | state |
 |---|---|---|---|---|
 | testbench, ten runs at the pins | pass | 10 of 10 pass | `signoff run --only bench`, both levels | met |
-| channel throughput | at most 16 cycles per record | 12.05 (worst channel) | bench run `test=workload` | met |
+| channel throughput | at most 16 cycles per record | 11.50 (worst channel); 5.99 and 7.95 on the two streams of review row R9 | bench run `test=workload` | met |
 | line and branch coverage | 90% | passes | `signoff run --only coverage`, both levels | met |
 | mutants | 85% of 30, 70% of 20 in control | passes, 4 survivors listed below | `signoff run --only mutants`, both levels | met |
 | partition size | 16,000 cells | 15,982 synthesized without buffers and ties, 18,886 placed | run chan-p7 | met |
@@ -43,14 +43,17 @@ Placement figures use ideal clocks and estimated wires.
 | static IR drop | 3% per rail, 1.5% per level | not run | no routed layout | open |
 | DRC and LVS | clean | not run | no GDS | open |
 
-Survivors of the mutant draw, each checked by reading the RTL:
-`u_port.lookup_rsp_valid` without its reset is loaded from a low input in
-every cycle of the reset, so the reset is not observable; `u_core_mux.select`
-inverted is equivalent, since both data inputs of that mux are one net; two
-mutants of the pool banks' round-robin arbiter change only fairness, which no
-port can show because no channel asks for a bank every cycle. The channel
-level keeps survivors in the lookup's kept-chain and drain logic (listed by
-the run) within the bars.
+Survivors of the mutant draw, each read against the RTL and the
+specification, and listed here because no test at the pins can catch them:
+
+| level | mutant | why it survives |
+|---|---|---|
+| fce_chan | slot 1 `read_addr[1]` stuck in the drain branch | the stale address goes out only with EVICT and APPEND, whose address the pool ignores |
+| fce_chan | `~slot_active[1]` stuck in the kept-chain select | equivalent: the busy-bucket check already keeps such a record out of L3 |
+| fce_chan | slot 0 `tag` stuck (control) | delays the drain's bucket walk by at most one record's time, an order the specification leaves free |
+| fce_chip | `u_port.lookup_rsp_valid` without its reset | equivalent: the register loads the pool's low `rsp_valid` on both edges before the reset releases |
+| fce_chip | `u_core_mux.select` inverted | equivalent: both data inputs of that mux are one net |
+| fce_chip | two mutants of the pool banks' round-robin arbiter | change only the order of service under contention, which the specification leaves free |
 
 ## Documents
 
