@@ -984,6 +984,48 @@ Timing budgets
      - 11.50 on the worst channel in bench run ``test=workload`` (see
        Service and queue depth)
 
+Protocol models
+---------------
+
+The overflow pool's sharing and ordering rules and the lookup pipeline
+were model-checked in Murphi before their RTL settled (``make model``,
+with the Debian package rumur, outside CI). Each model runs at the
+smallest size at which requests collide, and its first lines list what
+it leaves out.
+
+=================== ========================================== ==============
+model               size                                       result
+=================== ========================================== ==============
+pool protocol       one partition with its port against the    no error,
+                    pool, the other partitions as competing    7,253,793
+                    APPEND, FREE and EVICT traffic; two        states, 79 s
+                    buckets, two walk slots, three pool lines,
+                    chain limit 3, three credits, a spill FIFO
+                    of one entry
+lookup pipeline     three buckets over both banks, two row and no error,
+                    column values, chain limit 2, two pool     6,637,754
+                    lines, the pipeline cycle by cycle with    states, 40 s
+                    squash, forwarding and the kept chains
+lookup pipeline,    two buckets and three values, where chains no error,
+chains              fill up and rotate                         769,400
+                                                               states, 4 s
+=================== ========================================== ==============
+
+The pool model checks that a request into a full port buffer never
+happens, that responses come in request order, that every line is in
+exactly one chain, on the free list, unused or in flight, that a watched
+record is held exactly once whenever the traffic is quiet, that no chain
+exceeds its limit, and that no state is stuck. The pipeline model checks
+that a read and a write never meet in one bank, that no record compares
+against a line that an older record will still write or while a walk slot
+owns its bucket, that a record needing a slot finds one idle, that a
+slot's bucket write finds a free write cycle, that no merge is lost and
+that no state is stuck. Each check was seen to fail on a model with one
+rule changed (``make -C model variants``, nineteen variants). Neither
+model covers the drain's interleaving with later records at cycle level,
+the bucket clear or a configuration change; those are covered by the
+bench runs ``test=drain`` and ``test=reset``.
+
 Constraints
 -----------
 
