@@ -5,8 +5,9 @@ The plan was reviewed before any design work by reviewers who had no part
 in it and were given only the requirements and the plan. Each of them
 worked concrete cases through it, and every fault below was shown with
 such a case. A second reading of the plan and the requirements added
-R9 to R13, the specification work added R14 to R16, and the four-state
-reset simulation found R17. The fix of each
+R9 to R13, the specification work added R14 to R16, the four-state
+reset simulation found R17, and the protocol models found R18 to R23 in
+the specification as first written. The fix of each
 row is part of *Dezful-FCE specification*, and the last column names the
 bench run, model or check that covers it.
 
@@ -187,3 +188,51 @@ bench run, model or check that covers it.
        before the dividers restart.
      - the four-state reset simulation (``make four-state``); the clock
        generator's unit bench
+   * - R18
+     - high
+     - A bucket holds A, B is appended in pool line p, the pool runs empty and
+       C misses. Evicting the two-line chain as first written moves B into
+       the bucket line without a link and writes C into p with a link to
+       itself, so p is lost.
+     - The bucket line takes the second line with its link set to the
+       freed line, and WRITE_LINK to the old tail is sent only for chains
+       of three lines or more.
+     - the lookup pipeline model (chains run); bench run ``test=pool_spill``
+   * - R19
+     - high
+     - Slot 0 appends B after A. A record C for the bucket goes to slot 1,
+       which reads p and merges C. D goes back to slot 0, which merges from
+       its old kept copy of p, and C's merge is lost.
+     - A record goes to the idle slot that keeps its bucket's lines, so at
+       most one slot ever holds a copy of a chain.
+     - the pool protocol model; bench run ``test=hazards``
+   * - R20
+     - medium
+     - Three buckets each need a walk while the pool holds back its answers,
+       and the third record reaches L3 with both slots busy and nowhere to
+       go.
+     - A record issues only while a walk slot is idle.
+     - the lookup pipeline model; bench run ``test=hazards``
+   * - R21
+     - medium
+     - A slot's link write waits for a write cycle of its bank while hits
+       to another bucket of that bank fill every write cycle, so the first
+       bucket stays busy without bound.
+     - No record issues while a slot waits for a bucket write cycle.
+     - the lookup pipeline model; bench run ``test=hazards``
+   * - R22
+     - medium
+     - The free list is L1, L0. The stock takes L1 and the manager reads
+       L0's link. L1 is appended and freed again before the read returns,
+       and the late link would be taken as the new head's.
+     - A returning link is taken only while the line that was read is still
+       the head.
+     - the pool protocol model; bench run ``test=pool_spill``
+   * - R23
+     - medium
+     - A drain frees line a in the cycle in which another channel's APPEND
+       takes the list head h. If both act on the head, a links to h, which
+       is already allocated.
+     - APPEND takes lines only from the stock, never the head that a FREE
+       of the same cycle links behind the freed line.
+     - the pool protocol model; bench run ``test=drain``

@@ -455,7 +455,11 @@ and from the fresh counter only when the list is empty. It can move the
 list head into the stock once the head's own link is known, either from
 a FREE (which makes the freed line the head and its link the old head) or
 from a read of the head line by the free-list manager, which also reads
-the next line as soon as a link returns. An APPEND takes the first stock
+the next line as soon as a link returns. A returning link belongs to the
+line that was read. It is taken as the head's link only while that line
+is still the head, and dropped when a FREE has made another line the head
+meanwhile, because a line that left the list and came back may carry
+another link by then. An APPEND takes the first stock
 line, so one APPEND is granted per cycle for the chip and a second port
 with an APPEND waits for the next stock line. The pool's unit bench
 measured 0.997 APPEND per cycle from fresh lines and 0.500 per cycle
@@ -469,7 +473,10 @@ out at the earliest to an APPEND granted two cycles after the FREE's grant.
 ``pool_empty`` goes to every partition and is high when the stock, the
 free list and the fresh counter are all empty. It is registered from the
 allocator's next state, so it follows a grant by one cycle, and a FREE
-clears it in the next cycle. ``pool_in_use``, the number of lines handed
+clears it in the next cycle. A partition registers it once more, so for
+a cycle or two after a FREE it may still see the pool empty and evict with
+reason 1 while a line is free. That is allowed: the record is stored
+either way, and the spill line says why. ``pool_in_use``, the number of lines handed
 out and not freed, follows the grants by two cycles and is only read on
 the ring.
 
