@@ -205,21 +205,21 @@ bench run, model or check that covers it.
        its old kept copy of p, and C's merge is lost.
      - A record goes to the idle slot that keeps its bucket's lines, so at
        most one slot ever holds a copy of a chain.
-     - the pool protocol model; bench run ``test=hazards``
+     - the pool protocol model; bench runs ``test=hazards`` and ``test=drain``
    * - R20
      - medium
      - Three buckets each need a walk while the pool holds back its answers,
        and the third record reaches L3 with both slots busy and nowhere to
        go.
      - A record issues only while a walk slot is idle.
-     - the lookup pipeline model; bench run ``test=hazards``
+     - the lookup pipeline model; bench runs ``test=hazards`` and ``test=drain``
    * - R21
      - medium
      - A slot's link write waits for a write cycle of its bank while hits
        to another bucket of that bank fill every write cycle, so the first
        bucket stays busy without bound.
      - No record issues while a slot waits for a bucket write cycle.
-     - the lookup pipeline model; bench run ``test=hazards``
+     - the lookup pipeline model; bench run ``test=drain``
    * - R22
      - medium
      - The free list is L1, L0. The stock takes L1 and the manager reads
@@ -235,4 +235,4 @@ bench run, model or check that covers it.
        is already allocated.
      - APPEND takes lines only from the stock, never the head that a FREE
        of the same cycle links behind the freed line.
-     - the pool protocol model; bench run ``test=drain``
+     - the pool protocol model; bench run ``test=pool_spill``

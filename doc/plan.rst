@@ -341,7 +341,9 @@ soon as the last has passed L3, so empty buckets pass at one per four
 cycles and a drain of an empty store takes about 2,050 cycles. While one
 slot drains a chain the other can take the next bucket. Buckets therefore
 start in order and each chain leaves head first, but the lines of two
-neighbouring buckets may interleave on the spill port.
+neighbouring buckets may interleave on the spill port. A bucket line may
+leave after the bucket line of the next bucket with lines, never after
+those of two later ones (checked by the bench in every drain).
 
 Records that arrive after the command keep issuing between the drain's
 steps and go first when both wait. A later record whose bucket has not

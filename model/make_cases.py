@@ -364,7 +364,8 @@ class Case:
             c.drain = 1
         self.ring(capture=True, configs=configs, update=True, quiet=True, expect={})
         self.drain_poll(0xF, first_zero=True)
-        self.check_ring()
+        assert self.model.pool_in_use == 0
+        self.check_ring(top={"pool_in_use": exact(0)})
         self.check_exact()
         self.check_sum()
 
@@ -676,6 +677,21 @@ def case_hazards():
             burst += [cs.rec(heads[k % 4]) for k in range(8)]
             tests[c] += burst
 
+        # stale kept copy in the other slot: records of one bucket around walks of another
+        x, y = pick_buckets(rng, 2, taken[c])
+        head = book.in_bucket(seed, x)
+        y_lines = [book.in_bucket(seed, y) for _ in range(2)]
+        setups[c].append([cs.rec(head)])
+        setups[c].append([cs.rec(a) for a in y_lines])
+        second = book.in_bucket(seed, x)
+        tests[c] += [cs.rec(second), cs.rec(y_lines[1]), cs.rec(second), cs.rec(y_lines[1]),
+                     cs.rec(second), cs.rec(second), cs.rec(head)]
+
+        # no idle slot at L3: three buckets, each given a second address while every channel appends
+        xs = pick_buckets(rng, 3, taken[c])
+        setups[c].append([cs.rec(book.in_bucket(seed, b)) for b in xs])
+        tests[c] += [cs.rec(book.in_bucket(seed, b)) for b in xs]
+
     cs.beats([cs.stream(interleave(rng, s)) for s in setups])
     cs.beats([cs.stream(t) for t in tests])
     cs.drain_and_check()
@@ -741,6 +757,8 @@ def case_pool_spill():
             items.append(cs.rec(address))
             items.append(cs.rec(book.in_bucket(seed, b)))
         if c == 3:
+            # two-line chain evicted with the pool empty: A goes with reason 1, B and C
+            # stay for the final drain, and their pool line is freed once
             short = [b for b in lines if len(lines[b]) == 2][0]
             items.append(cs.rec(book.in_bucket(seed, short)))
             items.append(cs.rec(lines[short][1]))
@@ -805,8 +823,65 @@ def case_pool_spill():
     cs.check_agg(0x5)
     cs.check_sum()
     cs.check_samples(3, first, base)
+    pool_rounds(cs)
     cs.end()
     return cs
+
+
+def full_chains(cs, c, seed, count, taken, limit=4):
+    book = cs.books[c]
+    lines = {b: [book.in_bucket(seed, b) for _ in range(limit)]
+             for b in pick_buckets(cs.rng, count, taken)}
+    return lines, interleave(cs.rng, [[cs.rec(a) for a in seq] for seq in lines.values()])
+
+
+def pool_rounds(cs):
+    """Lines freed by drains and handed out again, twice to an empty pool."""
+    seed = ref.SEED_RESET
+    # a fresh start: the counters no longer hold the dropped records, and the
+    # first round takes fresh lines and freed ones by turns
+    cs.reset(low_ns=300)
+    cs.wait(CLEAR_NS)
+    for d in (0, 3):
+        cs.mark()
+        taken = [set() for _ in range(4)]
+        # 600 lines in use
+        cs.beats([cs.stream(full_chains(cs, c, seed, 50, taken[c])[1]) for c in range(4)])
+        assert cs.model.pool_in_use == 600 and cs.model.exact
+        # FREE and APPEND on the list head: channel d drains while the others
+        # append 288 lines, so the pool never holds more than 888
+        configs = [Config(drain=int(c == d)) for c in range(4)]
+        cs.ring(configs=configs, update=True)
+        cs.beats([cs.stream([] if c == d else full_chains(cs, c, seed, 32, taken[c])[1])
+                  for c in range(4)], background=True)
+        cs.drain_poll(1 << d, first_zero=True)
+        cs.beats_wait()
+        assert cs.model.pool_in_use == 738 and cs.model.exact
+        # APPEND until the pool is empty: 95 full chains and one of two lines
+        # take the last 286 lines
+        streams = []
+        short = None
+        for c in range(4):
+            count = 23 if c == 3 else 24
+            items = full_chains(cs, c, seed, count, taken[c])[1]
+            if c == 3:
+                lines, more = full_chains(cs, c, seed, 1, taken[c], limit=2)
+                short = (list(lines)[0], list(lines.values())[0])
+                items += more
+            streams.append(cs.stream(items))
+        cs.beats(streams)
+        assert cs.model.pool_in_use == ref.POOL_LINES and cs.model.exact
+        # the next miss below the limit evicts with reason 1
+        bucket, pair = short
+        cs.beats([[], [], [], cs.stream([cs.rec(cs.books[3].in_bucket(seed, bucket)),
+                                         cs.rec(pair[1])])])
+        cs.ring(capture=True, quiet=True, configs=[Config(drain=1) for _ in range(4)], update=True,
+                expect={"top": {"pool_in_use": exact(1024), "pool_empty_seen": exact(1)}})
+        cs.drain_poll(0xF, first_zero=True)
+        assert cs.model.pool_in_use == 0
+        cs.check_ring(top={"pool_in_use": exact(0)})
+        cs.check_exact()
+        cs.check_sum()
 
 
 # run 5: drain with records arriving
@@ -881,11 +956,31 @@ def case_drain():
         for _ in range(10):
             b = rng.choice(low_full)
             items.append(cs.rec(rng.choice(lines[b])))
+        # The records up to the next comment wait behind the drain of the
+        # first buckets and then issue back to back.
+        mine = set(lines)
+        # slot bucket write starved: an APPEND to x, then hits on x's bank
+        x = pick_buckets(rng, 1, mine, low=16, high=505)[0]
+        bank = pick_buckets(rng, 4, mine, bank=x >> 8, low=16, high=249)
+        bank_heads = [book.in_bucket(seed, b) for b in bank]
+        first, second = book.in_bucket(seed, x), book.in_bucket(seed, x)
+        items += [cs.rec(a) for a in bank_heads] + [cs.rec(first), cs.rec(second)]
+        items += [cs.rec(bank_heads[k % 4]) for k in range(8)] + [cs.rec(second), cs.rec(first)]
+        # stale kept copy in the other slot
+        x, y = pick_buckets(rng, 2, mine, low=16, high=505)
+        first, second = book.in_bucket(seed, x), book.in_bucket(seed, x)
+        y_lines = [book.in_bucket(seed, y) for _ in range(2)]
+        items += [cs.rec(first), cs.rec(y_lines[0]), cs.rec(y_lines[1]), cs.rec(second),
+                  cs.rec(y_lines[1]), cs.rec(second), cs.rec(second), cs.rec(first)]
+        # no idle slot at L3
+        xs = pick_buckets(rng, 3, mine, low=16, high=505)
+        items += [cs.rec(book.in_bucket(seed, b)) for b in xs]
+        items += [cs.rec(book.in_bucket(seed, b)) for b in xs]
         for b in low_short:
             address = book.in_bucket(seed, b)
             fresh.append(address)
             items.append(cs.rec(address))
-        used = set(lines)
+        used = set(mine)
         for _ in range(8):
             address = book.fresh(seed, avoid=used)
             used.add(bucket_of(seed, *address))

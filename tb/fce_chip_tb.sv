@@ -746,16 +746,21 @@ module fce_chip_tb;
     endtask
 
     int order_last [4];
+    int order_before [4];
     int order_epoch [4];
 
     task automatic order_reset();
         for (int c = 0; c < 4; c++) begin
             order_last[c] = -1;
+            order_before[c] = -1;
             order_epoch[c] = -1;
         end
     endtask
 
-    // Bucket lines of a drain leave in bucket order; pool lines may trail.
+    // Buckets are drained in increasing order, two at a time, so the lines
+    // of two neighbouring buckets may interleave: a bucket line may leave
+    // after the bucket line of the next bucket, but never after those of
+    // two later buckets. Pool lines may trail.
     task automatic order_check(input line_t line, input int bucket, input bit head);
         int c;
         c = line.word[63:62];
@@ -764,11 +769,17 @@ module fce_chip_tb;
         if (order_epoch[c] != line.epoch) begin
             order_epoch[c] = line.epoch;
             order_last[c] = -1;
+            order_before[c] = -1;
         end
-        if (bucket < order_last[c])
-            fail($sformatf("drain of channel %0d went back from bucket %0d to %0d: %s",
-                           c, order_last[c], bucket, line_text(line.word)));
-        order_last[c] = bucket;
+        if (bucket < order_before[c])
+            fail($sformatf("drain of channel %0d went back past buckets %0d and %0d to %0d: %s",
+                           c, order_before[c], order_last[c], bucket, line_text(line.word)));
+        if (bucket > order_last[c]) begin
+            order_before[c] = order_last[c];
+            order_last[c] = bucket;
+        end else if (bucket > order_before[c]) begin
+            order_before[c] = bucket;
+        end
     endtask
 
     task automatic op_check_exact(input logic [23:0] flags, input int n);
