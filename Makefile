@@ -132,6 +132,37 @@ chan-cells: chan-synth
 	$(PYTHON) $(FLOW_DIR)/tools/cell_count.py \
 	  $(CHAN_WORK)/reports/ihp-sg13g2/fce_chan/base/synth_stat.txt
 
+# Clock tree and global routing
+# The banks' clock pins go onto the register tree and clk_d4 is delayed to
+# clk_core's latency (flow/fce_chan/cts.tcl and cts_post.tcl); timing is
+# repaired after the SDC is read again against the built tree.
+CHAN_CTS_SETTINGS = CTS_CLUSTER_SIZE=8 CTS_BUF_DISTANCE=200 SKIP_CTS_REPAIR_TIMING=1 \
+                    HOLD_SLACK_MARGIN=0.05
+CHAN_CTS = $(CHAN_CTS_SETTINGS) PRE_CTS_TCL=$(FLOW_DIR)/fce_chan/cts.tcl \
+           POST_CTS_TCL=$(FLOW_DIR)/fce_chan/cts_post.tcl
+CHAN_GRT = PRE_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/fce_chan/grt.tcl
+
+.PHONY: chan-cts chan-grt chan-clock-report
+chan-cts: chan-place
+	$(STAGE) --stamp $(CHAN_STAMPS)/cts --stage "clock tree" --after $(CHAN_STAMPS)/place \
+	  --inputs $(CHAN_SCRIPTS) --settings $(CHAN_SETTINGS) --values "$(CHAN_CTS_SETTINGS)" \
+	  --outputs $(CHAN_RESULTS)/4_cts.odb -- \
+	  $(CHAN_ORFS) $(CHAN_CTS) do-cts
+
+chan-grt: chan-cts
+	$(STAGE) --stamp $(CHAN_STAMPS)/grt --stage routing --after $(CHAN_STAMPS)/cts \
+	  --inputs $(CHAN_SCRIPTS) --settings $(CHAN_SETTINGS) --values "$(CHAN_CTS_SETTINGS)" \
+	  --outputs $(CHAN_RESULTS)/5_1_grt.odb -- \
+	  $(CHAN_ORFS) $(CHAN_CTS_SETTINGS) $(CHAN_GRT) do-grt
+
+# Insertion delay and skew of each clock, slow corner alone
+CLOCK_STAGE ?= 4_cts
+chan-clock-report:
+	$(CHAN_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/tools/clock_report.tcl \
+	  RUN_LOG_NAME_STEM=clock_report_$(CLOCK_STAGE) CORNERS=slow \
+	  CLOCK_ODB=$(CLOCK_STAGE).odb CLOCK_SDC=$(CHAN_SDC) $(CHAN_GRT) \
+	  CLOCK_REPORT=$(CHAN_WORK)/reports/clock_$(CLOCK_STAGE).txt
+
 # ---------------------------------------------------------------------------
 # fce_chip
 # ---------------------------------------------------------------------------

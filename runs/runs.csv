@@ -20,3 +20,6 @@ chip-p5,fce_chip,3_place,func,,,11455,82.5,-0.051,2.351,5.777,0.083,5.120,4.0,ch
 chip-p5,fce_chip,3_place,shift,,,11455,82.5,4.992,,,12.943,,4.0,chan-p7.rst
 chip-p6,fce_chip,3_place,func,,,11156,82.5,-0.035,2.694,5.698,-0.010,5.132,5.0,chip-p6.rst
 chip-p6,fce_chip,3_place,shift,,,11156,82.5,4.903,,,12.850,,5.0,chip-p6.rst
+chan-c1,fce_chan,4_cts,func,40,17650,20349,63.6,0.057,,7.094,,5.924,2.1,chan-c2.rst
+chan-c2,fce_chan,4_cts,func,40,17650,20808,63.3,0.176,,7.134,,5.923,2.2,chan-c2.rst
+chan-c2,fce_chan,5_1_grt,func,40,17650,20844,63.4,0.047,,7.113,,5.856,3.6,chan-c2.rst
