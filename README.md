@@ -13,9 +13,10 @@ unit, the clock generator and the pad ring.
 ![fce_chan placed, run chan-p7](runs/chan-p7.png)
 
 The design is **not signed off**. This checkout holds the specification, the
-RTL, the testbench, the constraints of both modes and the flow through
-placement of both levels at the real clock. Clock trees, scan chain
-stitching, routing, GDS and the full sign-off run come next, and every check
+RTL, the testbench, the constraints of both modes, the flow through
+placement of both levels at the real clock, and a first clock tree and
+global route of the partition. The top's clock tree, scan chain stitching,
+detailed routing, GDS and the full sign-off run come next, and every check
 that needs them stands open in `signoff/pending`.
 
 ## Targets and results
@@ -35,8 +36,8 @@ Placement figures use ideal clocks and estimated wires.
 | clk_core setup at placement, fce_chan | no worse than -0.36 ns (5%) | +0.365 ns func, +7.751 ns shift | run chan-p7 | met |
 | setup at placement, fce_chip | no worse than -0.36 ns (5%) | clk_core -0.035 ns and spill_clk -0.010 ns func, +4.903 ns shift | run chip-p6 | met |
 | setup and hold slack at sign-off, both modes and corners | 0 | not run | no routed layout | open |
-| clock insertion, pad to any flop or SRAM | 6.0 ns | not run | no clock tree | open |
-| skew within a domain / between crossing domains | 0.8 ns / 0.5 ns | not run | no clock tree | open |
+| clock insertion, pad to any flop or SRAM | 6.0 ns (1.6 ns planned inside a partition) | inside fce_chan 1.69 ns at most from its clock port; pad to flop not run | run chan-c2 (global route) | open: 0.09 ns over the partition's share, top tree not built |
+| skew within a domain / between crossing domains | 0.8 ns / 0.5 ns | fce_chan: clk_core 0.21 ns, clk_d4 0.03 ns, clk_d4 to clk_core pairs 0.16 ns; top not run | run chan-c2 (global route) | open until the top's tree and both modes |
 | partition utilization at RTL freeze | 52% | 57.8% of a 960 um square | run chan-p7 | open (outline not fixed) |
 | channels between partitions | at most 50 um | 50 um | floorplan, `make check-floorplan` | met |
 | routing layers | Metal1 to Metal5 in the partition, to TopMetal1 at the top | set in the flow and checked | `make check-floorplan` | met |
@@ -90,6 +91,8 @@ and scan targets, and runs early sign-off on both levels. Other targets:
 | `make chan-place`, `make chip-place` | synthesis, floorplan and placement of a level |
 | `make chan-report`, `make chip-report` | timing per mode and the layout picture |
 | `make chan-cells` | cell counts of the partition's synthesis |
+| `make chan-cts`, `make chan-grt` | clock tree and global route of the partition |
+| `make chan-clock-report` | insertion delay and skew per clock of the partition (CLOCK_STAGE=4_cts or 5_1_grt) |
 | `make check-floorplan` | floorplan and scan targets on both placed levels |
 | `make units` | the unit benches of the RTL units |
 | `make model` | the Murphi models and the check that the bench's cases match the reference model |
