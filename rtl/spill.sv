@@ -259,28 +259,29 @@ module spill (
     end
 
     // Lines per port, from grant to fourth beat
+    // The grant is registered before it is counted, which takes the pool's
+    // EVICT arbitration off the count's adder. A line cannot leave in the
+    // cycle after its grant, so busy stays exactly as if counted at once.
     for (genvar p = 0; p < 4; p++) begin : g_port
         logic       count_up;
         logic       count_down;
         logic [8:0] line_count;
-        logic [8:0] count_next;
-        logic       busy;
+        logic       granted;
 
         assign count_up   = accept & (evict_word[63:62] == 2'(p));
         assign count_down = done_event[p];
-        assign count_next = line_count + {8'd0, count_up} - {8'd0, count_down};
 
         always_ff @(posedge clk_core or negedge core_rst_n) begin
             if (!core_rst_n) begin
+                granted    <= 1'b0;
                 line_count <= '0;
-                busy       <= 1'b0;
             end else begin
-                line_count <= count_next;
-                busy       <= count_next != 9'd0;
+                granted    <= count_up;
+                line_count <= line_count + {8'd0, granted} - {8'd0, count_down};
             end
         end
 
-        assign spill_busy[p] = busy;
+        assign spill_busy[p] = granted | (line_count != 9'd0);
     end
 
 endmodule
