@@ -50,7 +50,15 @@ CHAN_STAMPS   = $(CHAN_WORK)/stamps
 CHAN_SETTINGS = $(FLOW_DIR)/common.mk $(FLOW_DIR)/fce_chan/config.mk $(FLOW_DIR)/fce_chan/files.mk
 CHAN_ORFS     = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/fce_chan/config.mk WORK_HOME=$(CHAN_WORK) \
                 CHAN_SDC=$(CHAN_SDC)
-CHAN_SCRIPTS  = $(LIB_SCRIPTS) $(wildcard $(FLOW_DIR)/fce_chan/*.tcl)
+# Hook scripts by the stage that first reads them
+FLOORPLAN_LIB = $(addprefix $(FLOW_DIR)/lib/,floorplan.tcl keep.tcl keep_pads.tcl rows.tcl scan.tcl \
+                  scan_ports.tcl tracks.tcl fastroute.tcl)
+PLACE_LIB     = $(addprefix $(FLOW_DIR)/lib/,global_place_post.tcl scan_stitch.tcl ties.tcl \
+                  place_repair.tcl)
+CTS_LIB       = $(addprefix $(FLOW_DIR)/lib/,cts_pre.tcl cts_leaves.tcl scan_free.tcl)
+GRT_LIB       = $(FLOW_DIR)/lib/grt_layers.tcl
+ROUTE_LIB     = $(FLOW_DIR)/lib/drt_pre.tcl
+CHAN_FLOORPLAN_SCRIPTS = $(FLOORPLAN_LIB) $(addprefix $(FLOW_DIR)/fce_chan/,floorplan.tcl pins.tcl pdn.tcl)
 
 .PHONY: chan-synth chan-floorplan chan-gp chan-place chan-abstract chan-cells chan-flow-checks \
         chan-report
@@ -63,20 +71,20 @@ chan-synth:
 
 chan-floorplan: chan-synth
 	$(STAGE) --stamp $(CHAN_STAMPS)/floorplan --stage floorplan --after $(CHAN_STAMPS)/synth \
-	  --inputs $(CHAN_SCRIPTS) --settings $(CHAN_SETTINGS) \
+	  --inputs $(CHAN_FLOORPLAN_SCRIPTS) --settings $(CHAN_SETTINGS) \
 	  --outputs $(CHAN_RESULTS)/2_floorplan.odb -- \
 	  $(CHAN_ORFS) do-floorplan
 
 chan-place: chan-floorplan
 	$(STAGE) --stamp $(CHAN_STAMPS)/place --stage placement --after $(CHAN_STAMPS)/floorplan \
-	  --inputs $(CHAN_SCRIPTS) --settings $(CHAN_SETTINGS) \
+	  --inputs $(PLACE_LIB) --settings $(CHAN_SETTINGS) \
 	  --outputs $(CHAN_RESULTS)/3_place.odb -- \
 	  $(CHAN_ORFS) do-place
 
 # Through global placement only, for the flow checks
 chan-gp: chan-floorplan
 	$(STAGE) --stamp $(CHAN_STAMPS)/gp --stage placement --after $(CHAN_STAMPS)/floorplan \
-	  --inputs $(CHAN_SCRIPTS) --settings $(CHAN_SETTINGS) \
+	  --inputs $(PLACE_LIB) --settings $(CHAN_SETTINGS) \
 	  --values "$(GPL_TIMING_DRIVEN) $(GPL_ROUTABILITY_DRIVEN)" \
 	  --outputs $(CHAN_RESULTS)/3_3_place_gp.odb -- \
 	  $(CHAN_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -108,12 +116,15 @@ chan-report:
 	  --png $(CHAN_WORK)/$(REPORT_STAGE).png
 
 # Views for the top: LEF and one Liberty file per corner, each written in a
-# session of its own. ABSTRACT_STAGE picks the database (placement for now).
+# session of its own, from the final database and its extracted parasitics.
+# ABSTRACT_STAGE and ABSTRACT_SPEF= give views of an earlier stage.
 CHAN_VIEWS     = $(CHAN_WORK)/views
-ABSTRACT_STAGE ?= 3_place
-chan-abstract: chan-place
-	$(STAGE) --stamp $(CHAN_STAMPS)/abstract --stage abstract --after $(CHAN_STAMPS)/place \
-	  --inputs $(FLOW_DIR)/tools/abstract.tcl --settings $(CHAN_SETTINGS) --values $(ABSTRACT_STAGE) \
+ABSTRACT_STAGE ?= 6_final
+ABSTRACT_SPEF  ?= 6_final.spef
+chan-abstract: chan-final
+	$(STAGE) --stamp $(CHAN_STAMPS)/abstract --stage abstract --after $(CHAN_STAMPS)/final \
+	  --inputs $(FLOW_DIR)/tools/abstract.tcl --settings $(CHAN_SETTINGS) \
+	  --values "$(ABSTRACT_STAGE) $(ABSTRACT_SPEF)" \
 	  --outputs $(CHAN_VIEWS)/fce_chan.lef $(CHAN_VIEWS)/fce_chan_slow.lib $(CHAN_VIEWS)/fce_chan_fast.lib -- \
 	  $(MAKE) --no-print-directory chan-views
 
@@ -124,6 +135,7 @@ chan-views:
 	for corner in slow typ fast; do \
 	  $(CHAN_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/tools/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
 	    CORNERS=$$corner ABSTRACT_ODB=$(ABSTRACT_STAGE).odb ABSTRACT_DIR=$(CHAN_VIEWS) \
+	    ABSTRACT_SPEF=$(ABSTRACT_SPEF) \
 	    ABSTRACT_VIEW=$$corner || exit 1; \
 	done
 
@@ -138,22 +150,49 @@ chan-cells: chan-synth
 # repaired after the SDC is read again against the built tree.
 CHAN_CTS_SETTINGS = CTS_CLUSTER_SIZE=8 CTS_BUF_DISTANCE=200 SKIP_CTS_REPAIR_TIMING=1 \
                     HOLD_SLACK_MARGIN=0.05
-CHAN_CTS = $(CHAN_CTS_SETTINGS) PRE_CTS_TCL=$(FLOW_DIR)/fce_chan/cts.tcl \
+CHAN_CTS = $(CHAN_CTS_SETTINGS) PRE_CTS_TCL=$(FLOW_DIR)/lib/cts_pre.tcl \
            POST_CTS_TCL=$(FLOW_DIR)/fce_chan/cts_post.tcl
 CHAN_GRT = PRE_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/fce_chan/grt.tcl
 
 .PHONY: chan-cts chan-grt chan-clock-report
 chan-cts: chan-place
 	$(STAGE) --stamp $(CHAN_STAMPS)/cts --stage "clock tree" --after $(CHAN_STAMPS)/place \
-	  --inputs $(CHAN_SCRIPTS) --settings $(CHAN_SETTINGS) --values "$(CHAN_CTS_SETTINGS)" \
+	  --inputs $(CTS_LIB) $(FLOW_DIR)/fce_chan/cts_post.tcl $(CHAN_SDC) --settings $(CHAN_SETTINGS) \
+	  --values "$(CHAN_CTS_SETTINGS)" \
 	  --outputs $(CHAN_RESULTS)/4_cts.odb -- \
 	  $(CHAN_ORFS) $(CHAN_CTS) do-cts
 
 chan-grt: chan-cts
 	$(STAGE) --stamp $(CHAN_STAMPS)/grt --stage routing --after $(CHAN_STAMPS)/cts \
-	  --inputs $(CHAN_SCRIPTS) --settings $(CHAN_SETTINGS) --values "$(CHAN_CTS_SETTINGS)" \
+	  --inputs $(GRT_LIB) $(FLOW_DIR)/fce_chan/grt.tcl --settings $(CHAN_SETTINGS) \
+	  --values "$(CHAN_CTS_SETTINGS)" \
 	  --outputs $(CHAN_RESULTS)/5_1_grt.odb -- \
 	  $(CHAN_ORFS) $(CHAN_CTS_SETTINGS) $(CHAN_GRT) do-grt
+
+# Detailed routing, fill and the final database
+# Fillers go in before detailed routing (flow/lib/drt_pre.tcl). The final
+# report extracts the routed database into 6_final.spef.
+ROUTE_SETTINGS = PRE_DETAIL_ROUTE_TCL=$(FLOW_DIR)/lib/drt_pre.tcl SKIP_REPORT_METRICS=1
+CHAN_ROUTE = $(CHAN_CTS_SETTINGS) $(CHAN_GRT) $(ROUTE_SETTINGS)
+
+.PHONY: chan-route chan-final chan-gds
+chan-route: chan-grt
+	$(STAGE) --stamp $(CHAN_STAMPS)/route --stage routing --after $(CHAN_STAMPS)/grt \
+	  --inputs $(ROUTE_LIB) --settings $(CHAN_SETTINGS) --values "$(CHAN_ROUTE)" \
+	  --outputs $(CHAN_RESULTS)/5_2_route.odb -- \
+	  $(CHAN_ORFS) $(CHAN_ROUTE) do-5_2_route
+
+chan-final: chan-route
+	$(STAGE) --stamp $(CHAN_STAMPS)/final --stage routing --after $(CHAN_STAMPS)/route \
+	  --settings $(CHAN_SETTINGS) --values "$(CHAN_ROUTE)" \
+	  --outputs $(CHAN_RESULTS)/6_final.odb $(CHAN_RESULTS)/6_final.v $(CHAN_RESULTS)/6_final.spef -- \
+	  $(CHAN_ORFS) $(CHAN_ROUTE) do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+
+chan-gds: chan-final
+	$(STAGE) --stamp $(CHAN_STAMPS)/gds --stage routing --after $(CHAN_STAMPS)/final \
+	  --settings $(CHAN_SETTINGS) \
+	  --outputs $(CHAN_RESULTS)/6_final.gds -- \
+	  $(CHAN_ORFS) do-gds
 
 # Insertion delay and skew of each clock, slow corner alone
 CLOCK_STAGE ?= 4_cts
@@ -174,8 +213,9 @@ CHIP_RESULTS  = $(CHIP_WORK)/$(RESULTS)/fce_chip/base
 CHIP_STAMPS   = $(CHIP_WORK)/stamps
 CHIP_SETTINGS = $(FLOW_DIR)/common.mk $(FLOW_DIR)/fce_chip/config.mk $(FLOW_DIR)/fce_chip/files.mk
 CHIP_ORFS     = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/fce_chip/config.mk WORK_HOME=$(CHIP_WORK) \
-                CHIP_SDC=$(CHIP_SDC) CHAN_VIEWS=$(CHAN_VIEWS)
-CHIP_SCRIPTS  = $(LIB_SCRIPTS) $(wildcard $(FLOW_DIR)/fce_chip/*.tcl)
+                CHIP_SDC=$(CHIP_SDC) CHAN_VIEWS=$(CHAN_VIEWS) CHAN_GDS=$(CHAN_RESULTS)/6_final.gds
+CHIP_FLOORPLAN_SCRIPTS = $(FLOORPLAN_LIB) \
+                         $(addprefix $(FLOW_DIR)/fce_chip/,floorplan.tcl pads.tcl pdn.tcl pdn_release.tcl)
 CHIP_VIEWS    = $(CHAN_VIEWS)/fce_chan.lef $(CHAN_VIEWS)/fce_chan_slow.lib $(CHAN_VIEWS)/fce_chan_fast.lib
 
 # CHIP_NEEDS= runs the top on the fce_chan views as they stand, without
@@ -186,22 +226,65 @@ CHIP_NEEDS ?= chan-abstract
 chip-synth: $(CHIP_NEEDS)
 	@mkdir -p $(CHIP_STAMPS)
 	$(STAGE) --stamp $(CHIP_STAMPS)/synth --stage synthesis --tools yosys openroad \
-	  --inputs $(CHIP_RTL) $(CHIP_SDC) $(PROJECT_DIR)/rtl/fce_chan.sv $(TOOL_INPUTS) \
+	  --inputs $(CHIP_RTL) $(CHIP_SDC) $(PROJECT_DIR)/rtl/fce_chan.sv $(FLOW_DIR)/lib/keep_pads.tcl \
+	    $(TOOL_INPUTS) \
 	  --settings $(CHIP_SETTINGS) \
 	  --outputs $(CHIP_RESULTS)/1_synth.odb -- \
 	  $(CHIP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
 chip-floorplan: chip-synth
 	$(STAGE) --stamp $(CHIP_STAMPS)/floorplan --stage floorplan --after $(CHIP_STAMPS)/synth \
-	  --inputs $(CHIP_SCRIPTS) $(CHIP_VIEWS) --settings $(CHIP_SETTINGS) \
+	  --inputs $(CHIP_FLOORPLAN_SCRIPTS) $(CHIP_VIEWS) --settings $(CHIP_SETTINGS) \
 	  --outputs $(CHIP_RESULTS)/2_floorplan.odb -- \
 	  $(CHIP_ORFS) do-floorplan
 
 chip-place: chip-floorplan
 	$(STAGE) --stamp $(CHIP_STAMPS)/place --stage placement --after $(CHIP_STAMPS)/floorplan \
-	  --inputs $(CHIP_SCRIPTS) --settings $(CHIP_SETTINGS) \
+	  --inputs $(PLACE_LIB) $(FLOW_DIR)/fce_chip/global_place_post.tcl --settings $(CHIP_SETTINGS) \
 	  --outputs $(CHIP_RESULTS)/3_place.odb -- \
 	  $(CHIP_ORFS) do-place
+
+# Clock tree, routing and GDS of the top
+CHIP_CTS_SETTINGS = CTS_CLUSTER_SIZE=8 CTS_BUF_DISTANCE=200 SKIP_CTS_REPAIR_TIMING=1 \
+                    HOLD_SLACK_MARGIN=0.05
+CHIP_CTS   = $(CHIP_CTS_SETTINGS) PRE_CTS_TCL=$(FLOW_DIR)/fce_chip/cts_pre.tcl \
+             POST_CTS_TCL=$(FLOW_DIR)/fce_chip/cts_post.tcl
+CHIP_GRT   = PRE_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/fce_chip/grt.tcl
+CHIP_ROUTE = $(CHIP_CTS_SETTINGS) $(CHIP_GRT) $(ROUTE_SETTINGS)
+
+.PHONY: chip-cts chip-grt chip-route chip-final chip-gds
+chip-cts: chip-place
+	$(STAGE) --stamp $(CHIP_STAMPS)/cts --stage "clock tree" --after $(CHIP_STAMPS)/place \
+	  --inputs $(CTS_LIB) $(FLOW_DIR)/fce_chip/cts_pre.tcl $(FLOW_DIR)/fce_chip/cts_post.tcl $(CHIP_SDC) \
+	  --settings $(CHIP_SETTINGS) \
+	  --values "$(CHIP_CTS_SETTINGS)" \
+	  --outputs $(CHIP_RESULTS)/4_cts.odb -- \
+	  $(CHIP_ORFS) $(CHIP_CTS) do-cts
+
+chip-grt: chip-cts
+	$(STAGE) --stamp $(CHIP_STAMPS)/grt --stage routing --after $(CHIP_STAMPS)/cts \
+	  --inputs $(GRT_LIB) $(FLOW_DIR)/fce_chip/grt.tcl --settings $(CHIP_SETTINGS) \
+	  --values "$(CHIP_CTS_SETTINGS)" \
+	  --outputs $(CHIP_RESULTS)/5_1_grt.odb -- \
+	  $(CHIP_ORFS) $(CHIP_CTS_SETTINGS) $(CHIP_GRT) do-grt
+
+chip-route: chip-grt
+	$(STAGE) --stamp $(CHIP_STAMPS)/route --stage routing --after $(CHIP_STAMPS)/grt \
+	  --inputs $(ROUTE_LIB) --settings $(CHIP_SETTINGS) --values "$(CHIP_ROUTE)" \
+	  --outputs $(CHIP_RESULTS)/5_2_route.odb -- \
+	  $(CHIP_ORFS) $(CHIP_ROUTE) do-5_2_route
+
+chip-final: chip-route
+	$(STAGE) --stamp $(CHIP_STAMPS)/final --stage routing --after $(CHIP_STAMPS)/route \
+	  --settings $(CHIP_SETTINGS) --values "$(CHIP_ROUTE)" \
+	  --outputs $(CHIP_RESULTS)/6_final.odb $(CHIP_RESULTS)/6_final.v $(CHIP_RESULTS)/6_final.spef -- \
+	  $(CHIP_ORFS) $(CHIP_ROUTE) do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+
+chip-gds: chip-final chan-gds
+	$(STAGE) --stamp $(CHIP_STAMPS)/gds --stage routing --after $(CHIP_STAMPS)/final \
+	  --inputs $(CHAN_RESULTS)/6_final.gds --settings $(CHIP_SETTINGS) \
+	  --outputs $(CHIP_RESULTS)/6_final.gds -- \
+	  $(CHIP_ORFS) do-gds
 
 # Reports and checks of the top read its results as they stand.
 chip-flow-checks:
@@ -319,7 +402,7 @@ check-floorplan-run:
 # synthesized netlist with the partition's views from that placement
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/fce_chan.toml --early $(CI_GP_ODB) --out $(BUILD)/signoff/ci_fce_chan_early
-	$(MAKE) --no-print-directory chan-views CHAN_WORK=$(CI_WORK) ABSTRACT_STAGE=3_3_place_gp
+	$(MAKE) --no-print-directory chan-views CHAN_WORK=$(CI_WORK) ABSTRACT_STAGE=3_3_place_gp ABSTRACT_SPEF=
 	$(MAKE) --no-print-directory chip-synth CHIP_NEEDS= CHIP_WORK=$(CI_CHIP) CHAN_VIEWS=$(CI_VIEWS)
 	$(SIGNOFF) run signoff/fce_chip.toml --early $(CI_SYNTH) -D chan_views=$(CI_VIEWS) \
 	  --out $(BUILD)/signoff/ci_fce_chip_early

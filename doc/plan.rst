@@ -907,32 +907,36 @@ RM_IHPSG13_2P_256x32 (spill FIFO)         702.83 x 136.97 um, 96,267    kit LEF
 partition cells                           15,982 synthesized without    run chan-p7
                                           buffers and ties, 18,886
                                           placed
-partition cells and banks                 about 533,000 um2 (58% of     run chan-p7
-                                          960.48 x 960.12 um)
+partition cells and banks                 533,118 um2 (52.0% of the     run chan-p7 and the
+                                          frozen outline)               frozen outline
 of which the two banks                    186,361 um2                   kit LEF
-partition outline at 52%                  about 1,025,000 um2, 1,013    derived
-                                          um square
+partition outline at 52%                  1,012.80 x 1,013.04 um,       derived
+                                          1,026,007 um2
 top SRAMs (four pool banks, two spill)    565,255 um2                   kit LEF
 top cells                                 about 9,000                   estimate
 ========================================= ============================= ====================
 
-The present partition outline, 960.48 by 960.12 um, was sized from the
-first estimate of 16,000 cells (about 290,000 um2 with 15% scan
-flip-flops) and the two banks at 52%. Run chan-p7 placed the partition at
-58% of it, so at the present placed area the 52% outline is about 1,013 um
-square. The outline is fixed at RTL freeze from the placed area at that
-time, and the array, core and die follow from it.
+The partition outline was first sized from the estimate of 16,000 cells
+(about 290,000 um2 with 15% scan flip-flops) and the two banks at 52%,
+which gave 960.48 by 960.12 um. Run chan-p7 placed the partition at 58% of
+that square. At RTL freeze the outline is fixed from the placed area of
+run chan-p7 (346,757 um2 of cells and 186,361 um2 of banks), whose RTL is
+the frozen one apart from the spill unit at the top. At 52% that area
+needs a square of 1,012.5 um, rounded up to whole sites and rows: 2,110
+sites of 0.48 um by 268 rows of 3.78 um, or 1,012.80 by 1,013.04 um. The
+array, core and die follow from it.
 
-================ ======================= =======================
-                 present (960 um)        with a 1,013 um partition
-================ ======================= =======================
-array            1,971 x 1,970 um        2,076 x 2,076 um
+================ ======================= ===========================
+                 first plan (960 um)     frozen (1,012.80 um)
+================ ======================= ===========================
+array            1,971 x 1,970 um        2,075.6 x 2,076.1 um
 top strip        630 um                  630 um
-core             2,050 x 2,640 um        about 2,156 x 2,746 um
-die              2,750 x 3,340 um        about 2,856 x 3,446 um
+core             2,050 x 2,640 um        2,156 x 2,746 um
+die              2,750 x 3,340 um        2,856 x 3,446 um,
+                                         9,841,776 um2
 north, south     26 slots                27 slots
 pad slots
-================ ======================= =======================
+================ ======================= ===========================
 
 The core is the array plus 40 um margins on the west, east and south and
 the top strip on the north. The strip is 2,050 by 630 um, about

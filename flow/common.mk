@@ -39,5 +39,5 @@ export PRE_FLOORPLAN_TCL  = $(LIB_DIR)/keep.tcl
 export POST_FLOORPLAN_TCL = $(LIB_DIR)/scan.tcl
 
 # placement
-export POST_GLOBAL_PLACE_TCL = $(LIB_DIR)/ties.tcl
+export POST_GLOBAL_PLACE_TCL = $(LIB_DIR)/global_place_post.tcl
 export POST_RESIZE_TCL       = $(LIB_DIR)/place_repair.tcl

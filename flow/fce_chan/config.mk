@@ -17,10 +17,11 @@ export SYNTH_MINIMUM_KEEP_SIZE = 2000
 export ABC_CLOCK_PERIOD_IN_PS  = 7140
 
 # floorplan
-# A square of 2,001 sites by 254 rows, with the core on the die edge so
-# that the banks sit flush with the corners.
-export DIE_AREA            = 0 0 960.48 960.12
-export CORE_AREA           = 0 0 960.48 960.12
+# A square of 2,110 sites by 268 rows, with the core on the die edge so
+# that the banks sit flush with the corners. The side gives 52% utilization
+# for the placed cells and banks of run chan-p7 (533,118 um2).
+export DIE_AREA            = 0 0 1012.80 1013.04
+export CORE_AREA           = 0 0 1012.80 1013.04
 export SRAM_HALO           = 20
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/fce_chan/floorplan.tcl
 export IO_CONSTRAINTS      = $(FLOW_DIR)/fce_chan/pins.tcl
@@ -30,3 +31,4 @@ export MAX_ROUTING_LAYER   = Metal5
 
 # placement
 export PLACE_DENSITY = 0.60
+export SCAN_PORTS    = scan_in scan_out

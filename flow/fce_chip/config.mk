@@ -4,7 +4,8 @@ export DESIGN_NICKNAME = fce_chip
 include $(FLOW_DIR)/common.mk
 include $(FLOW_DIR)/fce_chip/files.mk
 
-# fce_chan views come from CHAN_VIEWS, written by the partition's run
+# fce_chan views and GDS come from CHAN_VIEWS and CHAN_GDS, written by the
+# partition's run
 IO_DIR = $(KIT_DIR)/sg13g2_io
 export EXTRA_SLOW_LIBS = $(IO_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $(CHAN_VIEWS)/fce_chan_slow.lib
 export EXTRA_FAST_LIBS = $(IO_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib $(CHAN_VIEWS)/fce_chan_fast.lib
@@ -15,7 +16,7 @@ export SDC_FILE        = $(CHIP_SDC)
 export FLOW_SDC        = $(CHIP_SDC)
 export ADDITIONAL_LEFS = $(SRAM_LEFS) $(CHAN_VIEWS)/fce_chan.lef
 export ADDITIONAL_LIBS = $(SRAM_SLOW) $(CHAN_VIEWS)/fce_chan_slow.lib
-export ADDITIONAL_GDS  = $(SRAM_GDS)
+export ADDITIONAL_GDS  = $(SRAM_GDS) $(CHAN_GDS)
 
 # synthesis
 export SYNTH_HDL_FRONTEND      = slang
@@ -25,8 +26,8 @@ export SYNTH_CANONICALIZE_TCL  = $(LIB_DIR)/keep_pads.tcl
 
 # floorplan
 # The pad ring takes 350 um on each side of the core.
-export DIE_AREA            = 0 0 2750 3340
-export CORE_AREA           = 350 350 2400 2990
+export DIE_AREA            = 0 0 2856 3446
+export CORE_AREA           = 350 350 2506 3096
 export FOOTPRINT_TCL       = $(FLOW_DIR)/fce_chip/pads.tcl
 export SRAM_HALO           = 20
 export BLOCK_HALO          = 5
@@ -43,3 +44,5 @@ export DONT_BUFFER_PORTS   = 1
 # it, and repair after placement sizes and buffers as usual.
 export PLACE_DENSITY     = 0.60
 export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/fce_chip/global_place_post.tcl
+export SCAN_PORTS        = scan_in[4] scan_out[4] scan_in[5] scan_out[5]

@@ -3,11 +3,14 @@
 # this kit.
 scan_replace
 
-# Until the chains are stitched, each scan flop's SCE is on the scan_en port
-# and its SCD takes its own Q. Every pin is then loaded and timed much as in
-# a chain, and no scan pin is left as an unconstrained endpoint.
+source $::env(LIB_DIR)/scan_ports.tcl
+
+# Until the chains are stitched after global placement (scan_stitch.tcl),
+# each scan flop's SCE is on the scan enable and its SCD takes its own Q.
+# Every pin is then loaded and timed much as in a chain, and no scan pin is
+# left as an unconstrained endpoint.
 set block [ord::get_db_block]
-set enable [[$block findBTerm scan_en] getNet]
+set enable [scan_core_net scan_en input]
 set count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

@@ -40,10 +40,19 @@ if { $view == "lef" } {
   puts -nonewline $handle [join $kept "\n"]
   close $handle
 } else {
-  # Views leave out the driving cells (see the constraints).
+  # Views leave out the driving cells (see the constraints). A routed
+  # database brings its extracted parasitics and its built clock tree.
   set ::hand_off_views 1
+  set spef [expr { [info exists ::env(ABSTRACT_SPEF)] ? $::env(ABSTRACT_SPEF) : "" }]
+  if { $spef ne "" } {
+    set ::clock_tree_built 1
+  }
   read_sdc $::env(FLOW_SDC)
-  estimate_parasitics -placement
+  if { $spef ne "" } {
+    read_spef $::env(RESULTS_DIR)/$spef
+  } else {
+    estimate_parasitics -placement
+  }
   set_clock_latency -source 0 [all_clocks]
   write_timing_model -library_name ${name}_$view -scene $view $::env(ABSTRACT_DIR)/${name}_$view.lib
 }
