@@ -57,7 +57,6 @@ PLACE_LIB     = $(addprefix $(FLOW_DIR)/lib/,global_place_post.tcl scan_stitch.t
                   place_repair.tcl)
 CTS_LIB       = $(addprefix $(FLOW_DIR)/lib/,cts_pre.tcl cts_leaves.tcl scan_free.tcl)
 GRT_LIB       = $(FLOW_DIR)/lib/grt_layers.tcl
-ROUTE_LIB     = $(FLOW_DIR)/lib/drt_pre.tcl
 CHAN_FLOORPLAN_SCRIPTS = $(FLOORPLAN_LIB) $(addprefix $(FLOW_DIR)/fce_chan/,floorplan.tcl pins.tcl pdn.tcl)
 
 .PHONY: chan-synth chan-floorplan chan-gp chan-place chan-abstract chan-cells chan-flow-checks \
@@ -148,8 +147,10 @@ chan-cells: chan-synth
 # The banks' clock pins go onto the register tree and clk_d4 is delayed to
 # clk_core's latency (flow/fce_chan/cts.tcl and cts_post.tcl); timing is
 # repaired after the SDC is read again against the built tree.
+# The hold margin covers the extracted wires: run chan-f1 missed SRAM data
+# hold by up to 0.08 ns at the fast corner after a 0.05 ns margin.
 CHAN_CTS_SETTINGS = CTS_CLUSTER_SIZE=8 CTS_BUF_DISTANCE=200 SKIP_CTS_REPAIR_TIMING=1 \
-                    HOLD_SLACK_MARGIN=0.05
+                    HOLD_SLACK_MARGIN=0.15
 CHAN_CTS = $(CHAN_CTS_SETTINGS) PRE_CTS_TCL=$(FLOW_DIR)/lib/cts_pre.tcl \
            POST_CTS_TCL=$(FLOW_DIR)/fce_chan/cts_post.tcl
 CHAN_GRT = PRE_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/fce_chan/grt.tcl
@@ -170,15 +171,18 @@ chan-grt: chan-cts
 	  $(CHAN_ORFS) $(CHAN_CTS_SETTINGS) $(CHAN_GRT) do-grt
 
 # Detailed routing, fill and the final database
-# Fillers go in before detailed routing (flow/lib/drt_pre.tcl). The final
-# report extracts the routed database into 6_final.spef.
-ROUTE_SETTINGS = PRE_DETAIL_ROUTE_TCL=$(FLOW_DIR)/lib/drt_pre.tcl SKIP_REPORT_METRICS=1
+# Fillers go in after routing and its antenna repair, which needs room for
+# its diodes. They are plain fillers: decap cells can break Metal1 spacing
+# on this kit. The final report extracts the routed database into
+# 6_final.spef.
+ROUTE_SETTINGS = FILL_CELLS='sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8' \
+                 SKIP_REPORT_METRICS=1
 CHAN_ROUTE = $(CHAN_CTS_SETTINGS) $(CHAN_GRT) $(ROUTE_SETTINGS)
 
 .PHONY: chan-route chan-final chan-gds
 chan-route: chan-grt
 	$(STAGE) --stamp $(CHAN_STAMPS)/route --stage routing --after $(CHAN_STAMPS)/grt \
-	  --inputs $(ROUTE_LIB) --settings $(CHAN_SETTINGS) --values "$(CHAN_ROUTE)" \
+	  --settings $(CHAN_SETTINGS) --values "$(CHAN_ROUTE)" \
 	  --outputs $(CHAN_RESULTS)/5_2_route.odb -- \
 	  $(CHAN_ORFS) $(CHAN_ROUTE) do-5_2_route
 
@@ -222,12 +226,15 @@ CHIP_VIEWS    = $(CHAN_VIEWS)/fce_chan.lef $(CHAN_VIEWS)/fce_chan_slow.lib $(CHA
 # bringing the partition up to date first.
 CHIP_NEEDS ?= chan-abstract
 
+# The partition's views enter the top's synthesis key, since the database
+# that synthesis writes holds the partition's LEF for every later stage.
+
 .PHONY: chip-synth chip-floorplan chip-place chip-report chip-flow-checks
 chip-synth: $(CHIP_NEEDS)
 	@mkdir -p $(CHIP_STAMPS)
 	$(STAGE) --stamp $(CHIP_STAMPS)/synth --stage synthesis --tools yosys openroad \
 	  --inputs $(CHIP_RTL) $(CHIP_SDC) $(PROJECT_DIR)/rtl/fce_chan.sv $(FLOW_DIR)/lib/keep_pads.tcl \
-	    $(TOOL_INPUTS) \
+	    $(CHIP_VIEWS) $(TOOL_INPUTS) \
 	  --settings $(CHIP_SETTINGS) \
 	  --outputs $(CHIP_RESULTS)/1_synth.odb -- \
 	  $(CHIP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -245,8 +252,10 @@ chip-place: chip-floorplan
 	  $(CHIP_ORFS) do-place
 
 # Clock tree, routing and GDS of the top
-CHIP_CTS_SETTINGS = CTS_CLUSTER_SIZE=8 CTS_BUF_DISTANCE=200 SKIP_CTS_REPAIR_TIMING=1 \
-                    HOLD_SLACK_MARGIN=0.05
+# Clusters of seven leave room on every leaf for an SRAM clock pin, which
+# joins the tree after it is built.
+CHIP_CTS_SETTINGS = CTS_CLUSTER_SIZE=7 CTS_BUF_DISTANCE=200 SKIP_CTS_REPAIR_TIMING=1 \
+                    HOLD_SLACK_MARGIN=0.15
 CHIP_CTS   = $(CHIP_CTS_SETTINGS) PRE_CTS_TCL=$(FLOW_DIR)/fce_chip/cts_pre.tcl \
              POST_CTS_TCL=$(FLOW_DIR)/fce_chip/cts_post.tcl
 CHIP_GRT   = PRE_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/fce_chip/grt.tcl
@@ -270,7 +279,7 @@ chip-grt: chip-cts
 
 chip-route: chip-grt
 	$(STAGE) --stamp $(CHIP_STAMPS)/route --stage routing --after $(CHIP_STAMPS)/grt \
-	  --inputs $(ROUTE_LIB) --settings $(CHIP_SETTINGS) --values "$(CHIP_ROUTE)" \
+	  --settings $(CHIP_SETTINGS) --values "$(CHIP_ROUTE)" \
 	  --outputs $(CHIP_RESULTS)/5_2_route.odb -- \
 	  $(CHIP_ORFS) $(CHIP_ROUTE) do-5_2_route
 
@@ -285,6 +294,16 @@ chip-gds: chip-final chan-gds
 	  --inputs $(CHAN_RESULTS)/6_final.gds --settings $(CHIP_SETTINGS) \
 	  --outputs $(CHIP_RESULTS)/6_final.gds -- \
 	  $(CHIP_ORFS) do-gds
+
+# Seal ring and density fill on the top's GDS, the GDS that sign-off reads
+CHIP_SIGNOFF_GDS = $(CHIP_RESULTS)/fce_chip_finished.gds
+.PHONY: chip-signoff-gds
+chip-signoff-gds: chip-gds
+	$(STAGE) --stamp $(CHIP_STAMPS)/finish --stage routing --after $(CHIP_STAMPS)/gds \
+	  --inputs $(FLOW_DIR)/fce_chip/finish.sh $(FLOW_DIR)/fce_chip/fill.py --settings $(CHIP_SETTINGS) \
+	  --outputs $(CHIP_SIGNOFF_GDS) -- \
+	  bash $(FLOW_DIR)/fce_chip/finish.sh --gds $(CHIP_RESULTS)/6_final.gds --top fce_chip \
+	    --out $(CHIP_SIGNOFF_GDS) --threads $(NUM_CORES)
 
 # Reports and checks of the top read its results as they stand.
 chip-flow-checks:
@@ -342,6 +361,26 @@ ci-flow:
 # that the check must reject
 CHECK_FLOORPLAN = $(PROJECT_DIR)/tests/check_floorplan.tcl
 BAD_FLOORPLAN   = $(PROJECT_DIR)/tests/cases/bank0_flipped.tcl
+
+# Spoiled scan chains, each with the check line it must fail (a dot stands
+# for a space)
+SCAN_CASES      = scan.coverage:scan_skip scan.chain.count:scan_break lockup.latches:scan_lockup \
+                  lockup.reset:scan_reset scan.enable:scan_enable scan.chain.ends:scan_ends
+CHIP_SCAN_CASES = $(SCAN_CASES) scan.link.u_chan0:scan_link scan.gate:scan_gate scan.balance:scan_balance
+
+# $(1) flow command, $(2) work folder, $(3) block, $(4) database, $(5) cases
+define check_scan_cases
+	@for entry in $(5); do \
+	  check=$${entry%%:*}; name=$${entry#*:}; log=$(2)/check_$$name.log; \
+	  if $(1) run RUN_SCRIPT=$(CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=check_$$name \
+	      CHECK_BLOCK=$(3) CHECK_ODB=$(4) CHECK_LEGAL=$(CHECK_LEGAL) \
+	      CHECK_CASE=$(CASES)/$$name.tcl > $$log 2>&1; then \
+	    echo "check_floorplan passed $$name"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL $$check" $$log || { echo "check_floorplan failed on $$name for another reason"; exit 1; }; \
+	  echo "check_floorplan rejected $$name: $$(grep "^FAIL $$check" $$log | head -1 | cut -c1-100)"; \
+	done
+endef
 .PHONY: check-floorplan check-floorplan-chan check-floorplan-chip
 check-floorplan: check-floorplan-chan check-floorplan-chip
 
@@ -357,10 +396,64 @@ check-floorplan-chan: chan-place
 	@grep -q '^FAIL macro .*bank0' $(CHAN_WORK)/check_floorplan_bad.log || \
 	  { echo "check_floorplan failed on $(notdir $(BAD_FLOORPLAN)) for another reason"; exit 1; }
 	@echo "check_floorplan rejected $(notdir $(BAD_FLOORPLAN)) as expected"
+	$(call check_scan_cases,$(CHAN_ORFS),$(CHAN_WORK),fce_chan,3_place.odb,$(SCAN_CASES))
 
 check-floorplan-chip: chip-place
 	$(CHIP_ORFS) run RUN_SCRIPT=$(CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=check_floorplan \
 	  CHECK_BLOCK=fce_chip CHECK_ODB=3_place.odb
+	$(call check_scan_cases,$(CHIP_ORFS),$(CHIP_WORK),fce_chip,3_place.odb,$(CHIP_SCAN_CASES))
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+
+# make signoff builds both levels to GDS, runs the sign-off command on each
+# and then the project's own checks. It runs outside CI, and each failing
+# part is reported while the rest still runs.
+OWN_OUT = $(BUILD)/own
+FLAT    = $(PYTHON) $(FLOW_DIR)/tools/flat_run.py
+
+.PHONY: signoff signoff-chan signoff-chip own-checks flat-timing flat-negative
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-chan || status=1; \
+	$(MAKE) --no-print-directory signoff-chip || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+signoff-chan: chan-gds
+	$(SIGNOFF) run signoff/fce_chan.toml -j $(NUM_CORES) --out $(BUILD)/signoff/fce_chan
+
+signoff-chip: chip-signoff-gds chan-abstract
+	$(SIGNOFF) run signoff/fce_chip.toml -j $(NUM_CORES) --out $(BUILD)/signoff/fce_chip
+
+# Flat timing across both levels and the clock figures of each partition
+# instance, both modes, slow and fast corners, then the spoiled cases that
+# each must fail
+flat-timing: chip-final chan-final
+	$(FLAT) all --out $(OWN_OUT)/flat
+
+flat-negative: chip-final chan-final
+	$(FLAT) negative --out $(OWN_OUT)/flat_negative
+
+# Scan shift simulation of every chain on the final netlists, then the
+# same on a copy whose chain skips a flop, which must fail
+SCAN_RUN = sh $(PROJECT_DIR)/tests/scan/run.sh
+.PHONY: scan-shift
+scan-shift: chip-final chan-final
+	SCAN_OUT=$(OWN_OUT)/scan_chan SCAN_STITCH=$(CHAN_RESULTS)/scan_chains.txt \
+	  $(SCAN_RUN) fce_chan $(CHAN_RESULTS)/6_final.v
+	SCAN_OUT=$(OWN_OUT)/scan_chip $(SCAN_RUN) fce_chip $(CHIP_RESULTS)/6_final.v $(CHAN_RESULTS)/6_final.v
+	SCAN_OUT=$(OWN_OUT)/scan_chan_spoiled $(SCAN_RUN) --spoil fce_chan $(CHAN_RESULTS)/6_final.v
+	SCAN_OUT=$(OWN_OUT)/scan_chip_spoiled $(SCAN_RUN) --spoil fce_chip $(CHIP_RESULTS)/6_final.v \
+	  $(CHAN_RESULTS)/6_final.v
+
+own-checks:
+	@status=0; \
+	for target in flat-timing flat-negative scan-shift four-state check-floorplan; do \
+	  $(MAKE) --no-print-directory $$target || { echo "FAIL $$target"; status=1; }; \
+	done; \
+	exit $$status
 
 # ---------------------------------------------------------------------------
 # Tests and CI
@@ -397,6 +490,7 @@ check-floorplan-run:
 	@grep -q '^FAIL macro .*bank0' $(CHAN_WORK)/check_floorplan_bad.log || \
 	  { echo "check_floorplan failed on $(notdir $(BAD_FLOORPLAN)) for another reason"; exit 1; }
 	@echo "check_floorplan rejected $(notdir $(BAD_FLOORPLAN)) as expected"
+	$(call check_scan_cases,$(CHAN_ORFS),$(CHAN_WORK),fce_chan,$(CHECK_ODB),$(SCAN_CASES))
 
 # Early sign-off: the partition on its CI placement, the top on its
 # synthesized netlist with the partition's views from that placement

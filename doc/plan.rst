@@ -692,9 +692,9 @@ Modes
 -----
 
 In ``func`` ``test_mode`` and ``scan_en`` are low, the divided clocks and
-``rclk`` run, and the chip works as described above. ``scan_out`` is held
-low at the chip pins for the four partition chains, so no partition path
-reaches a pin that is timed only in ``shift``.
+``rclk`` run, and the chip works as described above. Every ``scan_out`` pin
+is held low by ``test_mode``, so no chain reaches a pin that is timed only
+in ``shift``.
 
 In ``shift`` the tester drives 25 MHz (40 ns) on the ``clk_core`` pad with
 ``test_mode`` and ``scan_en`` high. The bypass muxes hand ``clk_core`` to
@@ -707,6 +707,36 @@ clock domains through lockup latches, and two in the top, which the flow
 stitches. The partition does not read ``test_mode``. ``test_mode`` is
 static, and after a scan session the chip holds whatever the patterns left,
 so the tester applies ``rst_n`` and ``ring_rst_n`` before functional use.
+
+Scan chains
+^^^^^^^^^^^
+
+The flow swaps every flip-flop for its mux-D scan twin at the floorplan and
+stitches the chains after global placement. Flip-flops are grouped by the
+clock tree that reaches them, traced back through buffers, inverters and
+clock gates to the first other driver, and the smaller groups come first.
+Within a group the order is a serpentine over 20 um bands, so that each
+link is a short local wire. Where a chain passes from one group to the
+next, a lockup latch (``sg13g2_dllrq_1``, reset tied high) sits between the
+last flip-flop of one group and the first of the next. It is open while the
+launching clock is low, so in ``shift`` it holds the bit for half a cycle
+against any skew between the two trees. Neither a chain nor a group ends on
+a synchronizer's first stage, whose output must feed its second stage
+alone.
+
+========= ====== ========================================== ========= =======
+chain     pins   groups in order                            flops     lockups
+========= ====== ========================================== ========= =======
+partition 0 to 3 clk_d4 (90), rclk (129), clk_core (3,131)  3,350     2
+top       4      clk_d4, generator, rclk, clk_d2, clk_core  1,003     4
+top       5      clk_core                                   1,004     0
+========= ====== ========================================== ========= =======
+
+The top's two chains take the list of all five groups and cut it in the
+middle, so chain 4 holds the small groups and the first half of the
+``clk_core`` tree. The figures are those of runs chan-f1 and chip-f1. The
+top's chain ends pass through an AND gate with ``test_mode``, as the
+partitions' do in the RTL.
 
 Resets
 ------

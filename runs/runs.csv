@@ -23,3 +23,6 @@ chip-p6,fce_chip,3_place,shift,,,11156,82.5,4.903,,,12.850,,5.0,chip-p6.rst
 chan-c1,fce_chan,4_cts,func,40,17650,20349,63.6,0.057,,7.094,,5.924,2.1,chan-c2.rst
 chan-c2,fce_chan,4_cts,func,40,17650,20808,63.3,0.176,,7.134,,5.923,2.2,chan-c2.rst
 chan-c2,fce_chan,5_1_grt,func,40,17650,20844,63.4,0.047,,7.113,,5.856,3.6,chan-c2.rst
+chan-f1,fce_chan,6_final,func,40,17650,21219,57.4,-2.485,,,,,68,chan-f1.rst
+chan-f2,fce_chan,6_final,func,40,17650,22185,58.9,0.520,,,,,75,chan-f2.rst
+chan-f2,fce_chan,6_final,shift,40,17650,22185,58.9,7.935,,,,,75,chan-f2.rst

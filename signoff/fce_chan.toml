@@ -74,6 +74,16 @@ modes = ["shift"]
 input_ns = [0.0, 20.0]
 
 [[timing.port]]
+name = ["scan_en", "scan_in", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 4.3]
+
+[[timing.port]]
 name = ["scan_out"]
 modes = ["shift"]
 output_ns = [0.0, 31.0]
@@ -111,3 +121,10 @@ reason = "scan flops are swapped in at the floorplan and the chains stitched aft
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches between clock trees on the scan chains, transparent while the launching clock is low"
+
+# The top gates the chain output with test_mode; the partition has the pin
+# only so that every partition has the same ports as its RTL
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode is gated with scan_out at the top, and the partition reads scan_en alone"

@@ -8,7 +8,7 @@ chan_views = "build/fce_chan/views"
 [files]
 synth = "build/fce_chip/results/ihp-sg13g2/fce_chip/base/1_2_yosys.v"
 odb = "build/fce_chip/results/ihp-sg13g2/fce_chip/base/6_final.odb"
-gds = "build/fce_chip/results/ihp-sg13g2/fce_chip/base/6_final.gds"
+gds = "build/fce_chip/results/ihp-sg13g2/fce_chip/base/fce_chip_finished.gds"
 
 [[mode]]
 name = "func"

@@ -2,8 +2,8 @@
 # Run through ORFS's 'run' target, so the flow's settings are in the
 # environment: CHECK_BLOCK is fce_chan or fce_chip, CHECK_ODB the database in
 # RESULTS_DIR, and CHECK_CASE an optional script that spoils the loaded
-# design to show that the check fails. Not checked yet: stitched scan chains
-# (order, length, lockup latches, chain ends), since chains come later.
+# design to show that the check fails. The scan chains are traced in the
+# database itself, not taken from the stitcher's report.
 
 set passed 0
 set failed 0
@@ -51,6 +51,7 @@ set targets [dict create \
   fce_chan [dict create \
     utilization {0.45 0.62} \
     max_layer Metal5 \
+    scan_chains {scan_in scan_out} \
     halo {RM_IHPSG13_1P_256x64_c2_bm_bist 20.0} \
     macros {
       {bank[^0-9]*0([^0-9]|$)} MX south-west
@@ -66,6 +67,14 @@ set targets [dict create \
   fce_chip [dict create \
     utilization {0.55 0.85} \
     max_layer TopMetal1 \
+    scan_chains {scan_in[4] scan_out[4] scan_in[5] scan_out[5]} \
+    scan_gated 1 \
+    scan_partitions {
+      u_chan0 {scan_in[0] scan_out[0]}
+      u_chan1 {scan_in[1] scan_out[1]}
+      u_chan2 {scan_in[2] scan_out[2]}
+      u_chan3 {scan_in[3] scan_out[3]}
+    } \
     supply_pairs {north 2 east 1 south 1 west 1} \
     halo {RM_IHPSG13_1P_256x64_c2_bm_bist 20.0 RM_IHPSG13_2P_256x32_c2_bm_bist 20.0 fce_chan 5.0} \
     macros {
@@ -188,10 +197,15 @@ if { $design == "fce_chip" } {
     set inst [lindex [find_macro "^$name\$"] 0]
     dict set boxes $name [$inst getBBox]
   }
-  set vertical [um [expr { [[dict get $boxes u_chan2] xMin] - [[dict get $boxes u_chan0] xMax] }]]
-  set horizontal [um [expr { [[dict get $boxes u_chan0] yMin] - [[dict get $boxes u_chan1] yMax] }]]
-  result "channels" [expr { $vertical > 0 && $vertical <= 50.0 && $horizontal > 0 && $horizontal <= 50.0 }] \
-    [format "vertical %.2f um, horizontal %.2f um, at most 50" $vertical $horizontal]
+  set gaps {}
+  foreach { west east } {u_chan0 u_chan2 u_chan1 u_chan3} {
+    lappend gaps [um [expr { [[dict get $boxes $east] xMin] - [[dict get $boxes $west] xMax] }]]
+  }
+  foreach { north south } {u_chan0 u_chan1 u_chan2 u_chan3} {
+    lappend gaps [um [expr { [[dict get $boxes $north] yMin] - [[dict get $boxes $south] yMax] }]]
+  }
+  result "channels" [expr { [tcl::mathfunc::min {*}$gaps] > 0 && [tcl::mathfunc::max {*}$gaps] <= 50.0 }] \
+    [format "vertical %.2f and %.2f um, horizontal %.2f and %.2f um, at most 50" {*}$gaps]
 }
 
 # Clock generator fenced into the crossing of the channels
@@ -385,26 +399,453 @@ if { $design == "fce_chip" } {
   }
 }
 
-# Scan flip-flops
-set flops 0
+# Scan flip-flops and lockup latches
+set scan_flops {}
+set lockups {}
 set plain {}
-set enable_loose 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if { [$master isBlock] || ![$master isSequential] || ![string match "sg13g2_*df*" [$master getName]] } {
+  if { [$master isBlock] || ![$master isSequential] } {
     continue
   }
-  incr flops
-  if { [$master findMTerm SCD] == "NULL" } {
+  if { [$master findMTerm SCD] != "NULL" } {
+    lappend scan_flops $inst
+  } elseif { [string match "sg13g2_dllrq_*" [$master getName]] } {
+    lappend lockups $inst
+  } elseif { [string match "sg13g2_*df*" [$master getName]] } {
     lappend plain [$inst getName]
-  } elseif { [[$inst findITerm SCE] getNet] == "NULL" } {
-    incr enable_loose
   }
 }
-result "scan flops" [expr { $flops > 0 && [llength $plain] == 0 }] \
-  "$flops flip-flops, [llength $plain] without scan[expr { [llength $plain] ? ", first [lindex $plain 0]" : "" }]"
-result "scan enable" [expr { $enable_loose == 0 }] "$enable_loose scan flops with SCE open"
-puts "NOT CHECKED scan chains: stitching, order and lockup latches come with chain insertion"
+result "scan flops" [expr { [llength $scan_flops] > 0 && [llength $plain] == 0 }] \
+  "[expr { [llength $scan_flops] + [llength $plain] }] flip-flops, [llength $plain] without scan[expr { [llength $plain] ? ", first [lindex $plain 0]" : "" }]"
+
+# Driver of a net through buffers, delay cells and inverters, as a kind
+# (port, pin or open), the port or pin, and the inversions on the way
+proc trace_back { net } {
+  set inversions 0
+  while { $net != "NULL" } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] == "INPUT" } {
+        return [list port $bterm $inversions]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver == "" } {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { ![regexp {^sg13g2_(buf|dlygate|inv)} $master] } {
+      return [list pin $driver $inversions]
+    }
+    if { [string match "sg13g2_inv*" $master] } {
+      incr inversions
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [list open "" $inversions]
+}
+
+# A pad's core pin is named by the pad's port
+proc driver_name { kind object } {
+  if { $kind == "port" } {
+    return "port [$object getName]"
+  }
+  if { $kind == "open" } {
+    return "open"
+  }
+  set inst [$object getInst]
+  if { [string match "sg13g2_IOPad*" [[$inst getMaster] getName]] } {
+    set net [[$inst findITerm pad] getNet]
+    if { $net != "NULL" && [llength [$net getBTerms]] } {
+      return "pad [[lindex [$net getBTerms] 0] getName]"
+    }
+  }
+  return "[$inst getName]/[[$object getMTerm] getName]"
+}
+
+proc pad_cell { port } {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  if { $bterm == "NULL" || [$bterm getNet] == "NULL" } {
+    return ""
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if { [string match "sg13g2_IOPad*" [[[$iterm getInst] getMaster] getName]] } {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Name of the source an input must come from: its pad at the chip, the port
+# in a partition
+proc input_source { port } {
+  return "[expr { [pad_cell $port] == "" ? "port" : "pad" }] $port"
+}
+
+# Core side of an output: the port's own net in a partition, the net on
+# its pad's c2p pin at the chip
+proc output_net { port } {
+  set pad [pad_cell $port]
+  if { $pad != "" } {
+    return [[$pad findITerm c2p] getNet]
+  }
+  set bterm [[ord::get_db_block] findBTerm $port]
+  return [expr { $bterm == "NULL" ? "NULL" : [$bterm getNet] }]
+}
+
+# Clock tree of a clock pin: the first driver back through buffers, delay
+# cells, inverters and clock gates, or a port, with the inversions
+proc clock_root { iterm } {
+  set net [$iterm getNet]
+  set inversions 0
+  while { $net != "NULL" } {
+    if { [llength [$net getBTerms]] } {
+      return "[[lindex [$net getBTerms] 0] getName] $inversions"
+    }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if { [$pin isOutputSignal] } {
+        set driver [$pin getInst]
+      }
+    }
+    if { $driver == "" } {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if { [regexp {^sg13g2_(buf|dlygate)} $master] } {
+      set net [[$driver findITerm A] getNet]
+    } elseif { [string match "sg13g2_inv*" $master] } {
+      set net [[$driver findITerm A] getNet]
+      incr inversions
+    } elseif { [regexp {^sg13g2_s?lgcp} $master] } {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      break
+    }
+  }
+  return "[expr { $net == "NULL" ? "open" : [$net getName] }] $inversions"
+}
+
+# Chain links: the source of every SCD, lockup latch D and chain output,
+# where a source is a scan flop, a lockup latch, a port or another driver
+set chain_ports [dict get $target scan_chains]
+set elements [dict create]
+set sinks {}
+foreach inst $scan_flops {
+  dict set elements [$inst getName] $inst
+  lappend sinks [list [$inst getName] [[$inst findITerm SCD] getNet]]
+}
+set latch_names [dict create]
+foreach inst $lockups {
+  dict set elements [$inst getName] $inst
+  dict set latch_names [$inst getName] 1
+  lappend sinks [list [$inst getName] [[$inst findITerm D] getNet]]
+}
+
+# At the chip every scan_out pad takes a chain's end through an AND with
+# test_mode. The gate's other input is then where the chain ends.
+set gate_functions {
+  and2   {$A && $B}
+  nand2  {!($A && $B)}
+  or2    {$A || $B}
+  nor2   {!($A || $B)}
+  nand2b {!(!$A_N && $B)}
+  nor2b  {!($A || !$B_N)}
+}
+
+proc gate_output { function values } {
+  dict with values {}
+  return [expr $function]
+}
+
+# The net at the gate's data input, and a problem if the gate is not there
+proc test_gate { out_port } {
+  global gate_functions
+  set end [output_net $out_port]
+  lassign [trace_back $end] kind gate inverted
+  set function ""
+  if { $kind == "pin" } {
+    set function [regsub {^sg13g2_(.*)_[0-9]+$} [[[$gate getInst] getMaster] getName] {\1}]
+  }
+  if { ![dict exists $gate_functions $function] } {
+    return [list $end "no test_mode gate before $out_port, driven by [driver_name $kind $gate]"]
+  }
+  set data ""
+  set mode ""
+  set inputs 0
+  foreach iterm [[$gate getInst] getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    incr inputs
+    lassign [trace_back [$iterm getNet]] kind object inversions
+    if { [driver_name $kind $object] == [input_source test_mode] } {
+      set mode [list [[$iterm getMTerm] getName] $inversions]
+    } else {
+      set data [list [[$iterm getMTerm] getName] $inversions [$iterm getNet]]
+    }
+  }
+  if { $inputs != 2 || $data == "" || $mode == "" } {
+    return [list $end "[[$gate getInst] getName] before $out_port does not take test_mode and one other input"]
+  }
+  lassign $data data_pin data_inversions data_net
+  lassign $mode mode_pin mode_inversions
+  foreach { value enable } {0 0 0 1 1 0 1 1} {
+    set values [dict create $data_pin [expr { $value ^ ($data_inversions % 2) }] \
+                            $mode_pin [expr { $enable ^ ($mode_inversions % 2) }]]
+    set output [expr { [gate_output [dict get $gate_functions $function] $values] ^ ($inverted % 2) }]
+    if { $output != ($value && $enable) } {
+      return [list $end "[[$gate getInst] getName] before $out_port is no AND with test_mode"]
+    }
+  }
+  return [list $data_net ""]
+}
+
+set gated [expr { [dict exists $target scan_gated] && [dict get $target scan_gated] }]
+foreach { in_port out_port } $chain_ports {
+  set end [output_net $out_port]
+  if { $gated } {
+    lassign [test_gate $out_port] end problem
+    result "scan gate $out_port" [expr { $problem == "" }] \
+      [expr { $problem == "" ? "chain end AND test_mode" : $problem }]
+  }
+  lappend sinks [list "end $out_port" $end]
+}
+set loads [dict create]
+set link_inversions [dict create]
+foreach sink $sinks {
+  lassign $sink name net
+  lassign [trace_back $net] kind object inversions
+  set source [driver_name $kind $object]
+  if { $kind == "pin" && [dict exists $elements [[$object getInst] getName]] &&
+       [[$object getMTerm] getName] in {Q Q_N} } {
+    set source [[$object getInst] getName]
+    incr inversions [expr { [[$object getMTerm] getName] == "Q_N" }]
+  }
+  dict lappend loads $source $name
+  dict set link_inversions $name $inversions
+}
+
+proc label { name } {
+  return [regsub {^(port|pad|end) } $name ""]
+}
+
+# Chain heads: sources that are neither scan flops nor lockup latches
+set heads {}
+foreach source [dict keys $loads] {
+  if { ![dict exists $elements $source] } {
+    lappend heads $source
+  }
+}
+set expected_heads {}
+foreach { in_port out_port } $chain_ports {
+  lappend expected_heads [input_source $in_port]
+}
+set stray {}
+foreach head $heads {
+  if { $head ni $expected_heads } {
+    lappend stray "[label $head] to [label [lindex [dict get $loads $head] 0]]"
+  }
+}
+set chain_count [expr { [llength $chain_ports] / 2 }]
+result "scan chain count" [expr { [llength $heads] == $chain_count && [llength $stray] == 0 }] \
+  "[llength $heads] chain heads, $chain_count expected[expr { [llength $stray] ? ", unexpected [join [lrange $stray 0 1] {, }]" : "" }]"
+
+# Each chain from its input, one link at a time
+set on_chain [dict create]
+set chains {}
+foreach { in_port out_port } $chain_ports {
+  set members {}
+  set inverted 0
+  set problem ""
+  set at [input_source $in_port]
+  while { 1 } {
+    set next [expr { [dict exists $loads $at] ? [dict get $loads $at] : {} }]
+    if { [llength $next] != 1 } {
+      set problem "[llength $next] scan loads after [label $at]"
+      break
+    }
+    set sink [lindex $next 0]
+    incr inverted [dict get $link_inversions $sink]
+    if { [string match "end *" $sink] } {
+      if { $sink != "end $out_port" } {
+        set problem "reaches [label $sink]"
+      }
+      break
+    }
+    if { [dict exists $on_chain $sink] } {
+      set problem "meets $sink again"
+      break
+    }
+    dict set on_chain $sink $in_port
+    lappend members $sink
+    set at $sink
+  }
+  set length 0
+  foreach name $members {
+    incr length [expr { ![dict exists $latch_names $name] }]
+  }
+  lappend chains [list $in_port $members $length]
+  result "scan chain $in_port" [expr { $problem == "" && $length > 0 }] \
+    "[expr { $problem == "" ? "to $out_port" : $problem }], $length flops, [expr { [llength $members] - $length }] lockup latches, $inverted inversions"
+}
+
+# Every scan flop and lockup latch on a chain
+set off_chain {}
+foreach inst [concat $scan_flops $lockups] {
+  if { ![dict exists $on_chain [$inst getName]] } {
+    lappend off_chain [$inst getName]
+  }
+}
+set total 0
+foreach chain $chains {
+  incr total [lindex $chain 2]
+}
+result "scan coverage" [expr { [llength $scan_flops] > 0 && [llength $off_chain] == 0 }] \
+  "$total flops on the chains in all, [expr { [llength $scan_flops] - $total }] of [llength $scan_flops] scan flops and [expr { [llength $lockups] + $total - [dict size $on_chain] }] of [llength $lockups] lockup latches left out[expr { [llength $off_chain] ? ", first [lindex $off_chain 0]" : "" }]"
+
+if { [llength $chains] > 1 } {
+  set lengths {}
+  foreach chain $chains {
+    lappend lengths [lindex $chain 2]
+  }
+  set longest [tcl::mathfunc::max {*}$lengths]
+  set spread [expr { $longest ? 100.0 * ($longest - [tcl::mathfunc::min {*}$lengths]) / $longest : 100.0 }]
+  result "scan balance" [expr { $longest > 0 && $spread <= 1.0 }] \
+    [format "%s flops, %.2f%% apart, at most 1%%" [join $lengths " and "] $spread]
+}
+
+# Lockup latches exactly where the clock tree changes, each on the
+# launching flop's clock. No chain and no tree ends on a synchronizer's
+# first stage.
+set roots [dict create]
+foreach inst $scan_flops {
+  dict set roots [$inst getName] [clock_root [$inst findITerm CLK]]
+}
+set changes 0
+set lockup_problems {}
+set ends 0
+set first_stages {}
+foreach chain $chains {
+  set previous ""
+  set between {}
+  foreach name [concat [lindex $chain 1] [list ""]] {
+    if { [dict exists $latch_names $name] } {
+      lappend between $name
+      continue
+    }
+    if { $previous != "" && ($name == "" || [llength $between]) } {
+      incr ends
+      if { [string match "*.stage1*" $previous] } {
+        lappend first_stages $previous
+      }
+    }
+    if { $previous == "" || $name == "" } {
+      foreach latch $between {
+        lappend lockup_problems "$latch at the end of chain [lindex $chain 0]"
+      }
+    } else {
+      set launch [dict get $roots $previous]
+      set capture [dict get $roots $name]
+      if { $launch != $capture } {
+        incr changes
+      }
+      if { $launch != $capture && [llength $between] == 0 } {
+        lappend lockup_problems "none from [lindex $launch 0] to [lindex $capture 0] before $name"
+      } elseif { $launch == $capture && [llength $between] } {
+        lappend lockup_problems "[lindex $between 0] within [lindex $launch 0]"
+      } elseif { [llength $between] > 1 } {
+        lappend lockup_problems "[llength $between] latches before $name"
+      } elseif { [llength $between] } {
+        set gate [clock_root [[dict get $elements [lindex $between 0]] findITerm GATE_N]]
+        if { $gate != $launch } {
+          lappend lockup_problems "[lindex $between 0] gated by [lindex $gate 0], launched by [lindex $launch 0]"
+        }
+      }
+    }
+    set previous $name
+    set between {}
+  }
+}
+result "lockup latches" [expr { $total > 0 && [llength $lockup_problems] == 0 }] \
+  "[expr { $total ? "" : "no chain traced, " }][dict size $latch_names] latches, $changes clock tree changes on the chains[expr { [llength $lockup_problems] ? ", [llength $lockup_problems] wrong, first [lindex $lockup_problems 0]" : "" }]"
+result "scan chain ends" [expr { $ends > 0 && [llength $first_stages] == 0 }] \
+  "$ends chain and tree ends, [llength $first_stages] on a synchronizer's first stage[expr { [llength $first_stages] ? ", first [lindex $first_stages 0]" : "" }]"
+
+set loose {}
+foreach inst $lockups {
+  lassign [trace_back [[$inst findITerm RESET_B] getNet]] kind object inversions
+  if { $kind != "pin" || ![string match "sg13g2_tiehi*" [[[$object getInst] getMaster] getName]] ||
+       $inversions % 2 } {
+    lappend loose "[$inst getName] from [driver_name $kind $object]"
+  }
+}
+result "lockup reset" [expr { [llength $loose] == 0 && ([llength $lockups] > 0 || $changes == 0) }] \
+  "[llength $loose] of [llength $lockups] latches with RESET_B not tied high[expr { [llength $loose] ? ", first [lindex $loose 0]" : "" }]"
+
+# Scan enable at every scan flop, clock gate and partition
+set enable_pins {}
+foreach inst $scan_flops {
+  lappend enable_pins [$inst findITerm SCE]
+}
+set gates 0
+foreach inst [$block getInsts] {
+  if { [string match "sg13g2_slgcp*" [[$inst getMaster] getName]] } {
+    lappend enable_pins [$inst findITerm SCE]
+    incr gates
+  }
+}
+set partitions [expr { [dict exists $target scan_partitions] ? [dict get $target scan_partitions] : {} }]
+foreach { partition ports } $partitions {
+  set inst [$block findInst $partition]
+  if { $inst != "NULL" } {
+    lappend enable_pins [$inst findITerm scan_en]
+  }
+}
+set enable [input_source scan_en]
+set elsewhere {}
+foreach pin $enable_pins {
+  lassign [trace_back [$pin getNet]] kind object inversions
+  set source [driver_name $kind $object]
+  if { $source != $enable || $inversions % 2 } {
+    lappend elsewhere "[[$pin getInst] getName] from $source"
+  }
+}
+result "scan enable" [expr { [llength $elsewhere] == 0 }] \
+  "[llength $elsewhere] of [llength $enable_pins] pins off $enable ([llength $scan_flops] scan flops, $gates clock gates, [expr { [llength $partitions] / 2 }] partitions)[expr { [llength $elsewhere] ? ", first [lindex $elsewhere 0]" : "" }]"
+
+# Partition chains at the chip: the scan_in pad straight to the partition,
+# its scan_out through the test_mode gate to the scan_out pad
+foreach { partition ports } $partitions {
+  lassign $ports in_port out_port
+  set inst [$block findInst $partition]
+  if { $inst == "NULL" } {
+    result "scan link $partition" 0 "no instance"
+    continue
+  }
+  set problems {}
+  lassign [trace_back [[$inst findITerm scan_in] getNet]] kind object inversions
+  set source [driver_name $kind $object]
+  if { $source != [input_source $in_port] || $inversions % 2 } {
+    lappend problems "scan_in from $source, $inversions inversions"
+  }
+  lassign [test_gate $out_port] net problem
+  lassign [trace_back $net] kind object inversions
+  set source [driver_name $kind $object]
+  if { $problem != "" } {
+    lappend problems $problem
+  } elseif { $source != "$partition/scan_out" || $inversions % 2 } {
+    lappend problems "$out_port gate takes $source, $inversions inversions"
+  }
+  result "scan link $partition" [expr { [llength $problems] == 0 }] \
+    [expr { [llength $problems] ? [join $problems "; "] : "$in_port to scan_in, scan_out AND test_mode to $out_port" }]
+}
 
 puts "$passed passed, $failed failed"
 if { $failed > 0 } {

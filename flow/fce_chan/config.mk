@@ -32,3 +32,4 @@ export MAX_ROUTING_LAYER   = Metal5
 # placement
 export PLACE_DENSITY = 0.60
 export SCAN_PORTS    = scan_in scan_out
+export SCAN_LAST     = rclk*

@@ -18,9 +18,12 @@ place_port_row $control east Metal3 [expr { $middle - $step * 11 }] $step
 
 # Pool port on the north edge, in the east strip
 # The row ends 8 um short of the corner, so the partition's ports lie
-# close to the vertical channel at the top.
+# close to the vertical channel at the top. pool_empty comes last, on
+# Metal4: on Metal2 in the slot before it, the top's router found no access
+# to it on the two northern instances (DRT-0073, run chip-f1), wherever
+# they were placed.
 set pool [port_names {
-  req_valid req_op* req_addr* req_data* req_credit rsp_valid rsp_data* pool_empty spill_busy
+  req_valid req_op* req_addr* req_data* req_credit rsp_valid rsp_data* spill_busy pool_empty
 }]
 set step 0.96
 place_port_row $pool north {Metal2 Metal4} \

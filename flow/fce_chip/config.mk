@@ -46,3 +46,4 @@ export PLACE_DENSITY     = 0.60
 export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/fce_chip/global_place_post.tcl
 export SCAN_PORTS        = scan_in[4] scan_out[4] scan_in[5] scan_out[5]
+export SCAN_LAST         = rclk*

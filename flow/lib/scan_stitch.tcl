@@ -80,10 +80,19 @@ foreach inst [$block getInsts] {
 }
 
 # Serpentine order in each group, smaller groups first
+# Groups on an asynchronous clock (SCAN_LAST) come last. Their lockup latch
+# is then clocked by a synchronous tree, whose path into them is bounded
+# like any crossing into the asynchronous clock.
 set band [expr { 20 * $units }]
 set order {}
 foreach root [dict keys $groups] {
-  lappend order [list $root [llength [dict get $groups $root]]]
+  set last 0
+  foreach pattern $::env(SCAN_LAST) {
+    if { [string match $pattern $root] } {
+      set last 1
+    }
+  }
+  lappend order [list $root [expr { [llength [dict get $groups $root]] + $last * 1000000 }]]
 }
 set flops {}
 set group_of [dict create]
@@ -177,7 +186,21 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
     utl::error FLW 735 "$out_port has no pad pin or port on [$sink getName]."
   }
   $terminal disconnect
-  $terminal connect $source
+  if { $terminal eq $bterm } {
+    # A partition port gets a buffer of its own, apart from the last flop's
+    # other loads.
+    set buffer [odb::dbInst_create $block \
+      [[$block getDataBase] findMaster sg13g2_buf_2] scan_out_buffer_$chain]
+    set buffered [odb::dbNet_create $block scan_out_buffered_$chain]
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm X] connect $buffered
+    lassign [$previous getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $terminal connect $buffered
+  } else {
+    $terminal connect $source
+  }
   set driver ""
   set loads 0
   foreach iterm [$sink getITerms] {

@@ -14,14 +14,26 @@ if { $view == "lef" } {
   # Metal1 to Metal5 are the partition's and are blocked whole. TopMetal1
   # holds only the supply straps, which are pins, so its blockage is taken
   # out and the gaps between the pairs stay open for the top's buses.
+  # The bloated blockage reaches 0.63 um past the outline on every layer.
+  # Only Metal1 needs that, for the partition's rails, which straddle its
+  # edges. On Metal2 to Metal5 it left the top's router no access to the
+  # first north pin of u_chan0 and u_chan2 (DRT-0073, run chip-f1), so
+  # there it is cut back to the outline.
   set lef $::env(ABSTRACT_DIR)/$name.lef
   write_abstract_lef -bloat_occupied_layers $lef
   set handle [open $lef]
   set lines [split [read $handle] "\n"]
   close $handle
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set units [$block getDbUnitsPerMicron]
+  set outline [format "RECT  %g %g %g %g ;" [expr { double([$die xMin]) / $units }] \
+    [expr { double([$die yMin]) / $units }] [expr { double([$die xMax]) / $units }] \
+    [expr { double([$die yMax]) / $units }]]
   set kept {}
   set in_obstruction 0
   set skipping 0
+  set layer ""
   foreach line $lines {
     set word [lindex $line 0]
     if { $word == "OBS" } {
@@ -30,7 +42,10 @@ if { $view == "lef" } {
       set in_obstruction 0
       set skipping 0
     } elseif { $in_obstruction && $word == "LAYER" } {
-      set skipping [expr { [lindex $line 1] == "TopMetal1" }]
+      set layer [lindex $line 1]
+      set skipping [expr { $layer == "TopMetal1" }]
+    } elseif { $in_obstruction && $word == "RECT" && $layer in {Metal2 Metal3 Metal4 Metal5} } {
+      set line "     $outline"
     }
     if { !$skipping } {
       lappend kept $line

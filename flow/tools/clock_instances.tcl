@@ -1,0 +1,226 @@
+# Clock insertion delay and skew per partition instance and top, one mode and corner (flat_run.py)
+set ::flat_load_only 1
+source [file join [file dirname [info script]] flat_timing.tcl]
+
+set summary_file [setting FLAT_SUMMARY]
+set insertion_limit [setting FLAT_INSERTION_LIMIT 6.0]
+set skew_limit [setting FLAT_SKEW_LIMIT 0.8]
+set crossing_limit [setting FLAT_CROSSING_LIMIT 0.5]
+set clock_port [setting FLAT_CLOCK_PORT clk_core]
+foreach line $header {
+  note $line
+}
+# The insertion limit applies to the late arrival at the slow corner.
+note "limits         insertion $insertion_limit ns at the slow corner, skew $skew_limit ns,\
+  crossing skew $crossing_limit ns"
+
+set summary [open $summary_file w]
+puts $summary [join {mode corner instance figure clock value_ns limit_ns verdict detail} "\t"]
+
+proc figure { region name clock value limit detail } {
+  if { $limit eq "" } {
+    set verdict INFO
+  } else {
+    set verdict [expr { abs($value) <= $limit ? "PASS" : "FAIL" }]
+  }
+  note [format "%-4s %-8s %-13s %-18s %8.3f ns  %s" $verdict $region $name $clock $value $detail]
+  if { $verdict eq "FAIL" } {
+    incr ::failures
+  }
+  puts $::summary [join [list $::mode $::corner $region $name $clock [format %.3f $value] \
+    [expr { $limit eq "" ? "-" : $limit }] $verdict $detail] "\t"]
+}
+
+# Clocks of the mode
+# In shift clk_core reaches every clock net, so its domain spans the sinks
+# that func splits into clk_core, clk_d2 and clk_d4.
+set domains [expr { $mode eq "func" ? {clk_core clk_d2 clk_d4} : {clk_core} }]
+foreach name $domains {
+  if { [llength [get_clocks -quiet $name]] != 1 } {
+    stop clocks "$sdc_file defines no clock $name"
+  }
+}
+
+# Pad input pin
+set port [get_ports -quiet $clock_port]
+if { [llength $port] != 1 } {
+  stop clocks "no port $clock_port"
+}
+# A Verilog port is also the net of its name.
+set pad_pins {}
+foreach pin [get_pins -quiet -of_objects [get_nets $clock_port]] {
+  if { [get_property $pin direction] eq "input" } {
+    lappend pad_pins $pin
+  }
+}
+if { [llength $pad_pins] != 1 } {
+  stop clocks "$clock_port reaches [llength $pad_pins] cell inputs, not one pad"
+}
+set pad_pin [lindex $pad_pins 0]
+set pad_late [get_property $pad_pin arrival_max_rise]
+set pad_early [get_property $pad_pin arrival_min_rise]
+if { ![string is double -strict $pad_late] || ![string is double -strict $pad_early] } {
+  stop clocks "no clock arrival at [get_full_name $pad_pin]"
+}
+note "reference      [get_full_name $pad_pin], rising edge, late arrival for max and skew, early for min"
+
+# Sinks
+# Every flip-flop and SRAM clock pin with one of the mode's clocks. Clock
+# gates and lockup latches are level-sensitive and left out.
+set late [dict create]
+set sink_of [dict create]
+set sinks [dict create]
+set other 0
+set unclocked {}
+set shared {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set name [get_full_name $pin]
+  set clocks {}
+  foreach clock [get_property $pin clocks] {
+    lappend clocks [get_name $clock]
+  }
+  if { [llength $clocks] == 0 } {
+    lappend unclocked $name
+    continue
+  }
+  set ours {}
+  foreach clock $clocks {
+    if { $clock in $domains } { lappend ours $clock }
+  }
+  if { [llength $ours] == 0 } {
+    incr other
+    continue
+  }
+  if { [llength $ours] > 1 } {
+    lappend shared "$name ([join $ours { and }])"
+    continue
+  }
+  set max [get_property $pin arrival_max_rise]
+  set min [get_property $pin arrival_min_rise]
+  if { ![string is double -strict $max] || ![string is double -strict $min] } {
+    stop clocks "no clock arrival at $name"
+  }
+  set memory [string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]
+  dict set late $name [expr { $max - $pad_late }]
+  dict set sink_of "[get_full_name [get_cells -of_objects $pin]] [lindex $ours 0]" $name
+  dict lappend sinks "[region_of_name $name] [lindex $ours 0]" \
+    [list [expr { $max - $pad_late }] [expr { $min - $pad_early }] $name $memory]
+}
+if { [llength $shared] } {
+  fail clocks "[llength $shared] register clock pins with two of the mode's clocks, first [lrange $shared 0 2]"
+}
+if { [llength $unclocked] } {
+  fail clocks "[llength $unclocked] register clock pins without a clock, first [lrange $unclocked 0 2]"
+}
+note "sinks          [dict size $late] of [join $domains {, }], $other of other clocks"
+
+# Insertion delay and skew within each domain
+note ""
+foreach region [concat $instances top] {
+  if { ![dict exists $sinks "$region clk_core"] } {
+    fail clocks "clk_core reaches no register in $region"
+  }
+  foreach clock $domains {
+    if { ![dict exists $sinks "$region $clock"] } {
+      continue
+    }
+    set entries [lsort -real -index 0 [dict get $sinks "$region $clock"]]
+    set memories 0
+    set earliest ""
+    foreach entry $entries {
+      incr memories [lindex $entry 3]
+      set early [lindex $entry 1]
+      if { $earliest eq "" || $early < $earliest } { set earliest $early }
+    }
+    lassign [lindex $entries 0] first_late - first_pin
+    lassign [lindex $entries end] last_late - last_pin
+    set count "[llength $entries] sinks, $memories SRAM"
+    figure $region insertion_max $clock $last_late [expr { $corner eq "slow" ? $insertion_limit : "" }] \
+      "$count, at $last_pin"
+    figure $region insertion_min $clock $earliest "" "early arrival"
+    figure $region skew $clock [expr { $last_late - $first_late }] $skew_limit "$first_pin to $last_pin"
+  }
+}
+foreach clock $domains {
+  set reached 0
+  dict for {key entries} $sinks {
+    if { [lindex $key 1] eq $clock } { set reached 1 }
+  }
+  if { !$reached } {
+    fail clocks "$clock reaches no register"
+  }
+}
+
+# Crossing skew
+# For every timed pair of registers whose launch and capture clocks differ:
+# capture clock arrival minus launch clock arrival, both late, counted
+# against the capturing register's instance. Clock gating checks end no
+# register pair. OpenSTA frees the paths of a search at the next one, so
+# each is reduced to its two clock pins at once.
+note ""
+set path_limit 1000
+if { [llength $domains] < 2 } {
+  note "INFO crossing: $mode has one clock in the core, whose skew above spans the former domains"
+} else {
+  set pairs [dict create]
+  foreach launch $domains {
+    foreach capture $domains {
+      if { $launch eq $capture } {
+        continue
+      }
+      set per_endpoint [dict create]
+      foreach path [find_timing_paths -path_delay max -from [get_clocks $launch] -to [get_clocks $capture] \
+                      -group_path_count 10000000 -endpoint_path_count $path_limit -unique_paths_to_endpoint] {
+        set start [get_property $path startpoint]
+        set capture_pin [get_property $path endpoint_clock_pin]
+        if { [get_property $start is_port] || $capture_pin eq "NULL" } {
+          continue
+        }
+        set capture_pin [get_full_name $capture_pin]
+        dict incr per_endpoint $capture_pin
+        set key "[get_full_name [get_cells -of_objects $start]] $launch"
+        if { [dict exists $sink_of $key] && [dict exists $late $capture_pin] } {
+          set launch_pin [dict get $sink_of $key]
+          dict set pairs [region_of_name $capture_pin] "$launch>$capture" "$launch_pin $capture_pin" \
+            [expr { [dict get $late $capture_pin] - [dict get $late $launch_pin] }]
+        }
+      }
+      dict for {pin count} $per_endpoint {
+        if { $count >= $path_limit } {
+          fail crossing "$launch to $capture has $count or more launch registers at $pin, not all read"
+        }
+      }
+    }
+  }
+  if { [dict size $pairs] == 0 } {
+    fail crossing "no register pair crosses between [join $domains {, }]"
+  }
+  foreach region [concat $instances top] {
+    if { ![dict exists $pairs $region] } {
+      note [format "INFO %-8s %-13s none" $region crossing]
+      continue
+    }
+    dict for {direction skews} [dict get $pairs $region] {
+      set worst ""
+      set low ""
+      set high ""
+      dict for {pair skew} $skews {
+        if { $worst eq "" || abs($skew) > abs([dict get $skews $worst]) } { set worst $pair }
+        if { $low eq "" || $skew < $low } { set low $skew }
+        if { $high eq "" || $skew > $high } { set high $skew }
+      }
+      figure $region crossing $direction [dict get $skews $worst] $crossing_limit \
+        [format "%d pairs, %.3f to %.3f ns, worst %s" [dict size $skews] $low $high [join $worst { to }]]
+    }
+  }
+}
+close $summary
+
+if { $failures } {
+  note "clock instances $mode $corner: $failures failures"
+} else {
+  note "PASS clock instances $mode $corner"
+}
+note "clock instances done"
+write_report
+exit [expr { $failures ? 1 : 0 }]

@@ -1,0 +1,427 @@
+# Flat timing of fce_chip with the partitions' gates, one mode and corner (flat_run.py)
+
+set failures 0
+set report_lines {}
+set report_file ""
+
+proc note { text } {
+  lappend ::report_lines $text
+  puts $text
+}
+
+proc fail { what detail } {
+  incr ::failures
+  note "FAIL $what $detail"
+}
+
+proc write_report {} {
+  if { $::report_file ne "" } {
+    set handle [open $::report_file w]
+    puts $handle [join $::report_lines "\n"]
+    close $handle
+  }
+}
+
+# A missing input ends the session, as nothing after it can be believed.
+proc stop { what detail } {
+  fail $what $detail
+  note "stopped with $::failures failures"
+  write_report
+  exit 1
+}
+
+proc setting { name {default "\0"} } {
+  if { [info exists ::env($name)] && $::env($name) ne "" } {
+    return $::env($name)
+  }
+  if { $default eq "\0" } {
+    stop input "$name is not set"
+  }
+  return $default
+}
+
+proc readable { what path } {
+  if { ![file isfile $path] || ![file readable $path] } {
+    stop input "$what $path does not exist"
+  }
+  return $path
+}
+
+set report_file [setting FLAT_REPORT]
+set mode [setting FLAT_MODE]
+set corner [setting FLAT_CORNER]
+set instances [setting FLAT_INSTANCES "u_chan0 u_chan1 u_chan2 u_chan3"]
+set partition [setting FLAT_PARTITION fce_chan]
+set top [setting FLAT_TOP fce_chip]
+set chip_netlist [readable "top netlist" [setting FLAT_CHIP_NETLIST]]
+set chan_netlist [readable "partition netlist" [setting FLAT_CHAN_NETLIST]]
+set sdc_file [readable constraints [setting FLAT_SDC]]
+set no_spef [string is true -strict [setting FLAT_NO_SPEF 0]]
+if { !$no_spef } {
+  set chip_spef [readable "top parasitics" [setting FLAT_CHIP_SPEF]]
+  set chan_spef [readable "partition parasitics" [setting FLAT_CHAN_SPEF]]
+}
+if { $mode ni {func shift} } {
+  stop input "mode $mode is neither func nor shift"
+}
+
+# Liberty of the corner
+set kit [setting PDK_ROOT]/ihp-sg13g2/libs.ref
+set views {
+  slow {sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+        sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+        sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+        sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib}
+  fast {sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+        sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
+        sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+        sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib}
+}
+if { ![dict exists $views $corner] } {
+  stop input "corner $corner is neither slow nor fast"
+}
+foreach view [dict get $views $corner] {
+  if { [catch { read_liberty [readable Liberty $kit/$view] } message] } {
+    stop liberty "$view: $message"
+  }
+}
+
+# Netlists
+foreach netlist [list $chan_netlist $chip_netlist] {
+  if { [catch { read_verilog $netlist } message] } {
+    stop netlist "$netlist: $message"
+  }
+}
+if { [catch { link_design $top } message] || !$message } {
+  stop link "$top did not link: $message"
+}
+
+# Partitions as gates
+foreach instance $instances {
+  set cell [get_cells -quiet $instance]
+  if { [llength $cell] != 1 } {
+    stop link "no instance $instance in $top"
+  }
+  if { [get_property $cell ref_name] ne $partition || ![get_property $cell is_hierarchical] } {
+    stop link "$instance is a black box, not the gates of $partition"
+  }
+}
+
+# Leaf cells without a timing view
+# Only the pad ring's physical cells may lack one: the final netlists leave
+# them out, but Verilog written from a placed database keeps them.
+set physical [setting FLAT_PHYSICAL_CELLS "sg13g2_Filler* sg13g2_Corner bondpad_*"]
+set unlinked {}
+set physical_count 0
+foreach cell [get_cells -hierarchical *] {
+  if { [get_property $cell is_hierarchical] || [get_property $cell liberty_cell] ne "NULL" } {
+    continue
+  }
+  set reference [get_property $cell ref_name]
+  set allowed 0
+  foreach pattern $physical {
+    if { [string match $pattern $reference] } { set allowed 1 }
+  }
+  if { $allowed } {
+    incr physical_count
+  } else {
+    lappend unlinked "[get_full_name $cell] ($reference)"
+  }
+}
+if { [llength $unlinked] } {
+  stop link "[llength $unlinked] instances without a timing view, first [lrange $unlinked 0 2]"
+}
+
+# Parasitics
+# The top's SPEF stops at the partition pins and each instance takes the
+# partition's SPEF, which OpenSTA stitches at the hierarchical pins. Any
+# warning while reading means a net went unannotated.
+if { $no_spef } {
+  set parasitics "no parasitics read"
+} else {
+  set parasitics "$chip_spef, $chan_spef under [join $instances {, }]"
+  set loads [list {} $chip_spef]
+  foreach instance $instances {
+    lappend loads $instance $chan_spef
+  }
+  foreach {path spef} $loads {
+    set options [expr { $path eq "" ? {} : [list -path $path] }]
+    sta::redirect_string_begin
+    set error [catch { read_spef {*}$options $spef } message]
+    set messages [sta::redirect_string_end]
+    if { $error || $message != 1 } {
+      stop parasitics "$spef $options did not read: $message"
+    }
+    set warnings [regexp -all -inline -line {^.*Warning.*$} $messages]
+    if { [llength $warnings] } {
+      stop parasitics "[llength $warnings] warnings reading $spef $options, first\
+        [string trim [lindex $warnings 0]]"
+    }
+  }
+
+  # Unannotated drivers
+  # Nets without a load and the nets between a bond port, its bond pad and
+  # its pad cell carry no extracted wire. Every other driver must be
+  # annotated.
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  set section ""
+  set missing {}
+  set exempt 0
+  set counted 0
+  foreach line [split $annotation "\n"] {
+    if { [regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind] } {
+      set section $kind
+      incr counted
+      if { $kind eq "partially unannotated" && $count > 0 } {
+        fail parasitics "$count partially annotated drivers"
+      }
+      continue
+    }
+    if { [string trim $line] eq "" } {
+      continue
+    }
+    if { $section eq "" || ![regexp {^\s+(\S.*)$} $line -> name] } {
+      stop parasitics "unexpected annotation line '$line'"
+    }
+    if { $section ne "unannotated" } {
+      continue
+    }
+    set port [expr { [string first / $name] < 0 }]
+    set driver [expr { $port ? [get_ports -quiet $name] : [get_pins -quiet $name] }]
+    if { [llength $driver] != 1 } {
+      stop parasitics "unannotated driver '$name' not found in the netlist"
+    }
+    if { $port } {
+      incr exempt
+      continue
+    }
+    set net [get_nets -quiet -of_objects $driver]
+    set loaded 0
+    if { $net ni {"" NULL} } {
+      foreach pin [get_pins -quiet -of_objects $net] {
+        if { $pin ne $driver && [get_property $pin direction] ne "unknown" } { set loaded 1 }
+      }
+    }
+    if { $loaded } {
+      lappend missing $name
+    } else {
+      incr exempt
+    }
+  }
+  if { $counted != 2 } {
+    stop parasitics "report_parasitic_annotation gave no summary"
+  }
+  if { [llength $missing] } {
+    stop parasitics "[llength $missing] loaded drivers without parasitics, first [lrange $missing 0 2]"
+  }
+  append parasitics " ($exempt drivers unannotated, none loaded)"
+}
+
+# Constraints with the tree built
+# The SDC propagates its clocks and drops the forwarded clocks' stand-in
+# latency when ::clock_tree_built is set. Sign-off names the mode in
+# SIGNOFF_MODE, which a constraint file may read.
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) $mode
+source [file join [file dirname [info script]] strict_sdc.tcl]
+if { [catch { read_sdc $sdc_file } message] } {
+  stop constraints "$sdc_file: $message"
+}
+if { [llength [all_clocks]] == 0 } {
+  stop constraints "$sdc_file creates no clock"
+}
+foreach clock [all_clocks] {
+  if { ![get_property $clock is_virtual] && ![get_property $clock is_propagated] } {
+    stop constraints "clock [get_name $clock] is not propagated"
+  }
+}
+
+# Spoiled design for a negative test
+set case [setting FLAT_CASE ""]
+if { $case ne "" } {
+  note "case [file tail $case]"
+  if { [catch { source [readable case $case] } message] } {
+    stop case "$case: $message"
+  }
+}
+
+# Full update
+# Without parasitics, OpenSTA crashes when a pin's arrival is read before
+# the design was ever timed in full, so it is timed once here.
+sta::worst_slack_cmd max
+
+set header [list \
+  "top netlist    $chip_netlist" \
+  "partition      $chan_netlist under [join $instances {, }]" \
+  "parasitics     $parasitics" \
+  "constraints    $sdc_file" \
+  "mode, corner   $mode, $corner" \
+  "pad ring cells without timing view: $physical_count"]
+
+# Region of a pin or instance: a partition instance or the top
+proc region_of_name { name } {
+  foreach instance $::instances {
+    if { [string match $instance/* $name] } {
+      return $instance
+    }
+  }
+  return top
+}
+
+# clock_instances.tcl reads the design through this file and stops here.
+if { [info exists ::flat_load_only] && $::flat_load_only } {
+  return
+}
+
+set summary_file [setting FLAT_SUMMARY]
+set paths_file [setting FLAT_PATHS]
+foreach line $header {
+  note $line
+}
+
+# Regions
+set starts [dict create top [all_inputs]]
+foreach instance $instances {
+  dict set starts $instance {}
+}
+foreach pin [all_registers -clock_pins] {
+  dict lappend starts [region_of_name [get_full_name $pin]] $pin
+}
+foreach region [dict keys $starts] {
+  if { [llength [dict get $starts $region]] == 0 } {
+    stop regions "no register in $region"
+  }
+}
+
+# Worst path to every endpoint from each region
+# An endpoint counts in a scope when its worst path from that scope's
+# startpoints violates. Scope 'boundary' holds every path whose two ends lie
+# in different regions. The same search without -from checks that no
+# violating endpoint falls outside the scopes.
+# OpenSTA frees the paths of a search at the next one, so each path is
+# turned into a record {slack startpoint endpoint launch capture} at once.
+proc worst_paths { delay args } {
+  set records {}
+  foreach path [find_timing_paths -path_delay $delay {*}$args -group_path_count 10000000 \
+                  -endpoint_path_count 1] {
+    set clocks {}
+    foreach property {startpoint_clock endpoint_clock} {
+      set clock [get_property $path $property]
+      lappend clocks [expr { $clock eq "NULL" ? "-" : [get_name $clock] }]
+    }
+    lappend records [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+      [get_full_name [get_property $path endpoint]] {*}$clocks]
+  }
+  return $records
+}
+
+set scopes [concat $instances top boundary]
+set summary [open $summary_file w]
+puts $summary [join {mode corner check scope worst_ns violating paths verdict} "\t"]
+set path_table [open $paths_file w]
+puts $path_table [join {mode corner check scope rank slack_ns startpoint endpoint launch capture} "\t"]
+
+foreach {delay check} {max setup min hold} {
+  set found [dict create]
+  foreach scope $scopes {
+    dict set found $scope {}
+  }
+  dict for {region pins} $starts {
+    foreach record [worst_paths $delay -from $pins] {
+      set scope [expr { [region_of_name [lindex $record 2]] eq $region ? $region : "boundary" }]
+      dict lappend found $scope $record
+    }
+  }
+
+  set all_records [worst_paths $delay]
+  if { [llength $all_records] == 0 } {
+    stop $check "no timed path"
+  }
+  set all_records [lsort -real -index 0 $all_records]
+  set all_worst [lindex $all_records 0 0]
+  set all_violating {}
+  foreach record $all_records {
+    if { [lindex $record 0] < 0 } { lappend all_violating [lindex $record 2] }
+  }
+  set all_violating [lsort -unique $all_violating]
+
+  note ""
+  note [format "%-5s %-9s %10s %10s %8s" $check scope "worst ns" violating paths]
+  set scope_violating {}
+  set scope_worst ""
+  foreach scope $scopes {
+    set records [lsort -real -index 0 [dict get $found $scope]]
+    if { [llength $records] == 0 } {
+      fail $check "no timed path in scope $scope"
+      puts $summary [join [list $mode $corner $check $scope - 0 0 FAIL] "\t"]
+      continue
+    }
+    set violating {}
+    foreach record $records {
+      if { [lindex $record 0] < 0 } { lappend violating [lindex $record 2] }
+    }
+    set violating [lsort -unique $violating]
+    lappend scope_violating {*}$violating
+    set worst [lindex $records 0 0]
+    if { $scope_worst eq "" || $worst < $scope_worst } { set scope_worst $worst }
+    set verdict [expr { $worst < 0 ? "FAIL" : "PASS" }]
+    note [format "%-5s %-9s %10.3f %10d %8d  %s" $check $scope $worst [llength $violating] \
+      [llength $records] $verdict]
+    if { $worst < 0 } {
+      fail $check [format "%s %s worst %.3f ns, %d violating endpoints" $mode/$corner $scope $worst \
+        [llength $violating]]
+    }
+    puts $summary [join [list $mode $corner $check $scope [format %.3f $worst] [llength $violating] \
+      [llength $records] $verdict] "\t"]
+    set rank 0
+    foreach record [lrange $records 0 4] {
+      lassign $record slack start end launch capture
+      puts $path_table [join [list $mode $corner $check $scope [incr rank] [format %.3f $slack] $start $end \
+        $launch $capture] "\t"]
+    }
+  }
+
+  # Scopes against the whole design
+  set outside {}
+  foreach endpoint $all_violating {
+    if { $endpoint ni $scope_violating } { lappend outside $endpoint }
+  }
+  if { [llength $outside] } {
+    fail $check "[llength $outside] violating endpoints outside every scope, first [lrange $outside 0 2]"
+  }
+  if { $scope_worst eq "" || abs($all_worst - $scope_worst) > 1e-6 } {
+    fail $check [format "design worst %.3f ns is not the scopes' worst %s" $all_worst $scope_worst]
+  }
+  note [format "%-5s %-9s %10.3f %10d %8d" $check all $all_worst [llength $all_violating] \
+    [llength $all_records]]
+  puts $summary [join [list $mode $corner $check all [format %.3f $all_worst] [llength $all_violating] \
+    [llength $all_records] [expr { $all_worst < 0 ? "FAIL" : "PASS" }]] "\t"]
+}
+close $summary
+close $path_table
+
+# Five worst paths of each scope
+note ""
+note "Five worst paths of each scope"
+set handle [open $paths_file]
+gets $handle
+while { [gets $handle line] >= 0 } {
+  lassign [split $line "\t"] - - check scope rank slack start end launch capture
+  note [format "%-5s %-9s %d %8s  %s (%s) -> %s (%s)" $check $scope $rank $slack $start $launch $end $capture]
+}
+close $handle
+
+# Worst paths in full
+report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -fields {slew cap fanout} \
+  -digits 3 > $report_file.setup
+report_checks -path_delay min -group_path_count 1 -format full_clock_expanded -fields {slew cap fanout} \
+  -digits 3 > $report_file.hold
+
+if { $failures } {
+  note "flat timing $mode $corner: $failures failures"
+} else {
+  note "PASS flat timing $mode $corner"
+}
+note "flat timing done"
+write_report
+exit [expr { $failures ? 1 : 0 }]

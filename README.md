@@ -10,39 +10,42 @@ tester asks for a drain. Four hardened channel partitions (`fce_chan`) sit in a
 2x2 array under the top (`fce_chip`), which holds the overflow pool, the spill
 unit, the clock generator and the pad ring.
 
-![fce_chan placed, run chan-p7](runs/chan-p7.png)
 
 The design is **not signed off**. This checkout holds the specification, the
-RTL, the testbench, the constraints of both modes, the flow through
-placement of both levels at the real clock, and a first clock tree and
-global route of the partition. The top's clock tree, scan chain stitching,
-detailed routing, GDS and the full sign-off run come next, and every check
-that needs them stands open in `signoff/pending`.
+frozen RTL, the testbench, the constraints of both modes, and the flow of
+both levels from RTL to GDS with stitched scan chains, clock trees, routing,
+extraction and hand-off views. The partition `fce_chan` is routed and has a
+recorded full sign-off run in which every check passes but two scan-chain
+items (run chan-f2). The top `fce_chip` is routed in run chip-f1; its
+state is given below. Every open item stands in `signoff/pending`.
 
 ## Targets and results
 
-Figures from commit 0959232 (RTL with `PEND_DEPTH` = 40 and the spill output clear), slow corner
-(1.08 V, 125 C) with 5% derates and 0.2 ns setup uncertainty unless stated.
-Placement figures use ideal clocks and estimated wires.
+Slow corner (1.08 V, 125 C) with 5% derates and 0.2 ns setup uncertainty
+unless stated; hold at the fast corner (1.32 V, -40 C). Sign-off figures
+come from `signoff run` on the routed layouts, with parasitics extracted
+by sign-off itself.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
-| testbench, ten runs at the pins | pass | 10 of 10 pass | `signoff run --only bench`, both levels | met |
+| testbench, ten runs at the pins | pass | 15 of 15 items (fce_chan), 14 of 14 (fce_chip) | `signoff run`, both levels | met |
 | channel throughput | at most 16 cycles per record | 11.50 (worst channel); 5.99 and 7.95 on the two streams of review row R9 | bench run `test=workload` | met |
-| line and branch coverage | 90% | passes | `signoff run --only coverage`, both levels | met |
-| mutants | 85% of 30, 70% of 20 in control | passes, 4 survivors listed below | `signoff run --only mutants`, both levels | met |
-| partition size | 16,000 cells | 15,982 synthesized without buffers and ties, 18,886 placed | run chan-p7 | met |
-| top size | 9,000 cells (estimate) | 11,156 placed | run chip-p6 | above the estimate, below the locked ceiling |
-| clk_core setup at placement, fce_chan | no worse than -0.36 ns (5%) | +0.365 ns func, +7.751 ns shift | run chan-p7 | met |
-| setup at placement, fce_chip | no worse than -0.36 ns (5%) | clk_core -0.035 ns and spill_clk -0.010 ns func, +4.903 ns shift | run chip-p6 | met |
-| setup and hold slack at sign-off, both modes and corners | 0 | not run | no routed layout | open |
-| clock insertion, pad to any flop or SRAM | 6.0 ns (1.6 ns planned inside a partition) | inside fce_chan 1.69 ns at most from its clock port; pad to flop not run | run chan-c2 (global route) | open: 0.09 ns over the partition's share, top tree not built |
-| skew within a domain / between crossing domains | 0.8 ns / 0.5 ns | fce_chan: clk_core 0.21 ns, clk_d4 0.03 ns, clk_d4 to clk_core pairs 0.16 ns; top not run | run chan-c2 (global route) | open until the top's tree and both modes |
-| partition utilization at RTL freeze | 52% | 57.8% of a 960 um square | run chan-p7 | open (outline not fixed) |
-| channels between partitions | at most 50 um | 50 um | floorplan, `make check-floorplan` | met |
-| routing layers | Metal1 to Metal5 in the partition, to TopMetal1 at the top | set in the flow and checked | `make check-floorplan` | met |
-| static IR drop | 3% per rail, 1.5% per level | not run | no routed layout | open |
-| DRC and LVS | clean | not run | no GDS | open |
+| line and branch coverage | 90% | fce_chan 99.2%, 98.9%; fce_chip 99.4%, 99.2% | `signoff run` | met |
+| mutants | 85% of 30, 70% of 20 in control | fce_chan 93.3%, 95.0%; fce_chip 86.7%, 100% | `signoff run` | met |
+| partition size | 16,000 cells | 15,982 synthesized without buffers and ties, 22,185 placed after tree, hold repair and routing | run chan-f2 | met |
+| partition outline at RTL freeze | 52% of cells and banks | 1,012.80 x 1,013.04 um (52.0% for run chan-p7's placement; 58.9% with the tree and repair buffers of run chan-f2) | `doc/plan.rst`, Sizes and margins | met |
+| die | holds the array, the top strip and the pad ring | 2,856 x 3,446 um, 9,841,776 um2 | `doc/plan.rst` | met |
+| setup, fce_chan, all modes and corners | 0 | func +0.520 ns slow, +2.110 typ, +2.298 fast; shift +7.935 slow | sign-off, run chan-f2 | met |
+| hold, fce_chan | 0 | func +0.037 ns fast, +0.126 typ, +0.280 slow; shift +0.037 fast | sign-off, run chan-f2 | met |
+| DRC and LVS, fce_chan | clean | 0 DRC markers (density left to the chip), LVS clean, 0 router violations | sign-off, run chan-f2 | met |
+| static IR drop, fce_chan | 1.5% per rail | 0.076% (0.91 mV) over the TopMetal1 pins | sign-off, run chan-f2 | met |
+| clock inside fce_chan | 1.6 ns share, 0.8 ns skew | latency 1.47 ns, skew 0.20 ns, port skew 0.14 ns (slow) | sign-off, run chan-f2 | met |
+| scan chains | one per partition, two in the top, shifted through | fce_chan: 3,350 flops, 2 lockups, shift simulation passes; top: 1,003 and 1,004 flops, 4 lockups | `make scan-shift`, `make check-floorplan` | met in the partition; the chip's final netlist is not simulated yet |
+| fce_chip sign-off | all checks | see run chip-f1 | | open |
+| clock insertion, pad to any flop or SRAM | 6.0 ns | the top's register mean 4.68 ns after the tree (flow estimate); per-instance figures need the routed top | run chip-f1, clock tree | open |
+| skew within a domain / between crossing domains, per instance and mode | 0.8 ns / 0.5 ns | needs the routed top | | open |
+| channels between partitions | 50 um | 49.92 and 49.98 um | `make check-floorplan` | met |
+| routing layers | Metal1 to Metal5 in the partition, to TopMetal1 at the top | set in the flow and checked | sign-off `routing` | met in the partition |
 
 Survivors of the mutant draw, each read against the RTL and the
 specification, and listed here because no test at the pins can catch them:
@@ -55,6 +58,25 @@ specification, and listed here because no test at the pins can catch them:
 | fce_chip | `u_port.lookup_rsp_valid` without its reset | equivalent: the register loads the pool's low `rsp_valid` on both edges before the reset releases |
 | fce_chip | `u_core_mux.select` inverted | equivalent: both data inputs of that mux are one net |
 | fce_chip | two mutants of the pool banks' round-robin arbiter | change only the order of service under contention, which the specification leaves free |
+
+
+## RTL freeze
+
+The RTL is frozen at commit 9fa4320 (`runs/rtl-freeze.rst`), with
+coverage and mutants passing at both levels. Later RTL changes need a
+reason from a report, a review row or a failing test.
+
+## Own checks
+
+Each is seen to fail on a spoiled input, which the same target runs.
+
+| check | target | state |
+|---|---|---|
+| floorplan and scan targets (outline, banks, pins, channels, chains, lockups, chain ends, scan enable) | `make check-floorplan`; in CI on the CI placement | passes on both levels; nine spoiled scan cases and a flipped bank rejected |
+| scan shift simulation through every chain of the final netlist | `make scan-shift` | fce_chan passes (3,350 cycles), spoiled netlist rejected; the chip waits for its final netlist |
+| four-state reset simulation, no control output unknown after reset | `make four-state` | passes; a copy with uncleared dividers is rejected |
+| flat timing across the hierarchy, both modes, slow and fast | `make flat-timing`, `make flat-negative` | script tested on placed and clock-tree data; needs the routed top |
+| insertion and skew per partition instance, both modes | part of `make flat-timing` | as above |
 
 ## Documents
 
@@ -84,16 +106,17 @@ The test command, which CI runs through `.ci/run`:
 It runs lock, design, bench, coverage and mutants at both levels with `signoff`, takes
 `fce_chan` through global placement with the flow's checks (each shown to fail
 on a spoiled input from `tests/cases`), holds that placement to the floorplan
-and scan targets, and runs early sign-off on both levels. Other targets:
+and scan targets with the spoiled scan cases, and runs early sign-off on
+both levels. Other targets:
 
 | target | what it does |
 |---|---|
-| `make chan-place`, `make chip-place` | synthesis, floorplan and placement of a level |
-| `make chan-report`, `make chip-report` | timing per mode and the layout picture |
-| `make chan-cells` | cell counts of the partition's synthesis |
-| `make chan-cts`, `make chan-grt` | clock tree and global route of the partition |
-| `make chan-clock-report` | insertion delay and skew per clock of the partition (CLOCK_STAGE=4_cts or 5_1_grt) |
-| `make check-floorplan` | floorplan and scan targets on both placed levels |
+| `make chan-gds`, `make chip-gds` | a level from RTL through synthesis, floorplan, scan stitching, placement, clock tree, global and detailed routing, fill, extraction and GDS |
+| `make chan-abstract` | the partition's LEF and one Liberty view per corner, each in a session of its own, from the final database and its SPEF |
+| `make signoff` | both levels to GDS, `signoff run` on each, then the own checks below (outside CI) |
+| `make scan-shift`, `make flat-timing`, `make flat-negative`, `make four-state`, `make check-floorplan` | the own checks |
+| `make chan-report`, `make chip-report` | timing per mode and the layout picture of a stage (REPORT_STAGE) |
+| `make chan-clock-report` | insertion delay and skew per clock of the partition (CLOCK_STAGE) |
 | `make units` | the unit benches of the RTL units |
 | `make model` | the Murphi models and the check that the bench's cases match the reference model |
 
