@@ -688,6 +688,32 @@ Paths among ``clk_core``, ``clk_d2`` and ``clk_d4`` are timed in the
 default one-edge relationship, with no synchronizer, no false path and no
 multicycle. Only ``rclk`` crossings are synchronized.
 
+Clock trees
+^^^^^^^^^^^
+
+In a partition the tree builder grows ``clk_core``, ``clk_d4`` and
+``rclk`` from their ports. The two SRAMs' clock pins leave their nets
+before it runs and join a leaf of the register tree afterwards, picked by
+its arrival against the clock's mean, since the tree builder would
+otherwise clock them apart from the registers. ``clk_d4`` and ``rclk`` are
+then delayed at their ports by delay cells, chosen one at a time, until
+their mean latency is within a few tens of picoseconds of ``clk_core``'s.
+``clk_d4`` must be so for the 0.5 ns crossing budget, and ``rclk`` because
+all three ports carry one clock in ``shift``.
+
+At the top, ``clk_core`` runs from the southwest pad into the west margin,
+down to the south margin, east along it and up the vertical channel to the
+generator at the crossing of the channels, with a strong buffer next to
+the pad and one every 250 um. The tree builder leaves this trunk alone and
+builds each generator output's tree below it. Each clock gate of the pool
+whose registers spread over more than 300 um is cloned, and its registers
+split by halves of their box until each group fits, so that no gated
+branch crosses the pool band behind a single weak gate. The SRAMs' clock
+pins and the forwarding inverter of ``spill_clk`` join the register tree
+after it is built, the inverter on the leaf whose arrival matches the
+spill output registers'. The scan inputs get delay chains against the
+insertion delay, since a tester may change them at its clock edge.
+
 Modes
 -----
 

@@ -26,3 +26,4 @@ chan-c2,fce_chan,5_1_grt,func,40,17650,20844,63.4,0.047,,7.113,,5.856,3.6,chan-c
 chan-f1,fce_chan,6_final,func,40,17650,21219,57.4,-2.485,,,,,68,chan-f1.rst
 chan-f2,fce_chan,6_final,func,40,17650,22185,58.9,0.520,,,,,75,chan-f2.rst
 chan-f2,fce_chan,6_final,shift,40,17650,22185,58.9,7.935,,,,,75,chan-f2.rst
+chip-f1,fce_chip,4_cts,func,,,,,-0.304,,,,,45,chip-f1.rst

@@ -15,13 +15,18 @@ import klayout.db as db
 # width, at most "size" across, which is what fits between routed wires.
 #
 # The Activ squares carry a GatPoly bar across their middle that ends 0.25 um
-# beyond them (GFil.j asks for 0.18), as in the kit's own fill.
+# beyond them (GFil.j asks for 0.18), as in the kit's own fill. The bar is
+# 2 um wide, since GatPoly has little else to reach its 15 % (GFil.g).
 ACTIV = [
     {"kind": "grid", "pitch": (5.0, 5.0),
-     "shapes": [((1, 22), (0.25, 0.0, 3.85, 3.6)), ((5, 22), (0.0, 1.1, 4.1, 2.5))]},
+     "shapes": [((1, 22), (0.25, 0.0, 3.85, 3.6)), ((5, 22), (0.0, 0.8, 4.1, 2.8))]},
 ]
 
 
+# Metal squares of 3.5 um on a 5 um grid cover 49 % of an open area, which
+# keeps a lightly routed layer under its 60 % global limit (Mn.k). Pieces
+# are at least 1.02 um wide (MFil.a1), at most 4.5 um across (MFil.a2) and
+# 0.5 um apart (MFil.b).
 def metal(layer):
     return [
         {"kind": "grid", "pitch": (5.0, 5.0), "margin": 0.6, "shapes": [((layer, 22), (0.0, 0.0, 3.5, 3.5))]},
@@ -48,6 +53,8 @@ ACTIV_KEEPOUT = [
 ]
 
 
+# Metal fill keeps 0.45 um from metal (MFil.c 0.42), TopMetal fill 3.1 um
+# (TM1Fil.c 3.0), and both keep the TRANS spacing (MFil.d, TM1Fil.d).
 def metal_keepout(layer, space, trans):
     return [
         (layer, 0, space, "grow"), (layer, 2, space, "grow"), (layer, 20, space, "grow"),

@@ -38,6 +38,7 @@ work=${work:-$(dirname "$out")/finish}
 command -v klayout > /dev/null || fail "no klayout"
 "$python" -c "import klayout.db" 2> /dev/null || fail "$python has no klayout module"
 mkdir -p "$work" "$(dirname "$out")"
+rm -f "$out"
 
 # Die
 if [ -z "$die" ]; then

@@ -140,6 +140,7 @@ if { $no_spef } {
   set parasitics "no parasitics read"
 } else {
   set parasitics "$chip_spef, $chan_spef under [join $instances {, }]"
+  set ::diode_warnings 0
   set loads [list {} $chip_spef]
   foreach instance $instances {
     lappend loads $instance $chan_spef
@@ -152,7 +153,17 @@ if { $no_spef } {
     if { $error || $message != 1 } {
       stop parasitics "$spef $options did not read: $message"
     }
-    set warnings [regexp -all -inline -line {^.*Warning.*$} $messages]
+    # Antenna diodes are left out of the final Verilog as physical cells,
+    # while the SPEF still names their pins. Only those warnings are let
+    # through, and counted.
+    set warnings {}
+    foreach warning [regexp -all -inline -line {^.*Warning.*$} $messages] {
+      if { [regexp {(net|instance) (ANTENNA_\d+|port_diode_\S+|chan_diode_\d+)(:A)? not found} $warning] } {
+        incr ::diode_warnings
+      } else {
+        lappend warnings $warning
+      }
+    }
     if { [llength $warnings] } {
       stop parasitics "[llength $warnings] warnings reading $spef $options, first\
         [string trim [lindex $warnings 0]]"
@@ -253,7 +264,7 @@ sta::worst_slack_cmd max
 set header [list \
   "top netlist    $chip_netlist" \
   "partition      $chan_netlist under [join $instances {, }]" \
-  "parasitics     $parasitics" \
+  "parasitics     $parasitics[expr { [info exists ::diode_warnings] && $::diode_warnings ? " ($::diode_warnings SPEF pins of antenna diodes left out of the netlist)" : "" }]" \
   "constraints    $sdc_file" \
   "mode, corner   $mode, $corner" \
   "pad ring cells without timing view: $physical_count"]

@@ -16,8 +16,12 @@ frozen RTL, the testbench, the constraints of both modes, and the flow of
 both levels from RTL to GDS with stitched scan chains, clock trees, routing,
 extraction and hand-off views. The partition `fce_chan` is routed and has a
 recorded full sign-off run in which every check passes but two scan-chain
-items (run chan-f2). The top `fce_chip` is routed in run chip-f1; its
-state is given below. Every open item stands in `signoff/pending`.
+items (run chan-f2). The top `fce_chip` has its clock tree, with the
+trunk, clock gate clones and scan input delays of its own scripts, but its
+global route does not converge yet (run chip-f1), so it has no GDS and no
+full sign-off run. Every open item stands in `signoff/pending`.
+
+![fce_chip at its clock tree, run chip-f1](runs/chip-f1.png)
 
 ## Targets and results
 
@@ -41,9 +45,11 @@ by sign-off itself.
 | static IR drop, fce_chan | 1.5% per rail | 0.076% (0.91 mV) over the TopMetal1 pins | sign-off, run chan-f2 | met |
 | clock inside fce_chan | 1.6 ns share, 0.8 ns skew | latency 1.47 ns, skew 0.20 ns, port skew 0.14 ns (slow) | sign-off, run chan-f2 | met |
 | scan chains | one per partition, two in the top, shifted through | fce_chan: 3,350 flops, 2 lockups, shift simulation passes; top: 1,003 and 1,004 flops, 4 lockups | `make scan-shift`, `make check-floorplan` | met in the partition; the chip's final netlist is not simulated yet |
-| fce_chip sign-off | all checks | see run chip-f1 | | open |
-| clock insertion, pad to any flop or SRAM | 6.0 ns | the top's register mean 4.68 ns after the tree (flow estimate); per-instance figures need the routed top | run chip-f1, clock tree | open |
-| skew within a domain / between crossing domains, per instance and mode | 0.8 ns / 0.5 ns | needs the routed top | | open |
+| fce_chip routing and sign-off | all checks | global route does not converge; no GDS | run chip-f1 | open |
+| clock insertion, pad to any flop or SRAM | 6.0 ns | 5.20 to 5.32 ns at the four partitions, 4.75 ns in the top (slow, clock tree with estimated top wires) | `make flat-timing` on run chip-f1 | met at the clock tree; routed top not built |
+| skew within a domain, per instance and mode | 0.8 ns | partitions 0.20 ns (func); 0.92 to 1.10 ns in shift; top 3.30 ns (generator flops) | as above | open |
+| crossing skew clk_core to clk_d2 or clk_d4, per instance | 0.5 ns | u_chan0 0.517, u_chan2 0.496, u_chan1 -0.218, u_chan3 -0.260 ns; top clk_core to clk_d2 2.67 ns | as above | open |
+| flat setup and hold across the hierarchy | 0 | func slow setup -0.304 ns (top), hold -0.180 ns (u_chan0); shift fast hold -0.863 ns | as above | open |
 | channels between partitions | 50 um | 49.92 and 49.98 um | `make check-floorplan` | met |
 | routing layers | Metal1 to Metal5 in the partition, to TopMetal1 at the top | set in the flow and checked | sign-off `routing` | met in the partition |
 
@@ -75,8 +81,8 @@ Each is seen to fail on a spoiled input, which the same target runs.
 | floorplan and scan targets (outline, banks, pins, channels, chains, lockups, chain ends, scan enable) | `make check-floorplan`; in CI on the CI placement | passes on both levels; nine spoiled scan cases and a flipped bank rejected |
 | scan shift simulation through every chain of the final netlist | `make scan-shift` | fce_chan passes (3,350 cycles), spoiled netlist rejected; the chip waits for its final netlist |
 | four-state reset simulation, no control output unknown after reset | `make four-state` | passes; a copy with uncleared dividers is rejected |
-| flat timing across the hierarchy, both modes, slow and fast | `make flat-timing`, `make flat-negative` | script tested on placed and clock-tree data; needs the routed top |
-| insertion and skew per partition instance, both modes | part of `make flat-timing` | as above |
+| flat timing across the hierarchy, both modes, slow and fast | `make flat-timing`, `make flat-negative` | run on the top's clock tree with the partition's final netlist and SPEF (run chip-f1); the spoiled cases fail; the routed top is not built |
+| insertion and skew per partition instance, both modes | part of `make flat-timing` | as above, figures in the table of targets |
 
 ## Documents
 
