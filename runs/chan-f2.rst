@@ -36,7 +36,12 @@ Every check passed but two, both about the scan chain's ends:
   diode with no buffer between. The stitcher buffers ``scan_out`` and must
   buffer ``scan_in`` the same way.
 
-Both need a run from placement and stand in ``signoff/pending``. The
+Both need a run from placement and stand in ``signoff/pending``. A second
+full run with that list (4 jobs, 32 minutes) ended::
+
+  SIGNOFF OPEN fce_chan (not signed off): 27 passed; open: crossings, electrical
+
+and ``--record`` wrote ``runs/signoff.csv`` from the first. The
 shift simulation (``make scan-shift``) passes on this netlist: one chain
 of 3,350 flops, the stitcher's order, 3,470 cycles checked, and the
 spoiled copy fails.

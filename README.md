@@ -16,7 +16,8 @@ frozen RTL, the testbench, the constraints of both modes, and the flow of
 both levels from RTL to GDS with stitched scan chains, clock trees, routing,
 extraction and hand-off views. The partition `fce_chan` is routed and has a
 recorded full sign-off run in which every check passes but two scan-chain
-items (run chan-f2). The top `fce_chip` has its clock tree, with the
+items (run chan-f2: SIGNOFF OPEN, 27 passed, open crossings and
+electrical). The top `fce_chip` has its clock tree, with the
 trunk, clock gate clones and scan input delays of its own scripts, but its
 global route does not converge yet (run chip-f1), so it has no GDS and no
 full sign-off run. Every open item stands in `signoff/pending`.
