@@ -370,8 +370,10 @@ beat 3 on edge 64 or later                 accepted, or dropped when the
 ========================================== ================================
 
 Bench run ``test=reset`` sends a record on every fourth edge and checks
-that records completed up to edge 62 are refused and records from edge 66
-are accepted, at power-up and after ``rst_n`` alone in mid-traffic.
+that records completed up to edge 63 are refused and records from edge 64
+are accepted, at power-up and after ``rst_n`` alone in mid-traffic. It
+counts ``fmt_clk`` edges from the release of ``rst_n``, because the number
+of edges before the first reset depends on the dividers' power-on state.
 
 ``ring_rst_n`` alone
 ^^^^^^^^^^^^^^^^^^^^

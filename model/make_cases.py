@@ -1011,8 +1011,8 @@ def case_drain():
 # run 6: rst_n alone in mid-traffic and the end of the bucket clear (R3)
 
 # completion edges of fmt_clk counted from its first rising edge after reset
-EDGE_REFUSED_MAX = 62
-EDGE_ACCEPTED_MIN = 66
+EDGE_REFUSED_MAX = 63
+EDGE_ACCEPTED_MIN = 64
 
 
 def boundary_stream(cs, c, seed, taken):

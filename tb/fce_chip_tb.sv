@@ -594,6 +594,9 @@ module fce_chip_tb;
         for (int i = 0; i < 4; i++)
             ring_step(1'b0, 1'b0, 1'b0, unused, edge_time);
         #1.7;
+        // The dividers' power-on state decides how many fmt_clk edges came
+        // before the first rst_n, so the count restarts here as after op_reset.
+        flush_beats();
         rst_n = 1'b1;
         release_time = $realtime;
         lines_since_release = 0;
