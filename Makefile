@@ -260,7 +260,8 @@ CHIP_CTS   = $(CHIP_CTS_SETTINGS) PRE_CTS_TCL=$(FLOW_DIR)/fce_chip/cts_pre.tcl \
              POST_CTS_TCL=$(FLOW_DIR)/fce_chip/cts_post.tcl
 CHIP_GRT   = PRE_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/fce_chip/grt.tcl POST_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/fce_chip/grt_post.tcl
 CHIP_ROUTE = $(CHIP_CTS_SETTINGS) $(CHIP_GRT) $(ROUTE_SETTINGS) \
-             PRE_DETAIL_ROUTE_TCL=$(FLOW_DIR)/fce_chip/route_pre.tcl
+             PRE_DETAIL_ROUTE_TCL=$(FLOW_DIR)/fce_chip/route_pre.tcl \
+             POST_DETAIL_ROUTE_TCL=$(FLOW_DIR)/fce_chip/route_post.tcl
 
 # Any script in a session on a stage of the top: make chip-script
 # SCRIPT=file STAGE_ODB=4_cts.odb
@@ -288,7 +289,8 @@ chip-grt: chip-cts
 
 chip-route: chip-grt
 	$(STAGE) --stamp $(CHIP_STAMPS)/route --stage routing --after $(CHIP_STAMPS)/grt \
-	  --inputs $(FLOW_DIR)/fce_chip/route_pre.tcl --settings $(CHIP_SETTINGS) --values "$(CHIP_ROUTE)" \
+	  --inputs $(FLOW_DIR)/fce_chip/route_pre.tcl $(FLOW_DIR)/fce_chip/route_post.tcl \
+	  --settings $(CHIP_SETTINGS) --values "$(CHIP_ROUTE)" \
 	  --outputs $(CHIP_RESULTS)/5_2_route.odb -- \
 	  $(CHIP_ORFS) $(CHIP_ROUTE) do-5_2_route
 

@@ -115,6 +115,67 @@ foreach entry $::sram_clock_pins {
 }
 estimate_parasitics -placement
 
+# Lockup latches far from their leaf
+# The tree builder hung scan_lockup_1's GATE_N on a clk_d4 leaf beside the
+# partitions, 1,000 um from the latch in the north strip; repair then
+# buffered the wire, and its slew read 202 ps at the typical corner against
+# 150 (run chip-f2). A latch's clock pin more than 150 um from its leaf's
+# driver moves to the nearest leaf of any tree of the same clock with room,
+# whose driver's arrival lies within 0.15 ns of the old one's.
+foreach inst [$block getInsts] {
+  if { ![string match "sg13g2_dll*" [[$inst getMaster] getName]] } {
+    continue
+  }
+  set iterm [$inst findITerm GATE_N]
+  if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+    continue
+  }
+  set driver [net_driver [$iterm getNet]]
+  if { $driver eq "" } {
+    continue
+  }
+  lassign [pin_centre $iterm] pin_x pin_y
+  lassign [[$driver getInst] getLocation] x y
+  set distance [expr { (abs($x - $pin_x) + abs($y - $pin_y)) / double($units) }]
+  if { $distance <= 150 } {
+    continue
+  }
+  if { ![regexp {(clk_[a-z0-9]+)_tree} [[$iterm getNet] getName] -> clock_name] } {
+    puts [format "%s/GATE_N stays on %s, %.0f um away: not a tree's leaf." [$inst getName] \
+      [[$iterm getNet] getName] $distance]
+    continue
+  }
+  set arrival [driver_arrival $driver]
+  set best ""
+  foreach net [$block getNets] {
+    if { ![string match "clknet_*${clock_name}_tree*" [$net getName]] || $net eq [$iterm getNet] } {
+      continue
+    }
+    set leaf_driver [net_driver $net]
+    if { $leaf_driver eq "" || [llength [$net getITerms]] > 8 } {
+      continue
+    }
+    lassign [[$leaf_driver getInst] getLocation] x y
+    set leaf_distance [expr { (abs($x - $pin_x) + abs($y - $pin_y)) / double($units) }]
+    if { abs([driver_arrival $leaf_driver] - $arrival) > 0.15 } {
+      continue
+    }
+    if { $best eq "" || $leaf_distance < $best_distance } {
+      set best $net
+      set best_distance $leaf_distance
+    }
+  }
+  if { $best ne "" && $best_distance < $distance } {
+    $iterm disconnect
+    $iterm connect $best
+    puts [format "Moved %s/GATE_N from a leaf %.0f um away to %s, %.0f um away." \
+      [$inst getName] $distance [$best getName] $best_distance]
+  } else {
+    puts [format "%s/GATE_N stays on its leaf %.0f um away: no closer leaf." [$inst getName] $distance]
+  }
+}
+estimate_parasitics -placement
+
 # Branches of the generator's clocks
 # The generator's muxes leave within 0.2 ns of each other, but the trees
 # behind them differ: at the partitions' pins the tree builder made
@@ -160,8 +221,11 @@ proc gap_rclk {} {
   }
   return [expr { $sum / [llength $::partitions] }]
 }
-proc gap_d4 { chan } {
+proc pin_gap { chan } {
   return [expr { [arrival $chan/clk_core] - [arrival $chan/clk_d4] }]
+}
+proc gap_d4 { chan } {
+  return [expr { [pin_gap $chan] - $::d4_lead }]
 }
 
 # Delay cells into a clock: where is -net NET for a tree's root or
@@ -249,13 +313,204 @@ if { [gap_d2] > 0 } {
 }
 delay_branch rclk_branch [list -net [get_name [get_nets -of_objects [get_pins u_clkgen.u_ring_mux.u_cell/X]]]] \
   gap_rclk [um_location {*}$generator]
+
+# Direct clk_d4 branch to the partitions
+# The tree builder ran the partitions' clk_d4 through four buf_16 up the
+# channel to y = 2090 um and back to the pins, and after extraction clk_d4
+# arrived 0.04 to 0.41 ns after clk_core there although the estimate had
+# matched them (run chip-f2). The pins at each height get a buf_16 of their
+# own on the d4 mux's net, next to the mux. Old tree buffers left without a
+# load are removed, and the tree's other sinks stay on it.
+proc clock_buffer { name master input loads x y } {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+proc drop_idle_buffers { net } {
+  set block [ord::get_db_block]
+  while { [llength [$net getITerms]] == 1 } {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if { [$driver isDoNotTouch] || ![string match sg13g2_buf_* [[$driver getMaster] getName]] } {
+      return
+    }
+    set input [[$driver findITerm A] getNet]
+    puts "Removed [$driver getName], left without a load."
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+foreach chan $::partitions {
+  puts [format "%s: clk_d4 %.3f ns ahead of clk_core at the pin on the built tree." $chan [pin_gap $chan]]
+}
+set d4_mux [$block findInst u_clkgen.u_d4_mux.u_cell]
+set d4_net [[$d4_mux findITerm X] getNet]
+lassign [$d4_mux getLocation] mux_x mux_y
+foreach side {north south} {
+  set loads {}
+  set sum_x 0
+  foreach chan $::partitions {
+    set iterm [[$block findInst $chan] findITerm clk_d4]
+    lassign [pin_centre $iterm] x y
+    if { ($y > $mux_y) == ($side eq "north") } {
+      lappend loads $iterm
+      incr sum_x $x
+    }
+  }
+  if { [llength $loads] == 0 } {
+    continue
+  }
+  set old_nets {}
+  foreach iterm $loads {
+    lappend old_nets [$iterm getNet]
+  }
+  set step [expr { $side eq "north" ? 15 * $units : -15 * $units }]
+  clock_buffer clk_d4_$side sg13g2_buf_16 $d4_net $loads \
+    [expr { $sum_x / [llength $loads] }] [expr { $mux_y + $step }]
+  foreach net [lsort -unique $old_nets] {
+    drop_idle_buffers $net
+  }
+}
+global_connect
+estimate_parasitics -placement
+
+# clk_d4 lead at the partition pins
+# The partitions' crossing pairs see the pin gap less 0.33 to 0.49 ns, so
+# clk_d4 must lead clk_core at the pin by 0.45 ns after extraction to keep
+# the pairs near zero (run chip-f2). Against extraction the estimate here
+# ran 0.65 ns late at the partitions' clk_core pins and 0.18 ns late at the
+# d4 mux (run chip-f2's routed netlist), so the lead aimed at here is
+# larger by the difference. Delay cells can only shorten the lead, and
+# where the direct branch alone falls short none goes in.
+set ::d4_lead [expr { 0.45 + (0.65 - 0.18) }]
 foreach chan $::partitions {
   set iterm [[$block findInst $chan] findITerm clk_d4]
   lassign [pin_centre $iterm] x y
   # Beside the pin, in the vertical channel
   set x [expr { $x < [lindex $generator 0] ? $x + 5 * $units : $x - 5 * $units }]
   delay_branch ${chan}_clk_d4 [list -load_pins $chan/clk_d4] [list gap_d4 $chan] [um_location $x $y]
+  puts [format "%s: clk_d4 %.3f ns ahead of clk_core at the pin." $chan [pin_gap $chan]]
 }
+
+# Generator's registers
+# The generator's own clk_core registers hang on the trunk's end, 2.97 ns
+# ahead of the top's registers, and the path from spill_clear_q into the
+# spill's clk_d2 registers showed 3.46 ns of skew (run chip-f2). They move
+# onto two buffers behind a delay branch of their own, matched to the top's
+# mean clk_core latency. The dividers stay on the trunk, since a delay
+# there would move clk_d2 and clk_d4 as well.
+# A divider is a register whose output reaches a kept clock cell, through
+# repeaters if the placer put any in.
+proc feeds_clock_cell { net depth } {
+  foreach load [$net getITerms] {
+    set inst [$load getInst]
+    if { [$load isOutputSignal] } {
+      continue
+    }
+    if { [lsearch -exact $::kept_clock_cells [$inst getName]] >= 0 } {
+      return 1
+    }
+    if { $depth < 4 && [string match sg13g2_buf_* [[$inst getMaster] getName]] &&
+         [[$inst findITerm X] getNet] ne "NULL" &&
+         [feeds_clock_cell [[$inst findITerm X] getNet] [expr { $depth + 1 }]] } {
+      return 1
+    }
+  }
+  return 0
+}
+set generator_pins {}
+set ::generator_clock_pins {}
+foreach pin [all_registers -clock_pins -clock clk_core] {
+  set cell [get_cells -of_objects $pin]
+  if { ![string match "u_clkgen*" [get_full_name $cell]] } {
+    continue
+  }
+  set inst [sta::sta_to_db_inst $cell]
+  set divider 0
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [feeds_clock_cell [$iterm getNet] 0] } {
+      set divider 1
+    }
+  }
+  if { $divider } {
+    puts "[get_full_name $cell] drives a clock and stays on the trunk."
+    continue
+  }
+  lappend generator_pins [list [lindex [$inst getLocation] 0] [$inst findITerm [get_name $pin]]]
+  lappend ::generator_clock_pins $pin
+}
+proc generator_latency {} {
+  set sum 0.0
+  foreach pin $::generator_clock_pins {
+    set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
+  }
+  return [expr { $sum / [llength $::generator_clock_pins] }]
+}
+# The top's latency is taken once, since the branch hardly loads the
+# trunk, and a full count for every trial cell took minutes.
+proc gap_generator {} {
+  return [expr { $::top_core_latency - [generator_latency] }]
+}
+if { [llength $generator_pins] > 0 } {
+  set ::top_core_latency [top_latency clk_core]
+  puts [format "Generator registers: %d at %.3f ns, the top's clk_core registers at %.3f ns." \
+    [llength $generator_pins] [generator_latency] $::top_core_latency]
+  # Two halves by x, within the kit's fanout limit of 8
+  set sorted [lsort -integer -index 0 $generator_pins]
+  set half [expr { ([llength $sorted] + 1) / 2 }]
+  set inputs {}
+  set sum_x 0
+  set sum_y 0
+  foreach group [list [lrange $sorted 0 [expr { $half - 1 }]] [lrange $sorted $half end]] name {west east} {
+    if { [llength $group] == 0 } {
+      continue
+    }
+    set loads {}
+    set group_x 0
+    set group_y 0
+    foreach entry $group {
+      set iterm [lindex $entry 1]
+      lappend loads $iterm
+      lassign [[$iterm getInst] getLocation] x y
+      incr group_x $x
+      incr group_y $y
+    }
+    set input [[lindex $loads 0] getNet]
+    set x [expr { $group_x / [llength $loads] }]
+    set y [expr { $group_y / [llength $loads] }]
+    set buffer [clock_buffer clk_generator_$name sg13g2_buf_4 $input $loads $x $y]
+    lappend inputs [$buffer getName]/A
+    incr sum_x $x
+    incr sum_y $y
+  }
+  # Both buffers onto one net, so the delay cells go ahead of the pair
+  set shared [[[$block findInst [lindex [split [lindex $inputs 0] /] 0]] findITerm A] getNet]
+  foreach pin [lrange $inputs 1 end] {
+    set iterm [[$block findInst [lindex [split $pin /] 0]] findITerm A]
+    $iterm disconnect
+    $iterm connect $shared
+  }
+  global_connect
+  estimate_parasitics -placement
+  delay_branch clk_generator [list -load_pins $inputs] gap_generator \
+    [um_location [expr { $sum_x / [llength $inputs] }] [expr { $sum_y / [llength $inputs] }]]
+  puts [format "Generator registers at %.3f ns, the top's clk_core registers at %.3f ns." \
+    [generator_latency] [top_latency clk_core]]
+}
+foreach clock {clk_core clk_d2 clk_d4 rclk} {
+  puts [format "%s mean latency %.3f ns" $clock [mean_latency $clock]]
+}
+puts [format "Top's registers: clk_core %.3f ns, clk_d2 %.3f ns." [top_latency clk_core] [top_latency clk_d2]]
 
 source $::env(LIB_DIR)/scan_free.tcl
 
