@@ -258,7 +258,14 @@ CHIP_CTS_SETTINGS = CTS_CLUSTER_SIZE=7 CTS_BUF_DISTANCE=200 SKIP_CTS_REPAIR_TIMI
                     HOLD_SLACK_MARGIN=0.15
 CHIP_CTS   = $(CHIP_CTS_SETTINGS) PRE_CTS_TCL=$(FLOW_DIR)/fce_chip/cts_pre.tcl \
              POST_CTS_TCL=$(FLOW_DIR)/fce_chip/cts_post.tcl
-CHIP_GRT   = PRE_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/fce_chip/grt.tcl POST_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/fce_chip/grt_post.tcl
+# With the tree of run chip-f4, global routing ended with one net over:
+# u_pad_fail1_frame.p2c, from a west pad in the top strip to u_chan1's
+# west edge, went down inside the pad ring (51 tiles, one track each)
+# because the west core margin was full. The detailed router takes such a
+# net through, so global routing goes on with it and the detailed
+# router's violations decide.
+CHIP_GRT   = PRE_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/fce_chip/grt.tcl POST_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/fce_chip/grt_post.tcl \
+             GLOBAL_ROUTE_ARGS='-congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion'
 CHIP_ROUTE = $(CHIP_CTS_SETTINGS) $(CHIP_GRT) $(ROUTE_SETTINGS) \
              PRE_DETAIL_ROUTE_TCL=$(FLOW_DIR)/fce_chip/route_pre.tcl \
              POST_DETAIL_ROUTE_TCL=$(FLOW_DIR)/fce_chip/route_post.tcl

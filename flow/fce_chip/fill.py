@@ -315,8 +315,8 @@ def pieces(avail, fill_pass, window, dbu):
     result -= cuts
     result &= result.sized(-half).sized(half)
     # The keep-outs' sized corners leave vertices off the kit's 5 nm drawing
-    # grid, and the cuts can leave pieces under the minimum area (run
-    # chip-f2: 528 fill shapes off grid, 1,229 metal shapes under 0.144 um2).
+    # grid (run chip-f2: 528 fill shapes off grid), and the cuts can leave
+    # pieces smaller than the minimum fill width squared.
     grid = int(round(0.005 / dbu))
     result = result.snapped(grid, grid)
     result = result.with_area(int(round(fill_pass["width"] ** 2 / dbu ** 2)), None, False)

@@ -89,3 +89,5 @@ while { [check_antennas] && $rounds < 3 } {
 eco_extract 5_2_route_eco_out
 eco_summary "after repair and routing"
 report_checks -path_delay max -format end -group_path_count 5
+# Pins still over their slew or capacitance limit, for the run's record
+report_check_types -max_slew -max_capacitance -violators -digits 3
