@@ -119,7 +119,9 @@ estimate_parasitics -placement
 # The tree builder hung scan_lockup_1's GATE_N on a clk_d4 leaf beside the
 # partitions, 1,000 um from the latch in the north strip; repair then
 # buffered the wire, and its slew read 202 ps at the typical corner against
-# 150 (run chip-f2). A latch's clock pin more than 150 um from its leaf's
+# 150 (run chip-f2). Where placement's repair had already buffered the wire
+# (net4711 behind wire4712 in run chip-f4), the pin is not on a leaf and
+# stays. A latch's clock pin more than 150 um from its leaf's
 # driver moves to the nearest leaf of any tree of the same clock with room,
 # whose driver's arrival lies within 0.15 ns of the old one's.
 foreach inst [$block getInsts] {
@@ -384,15 +386,19 @@ foreach side {north south} {
 global_connect
 estimate_parasitics -placement
 
-# clk_d4 lead at the partition pins
-# The partitions' crossing pairs see the pin gap less 0.33 to 0.49 ns, so
-# clk_d4 must lead clk_core at the pin by 0.45 ns after extraction to keep
-# the pairs near zero (run chip-f2). Against extraction the estimate here
-# ran 0.65 ns late at the partitions' clk_core pins and 0.18 ns late at the
-# d4 mux (run chip-f2's routed netlist), so the lead aimed at here is
-# larger by the difference. Delay cells can only shorten the lead, and
-# where the direct branch alone falls short none goes in.
-set ::d4_lead [expr { 0.45 + (0.65 - 0.18) }]
+# clk_d4 against clk_core at the partition pins
+# Each partition was signed off with its clock pins at one latency, and its
+# paths between clk_d4 and clk_core registers are not in its timing view,
+# so the top matches the two at the pins after extraction. A lead at the
+# pins would narrow the partitions' crossing skew at the slow corner (its
+# pairs sit 0.33 to 0.49 ns apart inside) but eats their hold at the fast
+# corner, where flat timing of run chip-f2 with every diode annotated
+# already read -0.159 ns on u_rx.frame_errors[5] to u_ring.snapshot[41].
+# The estimate here ran 0.65 ns late at the partitions' clk_core pins and
+# 0.18 ns late at the d4 mux against extraction (run chip-f2's routed
+# netlist), so clk_d4 is set that difference ahead here, to meet clk_core
+# once extracted.
+set ::d4_lead [expr { 0.65 - 0.18 }]
 foreach chan $::partitions {
   set iterm [[$block findInst $chan] findITerm clk_d4]
   lassign [pin_centre $iterm] x y

@@ -158,6 +158,86 @@ if { [dict exists $sinks "top clk_core"] && [dict exists $sinks "generator clk_c
     [expr { [tcl::mathfunc::max {*}$lates] - [tcl::mathfunc::min {*}$lates] }] $skew_limit \
     "generator and top registers together"
 }
+
+# Arrival at each partition's clock ports
+# A hierarchical pin has no arrival of its own, so the port is read at the
+# first cells behind it and at the driver in the top. A wire of 0.000 ns
+# means the parasitic network stops short of those cells. The antenna
+# diode put back on the port net is not counted as a cell behind it.
+note ""
+foreach instance $instances {
+  foreach clock $domains {
+    set inner [get_nets -quiet $instance/$clock]
+    set port_pin [get_pins -quiet $instance/$clock]
+    if { [llength $inner] != 1 || [llength $port_pin] != 1 } {
+      continue
+    }
+    set loads {}
+    foreach pin [get_pins -quiet -of_objects $inner] {
+      if { [get_property $pin direction] eq "input" && ![get_property $pin is_hierarchical]
+           && [get_property [get_cells -of_objects $pin] ref_name] ne $diode_cell } {
+        lappend loads $pin
+      }
+    }
+    set drivers {}
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port_pin]] {
+      if { [get_property $pin direction] eq "output" && ![get_property $pin is_hierarchical] } {
+        lappend drivers $pin
+      }
+    }
+    if { [llength $loads] == 0 || [llength $drivers] != 1 } {
+      fail clocks "$instance/$clock has [llength $drivers] drivers and [llength $loads] cells behind it"
+      continue
+    }
+    set arrivals {}
+    foreach pin $loads {
+      set arrival [get_property $pin arrival_max_rise]
+      if { ![string is double -strict $arrival] } {
+        stop clocks "no clock arrival at [get_full_name $pin]"
+      }
+      lappend arrivals [expr { $arrival - $pad_late }]
+    }
+    set driver [lindex $drivers 0]
+    set driven [expr { [get_property $driver arrival_max_rise] - $pad_late }]
+    set arrival [tcl::mathfunc::max {*}$arrivals]
+    set detail [format "driver %s at %.3f ns, wire %.3f ns to the first cells (%d)" [get_full_name $driver] \
+      $driven [expr { $arrival - $driven }] [llength $loads]]
+    if { [dict exists $sinks "$instance $clock"] } {
+      set latest [tcl::mathfunc::max {*}[lmap entry [dict get $sinks "$instance $clock"] { lindex $entry 0 }]]
+      append detail [format ", latest register %.3f ns later" [expr { $latest - $arrival }]]
+    }
+    figure $instance port_arrival $clock $arrival "" $detail
+  }
+}
+
+# Spread across regions
+# The skew limit is held within each region above. The spread of one clock
+# over every region is printed for reference, without a limit.
+note ""
+foreach clock $domains {
+  set earliest ""
+  set latest ""
+  set count 0
+  dict for {key entries} $sinks {
+    lassign $key region name
+    if { $name ne $clock } {
+      continue
+    }
+    foreach entry $entries {
+      set value [lindex $entry 0]
+      if { $earliest eq "" || $value < [lindex $earliest 0] } { set earliest [list $value $region] }
+      if { $latest eq "" || $value > [lindex $latest 0] } { set latest [list $value $region] }
+    }
+    incr count [llength $entries]
+  }
+  if { $count == 0 } {
+    continue
+  }
+  figure all spread $clock [expr { [lindex $latest 0] - [lindex $earliest 0] }] "" \
+    [format "%.3f ns in %s to %.3f ns in %s, %d sinks, no limit across regions (the plan's %s ns skew\
+      within a domain is held per region above)" {*}$earliest {*}$latest $count $skew_limit]
+}
+
 foreach clock $domains {
   set reached 0
   dict for {key entries} $sinks {

@@ -132,19 +132,121 @@ if { [llength $unlinked] } {
   stop link "[llength $unlinked] instances without a timing view, first [lrange $unlinked 0 2]"
 }
 
+# Region of a pin or instance: a partition instance or the top
+proc region_of_name { name } {
+  foreach instance $::instances {
+    if { [string match $instance/* $name] } {
+      return $instance
+    }
+  }
+  return top
+}
+
 # Parasitics
 # The top's SPEF stops at the partition pins and each instance takes the
 # partition's SPEF, which OpenSTA stitches at the hierarchical pins. Any
 # warning while reading means a net went unannotated.
+set diode_cell [setting FLAT_DIODE_CELL sg13g2_antennanp]
 if { $no_spef } {
   set parasitics "no parasitics read"
 } else {
   set parasitics "$chip_spef, $chan_spef under [join $instances {, }]"
-  set ::diode_warnings 0
   set loads [list {} $chip_spef]
   foreach instance $instances {
     lappend loads $instance $chan_spef
   }
+
+  # Antenna diodes in the SPEFs
+  # The final Verilog leaves the antenna diodes out as physical cells, while
+  # both SPEFs route through their pins. OpenSTA drops a node it cannot find
+  # together with its resistors, which cuts the net, so every diode that a
+  # *CONN section names is put back on its net before the SPEF is read.
+  set diode_master [lindex [get_lib_cells -quiet */$diode_cell] 0]
+  if { $diode_master eq "" } {
+    stop liberty "no cell $diode_cell for the antenna diodes in the $corner Liberty"
+  }
+  proc spef_diodes { spef cell } {
+    set handle [open $spef]
+    set diodes {}
+    set number 0
+    set net ""
+    while { [gets $handle text] >= 0 } {
+      incr number
+      if { [string match {\*I *} $text] } {
+        set fields [split $text " "]
+        if { $net eq "" || [lindex $fields end] ne $cell || [lindex $fields end-1] ne "*D" } {
+          continue
+        }
+        set node [lindex $fields 1]
+        set colon [string last : $node]
+        set name [string range $node 0 $colon-1]
+        if { [info exists names($name)] } { set name $names($name) }
+        lappend diodes [list $name [string range $node $colon+1 end] $net $number]
+      } elseif { [string match {\*D_NET *} $text] } {
+        set net [lindex [split $text " "] 1]
+        if { [info exists names($net)] } { set net $names($net) }
+      } elseif { $net eq "" && [regexp {^(\*\d+) (\S+)$} $text -> index name] } {
+        set names($index) $name
+      }
+    }
+    close $handle
+    return $diodes
+  }
+  # SPEF escapes every special character, OpenSTA only brackets and dividers.
+  proc sta_name { name } {
+    set name [string map {\\\\ \0} $name]
+    regsub -all {\\([^][/])} $name {\1} name
+    return [string map {\0 \\\\} $name]
+  }
+  set spef_diodes [dict create]
+  foreach spef [lsort -unique [list $chip_spef $chan_spef]] {
+    dict set spef_diodes $spef [spef_diodes $spef $diode_cell]
+  }
+
+  # Diodes back on their nets
+  # Each diode goes under the partition instance its SPEF is read for.
+  # make_instance_cmd and connect_pin_cmd are called directly because
+  # make_instance and connect_pin split a name at an escaped divider.
+  set restored 0
+  set kept 0
+  set unplaced {}
+  set unplaced_names [dict create]
+  foreach {path spef} $loads {
+    set parent [expr { $path eq "" ? [sta::top_instance] : [sta::find_instance $path] }]
+    set prefix [expr { $path eq "" ? "" : "$path/" }]
+    foreach diode [dict get $spef_diodes $spef] {
+      lassign $diode name pin net line
+      set name [sta_name $name]
+      set net [sta_name $net]
+      if { [sta::find_instance $prefix$name] ne "NULL" } {
+        incr kept
+        continue
+      }
+      set target [sta::find_net $prefix$net]
+      if { $target eq "NULL" } {
+        lappend unplaced "$prefix$name on $prefix$net (line $line of [file tail $spef]): no such net"
+        dict set unplaced_names $spef [string map {\\ {}} $name] 1
+        dict set unplaced_names $spef [string map {\\ {}} $net] 1
+        continue
+      }
+      set instance [sta::make_instance_cmd $name $diode_master $parent]
+      set port [[$instance cell] find_port $pin]
+      if { $port eq "NULL" } {
+        lappend unplaced "$prefix$name on $prefix$net (line $line of [file tail $spef]): $diode_cell has no pin $pin"
+        dict set unplaced_names $spef [string map {\\ {}} $name] 1
+        continue
+      }
+      sta::connect_pin_cmd $instance $port $target
+      incr restored
+    }
+  }
+  if { [llength $unplaced] } {
+    fail parasitics "[llength $unplaced] of [expr { $restored + [llength $unplaced] }] antenna diodes not put\
+      back, [join [lrange $unplaced 0 4] {, }]"
+  }
+
+  # Reading
+  # Only the warnings about a diode that failed above are let through.
   foreach {path spef} $loads {
     set options [expr { $path eq "" ? {} : [list -path $path] }]
     sta::redirect_string_begin
@@ -153,14 +255,10 @@ if { $no_spef } {
     if { $error || $message != 1 } {
       stop parasitics "$spef $options did not read: $message"
     }
-    # Antenna diodes are left out of the final Verilog as physical cells,
-    # while the SPEF still names their pins. Only those warnings are let
-    # through, and counted.
     set warnings {}
     foreach warning [regexp -all -inline -line {^.*Warning.*$} $messages] {
-      if { [regexp {(net|instance) (ANTENNA_\d+|port_diode_\S+|chan_diode_\d+)(:A)? not found} $warning] } {
-        incr ::diode_warnings
-      } else {
+      if { ![regexp {line \d+, (?:net|instance) (.*?)(?::[^:\s]+)? not found\.$} $warning -> name]
+           || ![dict exists $unplaced_names $spef [string map {\\ {}} $name]] } {
         lappend warnings $warning
       }
     }
@@ -179,22 +277,31 @@ if { $no_spef } {
   set missing {}
   set exempt 0
   set counted 0
+  set partial [dict create]
+  set partial_driver ""
   foreach line [split $annotation "\n"] {
     if { [regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind] } {
       set section $kind
       incr counted
-      if { $kind eq "partially unannotated" && $count > 0 } {
-        fail parasitics "$count partially annotated drivers"
-      }
       continue
     }
     if { [string trim $line] eq "" } {
       continue
     }
-    if { $section eq "" || ![regexp {^\s+(\S.*)$} $line -> name] } {
+    if { $section eq "" || ![regexp {^( +)(\S.*)$} $line -> indent name] } {
       stop parasitics "unexpected annotation line '$line'"
     }
     if { $section ne "unannotated" } {
+      # The partial section lists each driver and, indented once more,
+      # its loads outside the driver's parasitic network.
+      if { [string length $indent] == 1 } {
+        set partial_driver $name
+        dict set partial $name {}
+      } elseif { $partial_driver ne "" } {
+        dict lappend partial $partial_driver $name
+      } else {
+        stop parasitics "unexpected annotation line '$line'"
+      }
       continue
     }
     set port [expr { [string first / $name] < 0 }]
@@ -222,10 +329,31 @@ if { $no_spef } {
   if { $counted != 2 } {
     stop parasitics "report_parasitic_annotation gave no summary"
   }
+
+  # Partially annotated drivers
+  # A cut counts as a failure whatever its cause, since the loads behind it
+  # get no wire delay or capacitance from the driver's network.
+  set across_port 0
+  dict for {name loads} $partial {
+    set regions [list [region_of_name $name]]
+    foreach load $loads {
+      if { [region_of_name $load] ni $regions } { lappend regions [region_of_name $load] }
+    }
+    if { [llength $regions] > 1 } {
+      incr across_port
+    }
+    note [format "partial  %-44s %-17s loads cut %2d, first %s" $name [join $regions " to "] [llength $loads] \
+      [lindex $loads 0]]
+  }
+  if { [dict size $partial] } {
+    fail parasitics [format "%d partially annotated drivers (%d on nets through a partition port), first %s" \
+      [dict size $partial] $across_port [lrange [dict keys $partial] 0 2]]
+  }
   if { [llength $missing] } {
     stop parasitics "[llength $missing] loaded drivers without parasitics, first [lrange $missing 0 2]"
   }
-  append parasitics " ($exempt drivers unannotated, none loaded)"
+  append parasitics " ($exempt drivers unannotated, none loaded; $restored antenna diodes put back\
+    from the SPEFs, $kept already in the netlists)"
 }
 
 # Constraints with the tree built
@@ -264,20 +392,10 @@ sta::worst_slack_cmd max
 set header [list \
   "top netlist    $chip_netlist" \
   "partition      $chan_netlist under [join $instances {, }]" \
-  "parasitics     $parasitics[expr { [info exists ::diode_warnings] && $::diode_warnings ? " ($::diode_warnings SPEF pins of antenna diodes left out of the netlist)" : "" }]" \
+  "parasitics     $parasitics" \
   "constraints    $sdc_file" \
   "mode, corner   $mode, $corner" \
   "pad ring cells without timing view: $physical_count"]
-
-# Region of a pin or instance: a partition instance or the top
-proc region_of_name { name } {
-  foreach instance $::instances {
-    if { [string match $instance/* $name] } {
-      return $instance
-    }
-  }
-  return top
-}
 
 # clock_instances.tcl reads the design through this file and stops here.
 if { [info exists ::flat_load_only] && $::flat_load_only } {
