@@ -244,6 +244,14 @@ proc insert_at { where cell name net_name location } {
     set loads [get_pins -of_objects [get_nets $object] -filter "direction == input"]
     insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
       -buffer_name $name -net_name $net_name
+    # A delay cell at a tree's root drives only a buf_16 beside it. Alone it
+    # drove rclk's 261 fF root wire with 1.64 ns of slew and 1.36 ns of
+    # delay, which put the top's rclk registers 1.4 ns behind clk_core's in
+    # shift (hold -0.582 ns at u_ring_head.u_ack_sync.stage1, run chip-f2).
+    if { [string match "sg13g2_dlygate*" $cell] } {
+      insert_buffer -buffer_cell sg13g2_buf_16 -net $net_name -location $location \
+        -buffer_name drive_$name -net_name drive_$net_name
+    }
   }
 }
 # A trial cell out again: its loads go back onto its input's net. (Not
@@ -281,6 +289,9 @@ proc delay_branch { tag where gap location } {
         utl::error FLW 738 "Trial delay cell for $tag not found: $cells."
       }
       drop_cell [lindex $cells 0]
+      foreach drive [get_full_name [get_cells -quiet drive_${tag}_trial*]] {
+        drop_cell $drive
+      }
       estimate_parasitics -placement
       if { $best eq "" || abs($trial) < abs($best_gap) } {
         set best $cell
