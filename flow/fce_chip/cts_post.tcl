@@ -249,7 +249,9 @@ proc insert_at { where cell name net_name location } {
     # delay, which put the top's rclk registers 1.4 ns behind clk_core's in
     # shift (hold -0.582 ns at u_ring_head.u_ack_sync.stage1, run chip-f2).
     if { [string match "sg13g2_dlygate*" $cell] } {
-      insert_buffer -buffer_cell sg13g2_buf_16 -net $net_name -location $location \
+      # The new net by its loads, since insert_buffer may rename it
+      set delayed [get_name [get_nets -of_objects [lindex $loads 0]]]
+      insert_buffer -buffer_cell sg13g2_buf_16 -net $delayed -location $location \
         -buffer_name drive_$name -net_name drive_$net_name
     }
   }
@@ -289,8 +291,8 @@ proc delay_branch { tag where gap location } {
         utl::error FLW 738 "Trial delay cell for $tag not found: $cells."
       }
       drop_cell [lindex $cells 0]
-      foreach drive [get_full_name [get_cells -quiet drive_${tag}_trial*]] {
-        drop_cell $drive
+      foreach drive [get_cells -quiet drive_${tag}_trial*] {
+        drop_cell [get_full_name $drive]
       }
       estimate_parasitics -placement
       if { $best eq "" || abs($trial) < abs($best_gap) } {
