@@ -82,8 +82,8 @@ Each is seen to fail on a spoiled input, which the same target runs.
 | floorplan and scan targets (outline, banks, pins, channels, chains, lockups, chain ends and crossing sources, scan enable) | `make check-floorplan`; in CI on the CI placement | passes on both levels (runs chan-f4 and chip-f2, 18 and 50 items) and in CI; ten spoiled scan cases and a flipped bank rejected |
 | scan shift simulation through every chain of the final netlist | `make scan-shift` | both levels pass (run chip-f2: six chains), spoiled netlists rejected |
 | four-state reset simulation, no control output unknown after reset | `make four-state` | passes; a copy with uncleared dividers is rejected |
-| flat timing across the hierarchy, both modes, slow and fast | `make flat-timing`, `make flat-negative` | run on both final netlists and SPEFs (run chip-f2); misses in the table above; 110 drivers only partly annotated; its four spoiled cases fail on run chip-f2 |
-| insertion and skew per partition instance, both modes | part of `make flat-timing` | as above, figures in the table of targets |
+| flat timing across the hierarchy, both modes, slow and fast | `make flat-timing`, `make flat-negative` | run on both final netlists and SPEFs; the antenna diodes that the final netlists leave out and the SPEFs route through (1,413 on run chip-f2) are put back before the SPEFs are read, and one that cannot be placed fails; misses in the table above; its four spoiled cases fail, and so do a SPEF naming a diode on a missing net and a missing diode cell |
+| insertion and skew per partition instance, both modes | part of `make flat-timing` | as above, figures in the table of targets; each partition port's arrival and each clock's spread across regions are printed as information |
 
 ## Documents
 
@@ -118,7 +118,7 @@ both levels. Other targets:
 
 | target | what it does |
 |---|---|
-| `make chan-gds`, `make chip-gds` | a level from RTL through synthesis, floorplan, scan stitching, placement, clock tree, global and detailed routing, fill, extraction and GDS |
+| `make chan-gds`, `make chip-gds` | a level from RTL through synthesis, floorplan, scan stitching, placement, clock tree, global and detailed routing, fill, extraction and GDS; at the top, detailed routing is followed in the router's session by extraction, repair of slew, capacitance and setup against the extracted parasitics, and routing of the changes (`flow/fce_chip/route_post.tcl`) |
 | `make chan-abstract` | the partition's LEF and one Liberty view per corner, each in a session of its own, from the final database and its SPEF |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the own checks below (outside CI) |
 | `make scan-shift`, `make flat-timing`, `make flat-negative`, `make four-state`, `make check-floorplan` | the own checks |
