@@ -108,3 +108,46 @@ The crossing figures show that matching ``clk_d4`` to ``clk_core`` at the
 partitions' pins was the wrong target: inside the partition the crossing
 pairs sit 0.64 to 0.79 ns apart with the pins matched, so the pins need
 ``clk_d4`` that much ahead, as the north partitions had it in run chip-f1.
+
+Read again after the run
+------------------------
+
+Flat timing, with the antenna diodes put back (the final netlists leave
+them out, and both SPEFs route through them; 1,413 diodes, 110 nets had
+split): the four partitions' ``clk_core`` insertion reads 5.497 to
+5.517 ns (5.248 ns to the ps before, from the split port net), the
+partitions' crossings ``clk_d4`` to ``clk_core`` -0.410, -0.195, -0.499,
+-0.481 ns at the slow corner and 0.211, 0.167, 0.118, -0.172 ns at the
+fast one (all within 0.5 ns), and func fast hold -0.159, -0.117 and
+-0.076 ns inside u_chan0 to u_chan2 on ``u_rx.frame_errors[5]`` to
+``u_ring.snapshot[41]`` and like paths (140 endpoints). Setup: -2.901 ns
+in the top, -3.337 ns across the boundary at the slow corner. Shift hold:
+-0.091 to -0.111 ns (slow) and -0.214 to -0.254 ns (fast) in the
+partitions, -0.530 ns in the top::
+
+  PASS u_chan0  insertion_max clk_core   5.517 ns  3133 sinks, 2 SRAM
+  FAIL generator skew_with_top clk_core  2.976 ns  generator and top registers together
+  INFO all      spread        clk_core   4.279 ns  1.238 ns in generator to 5.517 ns in u_chan0
+  PASS u_chan2  crossing  clk_d4>clk_core  -0.499 ns  1616 pairs, -0.499 to -0.288 ns
+  FAIL top      crossing  clk_core>clk_d2   3.462 ns  148 pairs, worst u_clkgen.spill_clear_q
+
+DRC markers, read against the GDS (klayout's Python, counts by layer of
+merged shapes):
+
+- The 1,229 minimum-area markers are pieces of fce_chan's own routing,
+  mostly lone via pads of 0.20 to 0.21 by 0.29 um, spread evenly over the
+  four instances. The finished GDS that sign-off names has no metal shape
+  under the minimum area on Metal1 to Metal5. Sign-off's own copy of the
+  GDS (``checked.gds`` in its ``drc`` folder) has, inside the partitions,
+  no standard cells, no Activ or GatPoly and no via cuts, and lacks about
+  a third of their Metal2 area; the same count there gives exactly 1,105,
+  66, 57 and 1. The partition's GDS that the top merges is its unfinished
+  ``6_final.gds``, as in the partition's own sign-off, and 189 of its 196
+  cells appear in the top's GDS with every shape twice (a merge of equal
+  cells; the geometry is the same).
+- The 1,322 Pad.fR markers (recommended pad exit length, 7 um) touch only
+  the kit's IO cells: each cell's pad pin is a 70 by 3 um strip on Metal2
+  to TopMetal2, and the cell's own supply bus starts 6.1 to 7 um inside it
+  (8.5 um on TopMetal2); no wire of the top touches a marker. A 7 um wire
+  out of the pin would short the pin to that bus, so no change of the
+  top's routing meets the rule.
