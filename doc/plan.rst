@@ -932,8 +932,8 @@ north and south edges and 33 on the west and east.
 ====== ========================================================== ===== =====
 edge   pads, in order (west to east, south to north)              used  slots
 ====== ========================================================== ===== =====
-west   ``clk_core``, fail0, two supply pairs, ``fmt_clk_w``,      32    33
-       fail1, two supply pairs
+west   ``clk_core``, fail1, two supply pairs, ``fmt_clk_w``,      32    33
+       fail0, two supply pairs
 east   fail3, two supply pairs, ``fmt_clk_e``, fail2, two supply  31    33
        pairs
 north  two supply pairs, ``spill_data[7:0]``, ``spill_clk``,      26    26

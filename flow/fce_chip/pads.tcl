@@ -117,11 +117,16 @@ proc place_side { row pads } {
   }
 }
 
-# West: clk_core southernmost, then channels 0 and 1 and their clock
-set west [pads_of [concat clk_core [bus fail0_data 10] fail0_frame]]
+# West: clk_core southernmost, then channels 1 and 0 from the south, with
+# their clock between them, beside u_chan1 (south-west) and u_chan0
+# (north-west). In the reverse order (runs up to chip-f4) all 22 fail nets
+# of the side crossed over the length of the west core margin, which they
+# filled, and global route of run chip-f4 ended with u_chan1's frame pad
+# net routed inside the pad ring.
+set west [pads_of [concat clk_core [bus fail1_data 10] fail1_frame]]
 lappend west {*}[supply_pads west 0]
 lappend west {*}[pads_of fmt_clk_w]
-lappend west {*}[pads_of [concat [bus fail1_data 10] fail1_frame]]
+lappend west {*}[pads_of [concat [bus fail0_data 10] fail0_frame]]
 lappend west {*}[supply_pads west 1]
 place_side IO_WEST $west
 
