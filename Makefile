@@ -386,6 +386,8 @@ SCAN_CASES      = scan.coverage:scan_skip scan.chain.count:scan_break lockup.lat
                   lockup.reset:scan_reset scan.enable:scan_enable scan.chain.ends:scan_ends \
                   scan.chain.ends:scan_source
 CHIP_SCAN_CASES = $(SCAN_CASES) scan.link.u_chan0:scan_link scan.gate:scan_gate scan.balance:scan_balance
+# and the top's spoiled floorplans
+CHIP_CASES      = $(CHIP_SCAN_CASES) fail.pads.u_chan0:fail_pads_swapped
 
 # $(1) flow command, $(2) work folder, $(3) block, $(4) database, $(5) cases
 define check_scan_cases
@@ -420,7 +422,7 @@ check-floorplan-chan: chan-place
 check-floorplan-chip: chip-place
 	$(CHIP_ORFS) run RUN_SCRIPT=$(CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=check_floorplan \
 	  CHECK_BLOCK=fce_chip CHECK_ODB=3_place.odb
-	$(call check_scan_cases,$(CHIP_ORFS),$(CHIP_WORK),fce_chip,3_place.odb,$(CHIP_SCAN_CASES))
+	$(call check_scan_cases,$(CHIP_ORFS),$(CHIP_WORK),fce_chip,3_place.odb,$(CHIP_CASES))
 
 # ---------------------------------------------------------------------------
 # Sign-off

@@ -382,6 +382,33 @@ if { $design == "fce_chip" } {
   }
   result "clk_core pad" $southernmost "southernmost on the west edge"
 
+  # Each channel's fail pads beside its partition: the middle of the pads
+  # within the partition's height, so that its fail nets run straight in
+  foreach index {0 1 2 3} {
+    set sum 0.0
+    set count 0
+    foreach bterm [$block getBTerms] {
+      if { ![string match "fail${index}_*" [$bterm getName]] } {
+        continue
+      }
+      set box [pad_box $bterm]
+      if { $box != "" } {
+        set sum [expr { $sum + ([$box yMin] + [$box yMax]) / 2.0 }]
+        incr count
+      }
+    }
+    set partition [$block findInst u_chan$index]
+    if { $count == 0 || $partition == "NULL" } {
+      result "fail pads u_chan$index" 0 "$count pads, partition [expr { $partition == "NULL" ? "missing" : "found" }]"
+      continue
+    }
+    set box [$partition getBBox]
+    set middle [expr { $sum / $count }]
+    result "fail pads u_chan$index" [expr { $middle >= [$box yMin] && $middle <= [$box yMax] }] \
+      [format "%d pads, middle at y %.0f um, partition from %.0f to %.0f um" $count \
+        [um $middle] [um [$box yMin]] [um [$box yMax]]]
+  }
+
   set supplies {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]

@@ -84,7 +84,7 @@ Each is seen to fail on a spoiled input, which the same target runs.
 
 | check | target | state |
 |---|---|---|
-| floorplan and scan targets (outline, banks, pins, channels, chains, lockups, chain ends and crossing sources, scan enable) | `make check-floorplan`; in CI on the CI placement | passes on both levels (runs chan-f4 and chip-f2, 18 and 50 items) and in CI; ten spoiled scan cases and a flipped bank rejected |
+| floorplan and scan targets (outline, banks, pins, channels, each channel's fail pads beside its partition, chains, lockups, chain ends and crossing sources, scan enable) | `make check-floorplan`; in CI on the CI placement | passes on both levels (run chan-f4, 18 items; run chip-f5's placement, 54 items) and in CI; ten spoiled scan cases, a flipped bank and swapped west fail pads rejected |
 | scan shift simulation through every chain of the final netlist | `make scan-shift` | both levels pass (run chip-f2: six chains), spoiled netlists rejected |
 | four-state reset simulation, no control output unknown after reset | `make four-state` | passes; a copy with uncleared dividers is rejected |
 | flat timing across the hierarchy, both modes, slow and fast | `make flat-timing`, `make flat-negative` | run on both final netlists and SPEFs; the antenna diodes that the final netlists leave out and the SPEFs route through (1,413 on run chip-f2) are put back before the SPEFs are read, and one that cannot be placed fails; misses in the table above; its four spoiled cases fail, and so do a SPEF naming a diode on a missing net and a missing diode cell |
