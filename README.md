@@ -24,8 +24,11 @@ flow now repairs the top after detailed routing, in the router's session,
 against extracted parasitics, and gives the partitions' `clk_d4` and the
 generator's registers clock branches of their own; the run with these,
 chip-f4, built its tree and stopped in global route's hold repair, slowed
-by one pad net over capacity (`runs/chip-f4.rst`). Every open item stands
-in `signoff/pending`.
+by one pad net over capacity (`runs/chip-f4.rst`). That net came from a
+west pad order that put each of channels 0 and 1 beside the other's
+partition; with the order corrected, run chip-f5 routes globally without
+overflow and was in global route's repairs at landing (`runs/chip-f5.rst`).
+Every open item stands in `signoff/pending`.
 
 ![fce_chip routed, run chip-f2](runs/chip-f2.png)
 
