@@ -46,12 +46,14 @@ foreach clock {clk_core clk_d2 clk_d4 rclk} {
   puts [format "%s mean latency %.3f ns" $clock [mean_latency $clock]]
 }
 
-# SRAM clock pins far from their leaf
+# Clock pins far from their leaf
 # cts_leaves.tcl weighs 1 ps per um of added wire, which hung the spill
 # FIFO's B_CLK on a leaf 892 um away (run chip-f1, hold -0.645 ns on B_REN
-# in the flow). A pin more than 150 um from its leaf's driver moves to the
-# nearest leaf of the same tree with room whose driver's arrival lies
-# within 0.15 ns of the old one's.
+# in the flow). An SRAM clock pin or a lockup latch's GATE_N more than
+# 150 um from its leaf's driver moves to the nearest leaf of a tree of the
+# same clock with room (at most seven loads, the kit's fanout limit of 8
+# with the pin), whose driver's arrival lies within 0.15 ns of the old
+# one's.
 set units [$block getDbUnitsPerMicron]
 proc pin_centre { iterm } {
   set box [$iterm getBBox]
@@ -68,113 +70,120 @@ proc net_driver { net } {
 proc driver_arrival { iterm } {
   return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
 }
+proc driver_distance { iterm } {
+  lassign [pin_centre $iterm] pin_x pin_y
+  lassign [[[net_driver [$iterm getNet]] getInst] getLocation] x y
+  return [expr { (abs($x - $pin_x) + abs($y - $pin_y)) / double([[ord::get_db_block] getDbUnitsPerMicron]) }]
+}
+# A removed load can leave buffers that drive nothing: they go, back to
+# the first net that still has a load.
+proc drop_idle_buffers { net } {
+  set block [ord::get_db_block]
+  while { [llength [$net getITerms]] == 1 } {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if { [$driver isDoNotTouch] || ![string match sg13g2_buf_* [[$driver getMaster] getName]] } {
+      return
+    }
+    set input [[$driver findITerm A] getNet]
+    puts "Removed [$driver getName], left without a load."
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+# The pin moves to the nearest net whose name matches pattern, with room,
+# and, where arrival is not empty, whose driver's arrival lies within
+# 0.15 ns of it; label names the pin in the log.
+proc move_to_leaf { iterm pattern arrival label } {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set old [$iterm getNet]
+  set distance [driver_distance $iterm]
+  lassign [pin_centre $iterm] pin_x pin_y
+  set best ""
+  foreach net [$block getNets] {
+    if { ![string match $pattern [$net getName]] || $net eq $old } {
+      continue
+    }
+    set leaf_driver [net_driver $net]
+    if { $leaf_driver eq "" || [llength [$net getITerms]] > 8 } {
+      continue
+    }
+    lassign [[$leaf_driver getInst] getLocation] x y
+    set leaf_distance [expr { (abs($x - $pin_x) + abs($y - $pin_y)) / double($units) }]
+    if { $arrival ne "" && abs([driver_arrival $leaf_driver] - $arrival) > 0.15 } {
+      continue
+    }
+    if { $best eq "" || $leaf_distance < $best_distance } {
+      set best $net
+      set best_distance $leaf_distance
+    }
+  }
+  if { $best eq "" || $best_distance >= $distance } {
+    puts [format "%s stays on %s, %.0f um away: no closer leaf." $label [$old getName] $distance]
+    return
+  }
+  $iterm disconnect
+  $iterm connect $best
+  puts [format "Moved %s from %s, %.0f um away, to %s, %.0f um away." \
+    $label [$old getName] $distance [$best getName] $best_distance]
+  drop_idle_buffers $old
+}
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin_name net_name clock_name kind
   if { $kind eq "outputs" } {
     continue
   }
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  set driver [net_driver [$iterm getNet]]
-  lassign [pin_centre $iterm] pin_x pin_y
-  lassign [[$driver getInst] getLocation] x y
-  set distance [expr { (abs($x - $pin_x) + abs($y - $pin_y)) / double($units) }]
-  if { $distance <= 150 } {
+  if { [driver_distance $iterm] <= 150 } {
     continue
   }
-  set arrival [driver_arrival $driver]
   # Leaves of the same tree end in the same name after the level prefix
   regsub {^clknet_[0-9_]+_+(leaf_)?} [[$iterm getNet] getName] {} tree
-  set best ""
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if { ![string match "clknet_*$tree" $name] || $net eq [$iterm getNet] } {
-      continue
-    }
-    set leaf_driver [net_driver $net]
-    if { $leaf_driver eq "" || [llength [$net getITerms]] > 8 } {
-      continue
-    }
-    lassign [[$leaf_driver getInst] getLocation] x y
-    set leaf_distance [expr { (abs($x - $pin_x) + abs($y - $pin_y)) / double($units) }]
-    if { abs([driver_arrival $leaf_driver] - $arrival) > 0.15 } {
-      continue
-    }
-    if { $best eq "" || $leaf_distance < $best_distance } {
-      set best $net
-      set best_distance $leaf_distance
-    }
-  }
-  if { $best ne "" && $best_distance < $distance } {
-    $iterm disconnect
-    $iterm connect $best
-    puts [format "Moved %s/%s from a leaf %.0f um away to %s, %.0f um away." \
-      $inst_name $pin_name $distance [$best getName] $best_distance]
-  } else {
-    puts [format "%s/%s stays on its leaf %.0f um away: no closer leaf." $inst_name $pin_name $distance]
-  }
+  move_to_leaf $iterm "clknet_*$tree" [driver_arrival [net_driver [$iterm getNet]]] $inst_name/$pin_name
 }
 estimate_parasitics -placement
 
-# Lockup latches far from their leaf
+# Lockup latches
 # The tree builder hung scan_lockup_1's GATE_N on a clk_d4 leaf beside the
 # partitions, 1,000 um from the latch in the north strip; repair then
 # buffered the wire, and its slew read 202 ps at the typical corner against
-# 150 (run chip-f2). Where placement's repair had already buffered the wire
-# (net4711 behind wire4712 in run chip-f4), the pin is not on a leaf and
-# stays. A latch's clock pin more than 150 um from its leaf's
-# driver moves to the nearest leaf of any tree of the same clock with room,
-# whose driver's arrival lies within 0.15 ns of the old one's.
+# 150 (run chip-f2). In runs chip-f4 and chip-f5 the latch sat behind
+# placement's repair buffer (wire4712) on clk_core_in, the trunk's end that
+# the generator's registers share, since its chain comes from them; there
+# the tree builder does not see it. A latch on a leaf moves as an SRAM
+# pin does. A latch on clk_core_in, through any such buffers, moves to the
+# nearest leaf of the top's clk_core register tree, whose latency the
+# generator's registers are matched to below, so that it opens half a
+# cycle after the generator register that it holds.
 foreach inst [$block getInsts] {
   if { ![string match "sg13g2_dll*" [[$inst getMaster] getName]] } {
     continue
   }
   set iterm [$inst findITerm GATE_N]
-  if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+  if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" || [net_driver [$iterm getNet]] eq "" } {
     continue
   }
-  set driver [net_driver [$iterm getNet]]
-  if { $driver eq "" } {
+  set net [$iterm getNet]
+  set label [$inst getName]/GATE_N
+  if { [regexp {(clk_[a-z0-9]+)_tree} [$net getName] -> clock_name] } {
+    if { [driver_distance $iterm] > 150 } {
+      move_to_leaf $iterm "clknet_*${clock_name}_tree*" [driver_arrival [net_driver $net]] $label
+    }
     continue
   }
-  lassign [pin_centre $iterm] pin_x pin_y
-  lassign [[$driver getInst] getLocation] x y
-  set distance [expr { (abs($x - $pin_x) + abs($y - $pin_y)) / double($units) }]
-  if { $distance <= 150 } {
-    continue
-  }
-  if { ![regexp {(clk_[a-z0-9]+)_tree} [[$iterm getNet] getName] -> clock_name] } {
-    puts [format "%s/GATE_N stays on %s, %.0f um away: not a tree's leaf." [$inst getName] \
-      [[$iterm getNet] getName] $distance]
-    continue
-  }
-  set arrival [driver_arrival $driver]
-  set best ""
-  foreach net [$block getNets] {
-    if { ![string match "clknet_*${clock_name}_tree*" [$net getName]] || $net eq [$iterm getNet] } {
-      continue
+  set source $net
+  for { set depth 0 } { $depth < 4 && [$source getName] ne "clk_core_in" } { incr depth } {
+    set driver [[net_driver $source] getInst]
+    if { ![string match sg13g2_buf_* [[$driver getMaster] getName]] } {
+      break
     }
-    set leaf_driver [net_driver $net]
-    if { $leaf_driver eq "" || [llength [$net getITerms]] > 8 } {
-      continue
-    }
-    lassign [[$leaf_driver getInst] getLocation] x y
-    set leaf_distance [expr { (abs($x - $pin_x) + abs($y - $pin_y)) / double($units) }]
-    if { abs([driver_arrival $leaf_driver] - $arrival) > 0.15 } {
-      continue
-    }
-    if { $best eq "" || $leaf_distance < $best_distance } {
-      set best $net
-      set best_distance $leaf_distance
-    }
+    set source [[$driver findITerm A] getNet]
   }
-  if { $best ne "" && $best_distance < $distance } {
-    $iterm disconnect
-    $iterm connect $best
-    puts [format "Moved %s/GATE_N from a leaf %.0f um away to %s, %.0f um away." \
-      [$inst getName] $distance [$best getName] $best_distance]
-  } else {
-    puts [format "%s/GATE_N stays on its leaf %.0f um away: no closer leaf." [$inst getName] $distance]
+  if { [$source getName] ne "clk_core_in" } {
+    utl::error FLW 742 "$label is on [$net getName], neither a tree's leaf nor behind clk_core_in."
   }
+  move_to_leaf $iterm "clknet_*clk_core_tree_regs" "" $label
 }
 estimate_parasitics -placement
 
@@ -350,20 +359,6 @@ proc clock_buffer { name master input loads x y } {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   return $buffer
-}
-proc drop_idle_buffers { net } {
-  set block [ord::get_db_block]
-  while { [llength [$net getITerms]] == 1 } {
-    set driver [[lindex [$net getITerms] 0] getInst]
-    if { [$driver isDoNotTouch] || ![string match sg13g2_buf_* [[$driver getMaster] getName]] } {
-      return
-    }
-    set input [[$driver findITerm A] getNet]
-    puts "Removed [$driver getName], left without a load."
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    set net $input
-  }
 }
 foreach chan $::partitions {
   puts [format "%s: clk_d4 %.3f ns ahead of clk_core at the pin on the built tree." $chan [pin_gap $chan]]
@@ -586,6 +581,18 @@ foreach port [get_ports scan_in*] {
 # the flat timing, and left out of the flow's repairs.
 set_false_path -to [get_ports {spill_data* spill_valid}]
 set_false_path -from [get_ports {fail*}]
+# Hold into the divided clocks
+# For the same reason, at the fast corner clk_d2 and clk_d4 arrive here
+# with the slow corner's latency up to their dividers, 1.5 ns late: on run
+# chip-f5's tree, hold from clk_core into clk_d2 read -1.499 ns at
+# u_spill.read_ptr[0] with both corners loaded and +0.26 ns or more with the
+# fast corner alone, and clk_core into clk_d4 -0.354 ns against none under
+# 0.15 ns. Hold repair here and at global route chased these for the whole
+# step (1,600 rounds at the tree, over 50 minutes at global route in run
+# chip-f5). Hold on these paths is left to sign-off and the flat timing,
+# which load one corner at a time; this SDC line stays in the flow's
+# sessions (4_cts.sdc onward) and is not in func.sdc.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks {clk_d2 clk_d4}]
 # The worst setup paths ahead of repair, for the run's record
 report_checks -path_delay max -format end -group_path_count 8
 report_checks -path_delay max -fields {slew cap input_pins} -digits 3

@@ -13,9 +13,12 @@
 # on run chip-f3's database, all at the off-grid pins of SRAMs, partitions
 # and pads), and with those nets' wires taken out it started again from
 # 236,000 violations.
-# Hold is not repaired here: with both corners in one session a divided
-# clock keeps the slow latency up to its divider at the fast corner, and
-# hold read -1.35 ns on run chip-f3 where sign-off reads +0.13 ns.
+# Hold is repaired here with a margin of 0.05 ns. With both corners in one
+# session a divided clock keeps the slow latency up to its divider at the
+# fast corner, and hold from clk_core into clk_d2 read -1.35 ns on run
+# chip-f3 where sign-off reads +0.13 ns; the clock step's SDC lines
+# (cts_post.tcl), which the flow carries into this session, leave those
+# paths to sign-off.
 set block [ord::get_db_block]
 
 # Margins over the extracted figures
@@ -24,6 +27,7 @@ set block [ord::get_db_block]
 set ::eco_slew_margin 15
 set ::eco_cap_margin 15
 set ::eco_setup_margin 0.15
+set ::eco_hold_margin 0.05
 
 proc eco_extract { stem } {
   define_process_corner -ext_model_index 0 X
@@ -54,6 +58,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin -verbose
 repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::eco_hold_margin -verbose
 eco_summary "after repair, with placement estimates for changed nets"
 
 # Only new and resized cells move: every other cell is held while they are
