@@ -264,8 +264,19 @@ CHIP_CTS   = $(CHIP_CTS_SETTINGS) PRE_CTS_TCL=$(FLOW_DIR)/fce_chip/cts_pre.tcl \
 # because the west core margin was full. The detailed router takes such a
 # net through, so global routing goes on with it and the detailed
 # router's violations decide.
+# Global routing makes no repair of its own on the top. Its parasitic
+# estimate put the one buf_16 that drives the four partitions' clk_core
+# pins at 2.194 ns at the fast corner (0.476 ns at the placement estimate),
+# for 1,102 um of Metal2 and 245 um of Metal3 up and down the vertical
+# channel (probe on run chip-f6's tree), so that the pins read 4.04 ns fast
+# and 7.14 ns slow and hold repair chased -2.0 ns at 463 partition inputs
+# (run chip-f6, stopped). Flat timing of run chip-f2's extracted layout
+# reads 5.50 ns to the partitions' registers at the slow corner, which
+# puts those pins near 4.0 ns. Repair waits for the extracted routing
+# (route_post.tcl).
 CHIP_GRT   = PRE_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/fce_chip/grt.tcl POST_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/fce_chip/grt_post.tcl \
-             GLOBAL_ROUTE_ARGS='-congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion'
+             GLOBAL_ROUTE_ARGS='-congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion' \
+             SKIP_INCREMENTAL_REPAIR=1
 CHIP_ROUTE = $(CHIP_CTS_SETTINGS) $(CHIP_GRT) $(ROUTE_SETTINGS) \
              PRE_DETAIL_ROUTE_TCL=$(FLOW_DIR)/fce_chip/route_pre.tcl \
              POST_DETAIL_ROUTE_TCL=$(FLOW_DIR)/fce_chip/route_post.tcl
@@ -290,7 +301,7 @@ chip-cts: chip-place
 chip-grt: chip-cts
 	$(STAGE) --stamp $(CHIP_STAMPS)/grt --stage routing --after $(CHIP_STAMPS)/cts \
 	  --inputs $(GRT_LIB) $(FLOW_DIR)/fce_chip/grt.tcl $(FLOW_DIR)/fce_chip/grt_post.tcl --settings $(CHIP_SETTINGS) \
-	  --values "$(CHIP_CTS_SETTINGS)" \
+	  --values "$(CHIP_CTS_SETTINGS) $(CHIP_GRT)" \
 	  --outputs $(CHIP_RESULTS)/5_1_grt.odb -- \
 	  $(CHIP_ORFS) $(CHIP_CTS_SETTINGS) $(CHIP_GRT) do-grt
 

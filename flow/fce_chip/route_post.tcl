@@ -43,6 +43,17 @@ proc eco_summary { label } {
   report_tns -digits 3
   puts "ECO $label: slew violations [sta::max_slew_violation_count],\
     capacitance violations [sta::max_capacitance_violation_count]"
+  # The partitions' clock pins, latest (slow) and earliest (fast) arrival
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] ne "fce_chan" } {
+      continue
+    }
+    foreach port {clk_core clk_d4} {
+      set pin [get_pins [$inst getName]/$port]
+      puts [format "ECO %s: %s/%s arrival %.3f ns late, %.3f ns early" $label [$inst getName] $port \
+        [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+    }
+  }
 }
 
 eco_extract 5_2_route_eco_in
