@@ -79,7 +79,7 @@ proc driver_distance { iterm } {
 # the first net that still has a load.
 proc drop_idle_buffers { net } {
   set block [ord::get_db_block]
-  while { [llength [$net getITerms]] == 1 } {
+  while { [llength [$net getITerms]] == 1 && [[lindex [$net getITerms] 0] isOutputSignal] } {
     set driver [[lindex [$net getITerms] 0] getInst]
     if { [$driver isDoNotTouch] || ![string match sg13g2_buf_* [[$driver getMaster] getName]] } {
       return
@@ -88,6 +88,9 @@ proc drop_idle_buffers { net } {
     puts "Removed [$driver getName], left without a load."
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $net
+    if { $input eq "NULL" } {
+      return
+    }
     set net $input
   }
 }
@@ -235,13 +238,10 @@ proc gap_rclk {} {
 proc pin_gap { chan } {
   return [expr { [arrival $chan/clk_core] - [arrival $chan/clk_d4] }]
 }
-proc gap_d4 { chan } {
-  return [expr { [pin_gap $chan] - $::d4_lead }]
-}
 
 # Delay cells into a clock: where is -net NET for a tree's root or
 # -load_pins PIN for one pin, gap a command that gives how far the branch
-# runs ahead, location the cells' place in um.
+# runs ahead, location the cells' place in um, candidates the cells tried.
 proc insert_at { where cell name net_name location } {
   lassign $where kind object
   if { $kind eq "-load_pins" } {
@@ -285,13 +285,14 @@ proc drop_cell { name } {
   }
   odb::dbNet_destroy $output
 }
-proc delay_branch { tag where gap location } {
+proc delay_branch { tag where gap location
+                    { candidates {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2} } } {
   set now [{*}$gap]
   set start $now
   set count 0
   while { 1 } {
     set best ""
-    foreach cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
+    foreach cell $candidates {
       insert_at $where $cell ${tag}_trial ${tag}_trial_net $location
       estimate_parasitics -placement
       set trial [{*}$gap]
@@ -324,27 +325,26 @@ proc um_location { x y } {
   return [list [expr { $x / double($units) }] [expr { $y / double($units) }]]
 }
 set generator [[$block findInst u_clkgen.u_ring_mux.u_cell] getLocation]
-# clk_d2 runs ahead of the top's clk_core registers in some placements
-# and behind them in others. A delay at the root of clk_core's register
-# tree also delayed the divider behind it and 5 ns were added before the
-# gap closed (run chip-x1), so only an early clk_d2 is delayed here; a late
-# one stands in the crossing figures of the flat timing.
-if { [gap_d2] > 0 } {
-  delay_branch clk_d2_branch [list -net [get_name [get_nets -of_objects [get_pins u_clkgen.u_d2_mux.u_cell/X]]]] \
-    gap_d2 [um_location {*}$generator]
-} else {
-  puts [format "clk_d2 runs %.3f ns behind the top's clk_core registers; left as it is." [expr { -[gap_d2] }]]
-}
-delay_branch rclk_branch [list -net [get_name [get_nets -of_objects [get_pins u_clkgen.u_ring_mux.u_cell/X]]]] \
-  gap_rclk [um_location {*}$generator]
 
-# Direct clk_d4 branch to the partitions
-# The tree builder ran the partitions' clk_d4 through four buf_16 up the
-# channel to y = 2090 um and back to the pins, and after extraction clk_d4
-# arrived 0.04 to 0.41 ns after clk_core there although the estimate had
-# matched them (run chip-f2). The pins at each height get a buf_16 of their
-# own on the d4 mux's net, next to the mux. Old tree buffers left without a
-# load are removed, and the tree's other sinks stay on it.
+# Direct branches to the partitions' clk_core and clk_d4 pins
+# Each partition was signed off with its clock pins at one latency, and its
+# paths between clk_d4 and clk_core registers are not in its timing view,
+# so the top must bring the two to its pins together at every corner. In
+# run chip-f6 clk_core reached the pins through six levels of the tree
+# builder's buf_16, the last of them one leaf driving all four pins over
+# 1,100 um of Metal2 (5.08 ns slow once extracted, which with the
+# partition's own 1.47 ns breaks the 6.0 ns insertion limit), and clk_d4
+# through one buf_16 a side and delay cells matched at the placement
+# estimate. Extracted, clk_d4 arrived 0.897 ns (slow) and 0.844 ns (fast)
+# ahead: the two branches were built of different parts, whose delays grow
+# differently from the fast to the slow corner (one dlygate4sd3_1 at a pin
+# added 0.778 ns slow and 0.299 ns fast, the wire hardly any). Both clocks
+# now take the same branch: from each mux, one buf_16 a side beside the
+# mux drives the two partitions' pins of that side. The clk_d4 mux leaves
+# after the clk_core mux, by the divider's clock-to-output (0.67 ns slow
+# and 0.22 ns fast on run chip-f6's tree), and delay cells, which grow
+# across the corners about as a register does, close that gap ahead of
+# the clk_core buffers. Buffers that the move leaves without a load go.
 proc clock_buffer { name master input loads x y } {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -360,61 +360,82 @@ proc clock_buffer { name master input loads x y } {
   $buffer setPlacementStatus PLACED
   return $buffer
 }
-foreach chan $::partitions {
-  puts [format "%s: clk_d4 %.3f ns ahead of clk_core at the pin on the built tree." $chan [pin_gap $chan]]
-}
-set d4_mux [$block findInst u_clkgen.u_d4_mux.u_cell]
-set d4_net [[$d4_mux findITerm X] getNet]
-lassign [$d4_mux getLocation] mux_x mux_y
-foreach side {north south} {
-  set loads {}
-  set sum_x 0
-  foreach chan $::partitions {
-    set iterm [[$block findInst $chan] findITerm clk_d4]
-    lassign [pin_centre $iterm] x y
-    if { ($y > $mux_y) == ($side eq "north") } {
-      lappend loads $iterm
-      incr sum_x $x
+set partition_branches {}
+foreach { port mux } {clk_core u_clkgen.u_core_mux.u_cell clk_d4 u_clkgen.u_d4_mux.u_cell} {
+  set mux_inst [$block findInst $mux]
+  set mux_net [[$mux_inst findITerm X] getNet]
+  lassign [$mux_inst getLocation] mux_x mux_y
+  foreach side {north south} {
+    set loads {}
+    set old_nets {}
+    set sum_x 0
+    foreach chan $::partitions {
+      set iterm [[$block findInst $chan] findITerm $port]
+      lassign [pin_centre $iterm] x y
+      if { ($y > $mux_y) == ($side eq "north") } {
+        lappend loads $iterm
+        lappend old_nets [$iterm getNet]
+        incr sum_x $x
+      }
     }
-  }
-  if { [llength $loads] == 0 } {
-    continue
-  }
-  set old_nets {}
-  foreach iterm $loads {
-    lappend old_nets [$iterm getNet]
-  }
-  set step [expr { $side eq "north" ? 15 * $units : -15 * $units }]
-  clock_buffer clk_d4_$side sg13g2_buf_16 $d4_net $loads \
-    [expr { $sum_x / [llength $loads] }] [expr { $mux_y + $step }]
-  foreach net [lsort -unique $old_nets] {
-    drop_idle_buffers $net
+    if { [llength $loads] == 0 } {
+      continue
+    }
+    set step [expr { $side eq "north" ? 15 * $units : -15 * $units }]
+    clock_buffer ${port}_partitions_$side sg13g2_buf_16 $mux_net $loads \
+      [expr { $sum_x / [llength $loads] }] [expr { $mux_y + $step }]
+    foreach net [lsort -unique $old_nets] {
+      drop_idle_buffers $net
+    }
+    dict lappend partition_branches $side $port
   }
 }
 global_connect
 estimate_parasitics -placement
-
-# clk_d4 against clk_core at the partition pins
-# Each partition was signed off with its clock pins at one latency, and its
-# paths between clk_d4 and clk_core registers are not in its timing view,
-# so the top matches the two at the pins after extraction. A lead at the
-# pins would narrow the partitions' crossing skew at the slow corner (its
-# pairs sit 0.33 to 0.49 ns apart inside) but eats their hold at the fast
-# corner, where flat timing of run chip-f2 with every diode annotated
-# already read -0.159 ns on u_rx.frame_errors[5] to u_ring.snapshot[41].
-# The estimate here ran 0.65 ns late at the partitions' clk_core pins and
-# 0.18 ns late at the d4 mux against extraction (run chip-f2's routed
-# netlist), so clk_d4 is set that difference ahead here, to meet clk_core
-# once extracted.
-set ::d4_lead [expr { 0.65 - 0.18 }]
-foreach chan $::partitions {
-  set iterm [[$block findInst $chan] findITerm clk_d4]
-  lassign [pin_centre $iterm] x y
-  # Beside the pin, in the vertical channel
-  set x [expr { $x < [lindex $generator 0] ? $x + 5 * $units : $x - 5 * $units }]
-  delay_branch ${chan}_clk_d4 [list -load_pins $chan/clk_d4] [list gap_d4 $chan] [um_location $x $y]
-  puts [format "%s: clk_d4 %.3f ns ahead of clk_core at the pin." $chan [pin_gap $chan]]
+# How far a side's clk_core runs ahead of its clk_d4, mean of its pins
+proc side_gap { side } {
+  set block [ord::get_db_block]
+  set mux_y [lindex [[$block findInst u_clkgen.u_core_mux.u_cell] getLocation] 1]
+  set sum 0.0
+  set count 0
+  foreach chan $::partitions {
+    set y [lindex [pin_centre [[$block findInst $chan] findITerm clk_core]] 1]
+    if { ($y > $mux_y) == ($side eq "north") } {
+      set sum [expr { $sum - [pin_gap $chan] }]
+      incr count
+    }
+  }
+  return [expr { $sum / $count }]
 }
+proc side_gap_d4 { side } {
+  return [expr { -[side_gap $side] }]
+}
+foreach side [dict keys $partition_branches] {
+  puts [format "%s partitions: clk_core %.3f ns ahead of clk_d4 on the direct branches." $side [side_gap $side]]
+  set location [um_location {*}[[$block findInst clk_core_partitions_$side] getLocation]]
+  delay_branch clk_core_partitions_$side [list -load_pins clk_core_partitions_$side/A] [list side_gap $side] $location
+  if { [side_gap $side] < -0.02 } {
+    set location [um_location {*}[[$block findInst clk_d4_partitions_$side] getLocation]]
+    delay_branch clk_d4_partitions_$side [list -load_pins clk_d4_partitions_$side/A] [list side_gap_d4 $side] $location
+  }
+}
+foreach chan $::partitions {
+  puts [format "%s: clk_d4 %.3f ns ahead of clk_core at the pin, clk_core at %.3f ns." $chan [pin_gap $chan] \
+    [arrival $chan/clk_core]]
+}
+# clk_d2 runs ahead of the top's clk_core registers in some placements
+# and behind them in others. A delay at the root of clk_core's register
+# tree also delayed the divider behind it and 5 ns were added before the
+# gap closed (run chip-x1), so only an early clk_d2 is delayed here; a late
+# one stands in the crossing figures of the flat timing.
+if { [gap_d2] > 0 } {
+  delay_branch clk_d2_branch [list -net [get_name [get_nets -of_objects [get_pins u_clkgen.u_d2_mux.u_cell/X]]]] \
+    gap_d2 [um_location {*}$generator]
+} else {
+  puts [format "clk_d2 runs %.3f ns behind the top's clk_core registers; left as it is." [expr { -[gap_d2] }]]
+}
+delay_branch rclk_branch [list -net [get_name [get_nets -of_objects [get_pins u_clkgen.u_ring_mux.u_cell/X]]]] \
+  gap_rclk [um_location {*}$generator]
 
 # Generator's registers
 # The generator's own clk_core registers hang on the trunk's end, 2.97 ns
