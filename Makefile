@@ -264,19 +264,18 @@ CHIP_CTS   = $(CHIP_CTS_SETTINGS) PRE_CTS_TCL=$(FLOW_DIR)/fce_chip/cts_pre.tcl \
 # because the west core margin was full. The detailed router takes such a
 # net through, so global routing goes on with it and the detailed
 # router's violations decide.
-# Global routing makes no repair of its own on the top. Its parasitic
-# estimate put the one buf_16 that drives the four partitions' clk_core
-# pins at 2.194 ns at the fast corner (0.476 ns at the placement estimate),
-# for 1,102 um of Metal2 and 245 um of Metal3 up and down the vertical
-# channel (probe on run chip-f6's tree), so that the pins read 4.04 ns fast
-# and 7.14 ns slow and hold repair chased -2.0 ns at 463 partition inputs
-# (run chip-f6, stopped). Flat timing of run chip-f2's extracted layout
-# reads 5.50 ns to the partitions' registers at the slow corner, which
-# puts those pins near 4.0 ns. Repair waits for the extracted routing
-# (route_post.tcl).
+# Global routing repairs the top as the stock flow does. With the tree of
+# run chip-f6, whose one buf_16 leaf drove all four partitions' clk_core
+# pins over 1,102 um of Metal2 in the vertical channel, its parasitic
+# estimate put that leaf at 2.194 ns at the fast corner (0.476 ns at the
+# placement estimate) and hold repair chased -2.0 ns at 463 partition
+# inputs; run chip-f6 ran without this repair, and the repair after
+# detailed routing then moved 1,000 cells up to 313 um and its incremental
+# global route did not end within 80 minutes. With one buf_16 a side
+# (cts_post.tcl) the same probe reads the pins within 0.26 ns (slow) and
+# 0.06 ns (fast) of the placement estimate.
 CHIP_GRT   = PRE_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/fce_chip/grt.tcl POST_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/fce_chip/grt_post.tcl \
-             GLOBAL_ROUTE_ARGS='-congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion' \
-             SKIP_INCREMENTAL_REPAIR=1
+             GLOBAL_ROUTE_ARGS='-congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion'
 CHIP_ROUTE = $(CHIP_CTS_SETTINGS) $(CHIP_GRT) $(ROUTE_SETTINGS) \
              PRE_DETAIL_ROUTE_TCL=$(FLOW_DIR)/fce_chip/route_pre.tcl \
              POST_DETAIL_ROUTE_TCL=$(FLOW_DIR)/fce_chip/route_post.tcl

@@ -66,7 +66,12 @@ foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 
-global_route -start_incremental
+# With congestion left, incremental global routing reran its overflow
+# rounds without end: after the repair of run chip-f6 (1,000 cells legalized
+# around locked neighbours, up to 313 um away) it had not ended after 80
+# minutes. It goes on past overflow here, as the first global route does,
+# and the detailed router decides.
+global_route -start_incremental -allow_congestion
 repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin -verbose
 repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::eco_hold_margin -verbose
@@ -91,7 +96,8 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+global_route -end_incremental -allow_congestion -congestion_iterations 30 \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # The changed nets routed, then antennas as in the flow's own loop
 detailed_route {*}$::all_args
