@@ -16,18 +16,22 @@ frozen RTL, the testbench, the constraints of both modes, and the flow of
 both levels from RTL to GDS with stitched scan chains, clock trees, routing,
 extraction and hand-off views. The partition `fce_chan` is signed off: its
 recorded full run passes every check in both modes (run chan-f4: SIGNOFF
-PASS, 28 passed). The top `fce_chip` now routes globally without overflow,
-with its logic held in the strip north of the array and the south
-partitions' buses over the north partitions on TopMetal1 (run chip-x1), and
-its detailed route, GDS and sign-off are run chip-f2 (state below). The
-flow now repairs the top after detailed routing, in the router's session,
-against extracted parasitics, and gives the partitions' `clk_d4` and the
-generator's registers clock branches of their own; the run with these,
-chip-f4, built its tree and stopped in global route's hold repair, slowed
-by one pad net over capacity (`runs/chip-f4.rst`). That net came from a
-west pad order that put each of channels 0 and 1 beside the other's
-partition; with the order corrected, run chip-f5 routes globally without
-overflow and was in global route's repairs at landing (`runs/chip-f5.rst`).
+PASS, 28 passed). The top `fce_chip` routes
+without overflow or detailed-route violations, with its logic held in the
+strip north of the array and the south partitions' buses over the north
+partitions on TopMetal1; its last full sign-off is run chip-f2 (state
+below). Since then the flow repairs the top after detailed routing, in the
+router's session, against extracted parasitics; the west fail pads sit
+beside their partitions (run chip-f5); the lockup latch that hung on the
+trunk's end moves to a leaf of the top's tree, and the flow's hold repair,
+which holds both corners in one session, leaves the divided clocks' hold
+to sign-off (run chip-f6). Run chip-f6's extracted layout showed the
+partitions' clock pins apart: clk_d4 0.90 ns ahead of clk_core, and
+clk_core at 5.08 ns (slow), which with the partition's own 1.47 ns comes
+to about 6.5 ns against the 6.0 ns insertion limit. Run chip-f7
+brings both clocks to the partitions on one buf_16 a side from their
+muxes (within 0.06 ns at the placement estimate) and was in its flow at
+landing (`runs/chip-f6.rst`).
 Every open item stands in `signoff/pending`.
 
 ![fce_chip routed, run chip-f2](runs/chip-f2.png)
@@ -55,10 +59,10 @@ by sign-off itself.
 | clock inside fce_chan | 1.6 ns share, 0.8 ns skew | passes sign-off's clocks item (16 of 16); latency 1.47 ns, skew 0.20 ns, port skew 0.14 ns in run chan-f2 | sign-off, runs chan-f2 and chan-f4 | met |
 | scan chains | one per partition, two in the top, shifted through | fce_chan: 3,350 flops, 2 lockups; top: 1,003 and 1,004 flops, 4 lockups; all six chains of the chip's final netlist shift as traced | `make scan-shift` on run chip-f2, `make check-floorplan` | met |
 | fce_chip routing and sign-off | all checks | routed (0 detailed-route violations, 0 antenna violations), GDS with seal ring and fill; LVS clean; sign-off open in electrical, slack, clocks and routing (TopMetal2 used by 91 nets); crossings and the gate-level bench pass since (the reset entry and the bench's edge count corrected); DRC not finished, its decks so far hold 1,322 pad exit-length markers on the kit's IO cells, 1,229 minimum-area markers found only in sign-off's own copy of the GDS, and 528 fill shapes off grid (fixed since); IR drop 0.27% VDD and 0.32% VSS | sign-off, run chip-f2 | open |
-| clock insertion, pad to any flop or SRAM | 6.0 ns | clk_core 5.49 to 5.52 ns and clk_d4 5.49 to 5.82 ns at the four partitions, 4.21 ns (clk_d2 5.02 ns) in the top (slow, routed and extracted, antenna diodes put back) | flat timing on run chip-f2 | met on run chip-f2; run chip-f4 not yet measured |
+| clock insertion, pad to any flop or SRAM | 6.0 ns | clk_core 5.49 to 5.52 ns and clk_d4 5.49 to 5.82 ns at the four partitions, 4.21 ns (clk_d2 5.02 ns) in the top (slow, routed and extracted, antenna diodes put back) | flat timing on run chip-f2 | met on run chip-f2; run chip-f6's extracted partition pins (5.08 ns) would miss it, run chip-f7 not yet measured |
 | skew within a domain, per instance and mode | 0.8 ns | partitions 0.22 ns (func); top 0.70 ns (func), 1.24 ns (shift); the generator's registers 2.98 ns from the top's (run chip-f4's clock step puts them at the top's latency). Across regions, as information: clk_core spreads 4.28 ns from the generator to u_chan0, clk_d4 2.13 ns | as above | open |
 | crossing skew clk_core to clk_d2 or clk_d4, per instance | 0.5 ns | clk_d4 to clk_core u_chan0 -0.410, u_chan1 -0.195, u_chan2 -0.499, u_chan3 -0.481 ns (slow), within 0.211 ns (fast); top clk_core to clk_d2 3.462 ns, clk_d2 to clk_core -1.190 ns | as above | met in the partitions, open in the top |
-| flat setup and hold across the hierarchy | 0 | func slow setup -2.901 ns (top), -3.337 ns (boundary); func fast hold -0.159 ns inside u_chan0 (clk_d4 to clk_core), met in the top; shift hold -0.254 ns (partitions, fast), -0.530 ns (top, slow) | as above | open |
+| flat setup and hold across the hierarchy | 0 | func slow setup -2.901 ns (top), -3.337 ns (boundary); func fast hold -0.159 ns inside u_chan0 (clk_d4 to clk_core), met in the top; shift hold -0.254 ns (partitions, fast), -0.530 ns (top, slow); run chip-f6's extracted partition pins had clk_d4 0.90 ns ahead of clk_core, run chip-f7 brings them together | as above | open |
 | channels between partitions | 50 um | 49.92 and 49.98 um | `make check-floorplan` | met |
 | routing layers | Metal1 to Metal5 in the partition, to TopMetal1 at the top | 91 top nets above TopMetal1 in run chip-f2; with the detailed router's range reset, run chip-f3 has no signal wire on TopMetal2 (not yet signed off) | sign-off `routing` | met in the partition, open at the top |
 
