@@ -25,6 +25,20 @@ set_global_routing_region_adjustment \
     [expr { [$die xMax] / $units }] [expr { [$die yMax] / $units }]] \
   -layer TopMetal2 -adjustment 1.0
 
+# Clock nets without non-default rules
+# The tree builder gives its root nets a non-default rule. In run chip-f7
+# the incremental global route during setup repair stopped on one of them
+# (GRT-0183, heap underflow in 3D maze routing on clk_d4_tree), as the
+# sign-off's closing notes report for such rules; the rules come off.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if { [$net getNonDefaultRule] ne "NULL" } {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "Non-default rules taken off $ndr_nets nets."
+
 # Antenna diodes behind the partitions
 # The partitions' abstract has no antenna values, so a long top net from a
 # partition's output can break the rule at the gates it drives while the
