@@ -1,0 +1,63 @@
+chip-f7: the partitions' clocks on like branches
+===============================================
+
+Run chip-f6's placement again from the clock step (``make
+chip-signoff-gds``, 12 threads), with the partitions' clk_core and clk_d4
+pins on one buf_16 a side from their muxes (``cts_post.tcl``), global
+routing repairing again, and the repair after detailed routing going on
+past congestion.
+
+Clock step
+----------
+
+- The tree builder's leaf that drove all four partitions' clk_core pins
+  went; each mux now drives one buf_16 a side, 15 um from it, and delay
+  cells ahead of the clk_core buffers close the clk_d4 mux's later start::
+
+    north partitions: clk_core 0.572 ns ahead of clk_d4 on the direct branches.
+    clk_core_partitions_north: 1 delay cells, -0.148 ns ahead, was 0.572 ns.
+    clk_d4_partitions_north: 1 delay cells, 0.018 ns ahead, was 0.148 ns.
+    south partitions: clk_core 0.651 ns ahead of clk_d4 on the direct branches.
+    clk_core_partitions_south: 1 delay cells, -0.063 ns ahead, was 0.651 ns.
+    u_chan0: clk_d4 -0.041 ns ahead of clk_core at the pin, clk_core at 4.248 ns.
+    u_chan1: clk_d4 0.063 ns ahead of clk_core at the pin, clk_core at 4.243 ns.
+
+  (slow corner, placement estimate; run chip-f6: clk_core at 4.91 ns).
+- rclk matched to the partitions' new clk_core pins with one delay cell
+  (0.030 ns left); clk_d2 stays 0.836 ns behind the top's clk_core
+  registers; the generator's registers at 4.919 ns against the top's
+  4.787 ns.
+- Hold repair ended within its margin with 1,055 buffers (+0.4% area).
+  The scan inputs keep their two-corner reading at the clk_d4 chain heads
+  (-0.576 to +0.306 ns after 9 to 11 delay cells each).
+
+Global route, first attempt (failed)
+------------------------------------
+
+Global routing itself ended without overflow (290 s); repair_design
+inserted 330 buffers in 217 nets (402 s). Setup repair started at
+-1.539 ns (299 endpoints) and stood at -0.507 ns after 13 rounds, when the
+incremental global route stopped::
+
+    [ERROR GRT-0183] Net clk_d4_tree: heap underflow during 3D maze routing.
+
+The tree builder's non-default rules now come off the 155 clock nets that
+carry them before global routing (``grt.tcl``), and the run goes on from
+global routing.
+
+Global route, second attempt
+----------------------------
+
+- Non-default rules taken off 155 clock nets; global route without
+  overflow in 264 s, 2,676,780 um.
+- repair_design: 212 slew and 15 capacitance violations, 323 buffers in
+  220 nets (103 s; run chip-f6's first attempt: 402 s and the same count).
+- repair_timing at the global-route estimate, both corners::
+
+    Found 52 endpoints with setup violations.   final WNS 0.000
+    Found 137 endpoints with hold violations.   final WNS -0.393, TNS -0.432
+                                                (u_pool/g_port[1].u_buffer.credit D)
+
+  110 s in all, against the hour and more that hold repair took at this
+  step in runs chip-f5 and chip-f6.
+- Stage time 10 min 28 s.
