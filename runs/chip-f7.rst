@@ -61,3 +61,29 @@ Global route, second attempt
   110 s in all, against the hour and more that hold repair took at this
   step in runs chip-f5 and chip-f6.
 - Stage time 10 min 28 s.
+
+Detailed route and the repair after it
+--------------------------------------
+
+- Detailed route: 0 violations after its iterations, 922 s (run chip-f6:
+  1,559 s).
+- Repair after detailed routing, in the router's session, on the flow's
+  own extraction (both corners loaded; the flow's SDC lines leave hold
+  into the divided clocks to sign-off)::
+
+    ECO before repair: worst slack max -1.550, min -0.072, tns max -13.444
+    ECO before repair: slew violations 62, capacitance violations 36
+    ECO after repair and routing: worst slack max 0.035, min 0.027, tns max 0.000
+    ECO after repair and routing: slew violations 40, capacitance violations 32
+
+  Legalizing the repaired cells moved one cell 437 um; the incremental
+  global and detailed routes ended (0 violations), and the antenna check
+  found 0 net and 0 pin violations.
+- The partitions' clock pins once extracted (slow, fast)::
+
+    u_chan0 clk_core 4.243 1.644   clk_d4 4.518 1.568
+    u_chan1 clk_core 4.101 1.528   clk_d4 4.306 1.476
+
+  clk_d4 now 0.21 to 0.28 ns behind clk_core at the slow corner and 0.05
+  to 0.08 ns ahead at the fast one (run chip-f6: 0.90 and 0.84 ns ahead),
+  clk_core 0.84 ns earlier than in run chip-f6.
