@@ -87,3 +87,30 @@ Detailed route and the repair after it
   clk_d4 now 0.21 to 0.28 ns behind clk_core at the slow corner and 0.05
   to 0.08 ns ahead at the fast one (run chip-f6: 0.90 and 0.84 ns ahead),
   clk_core 0.84 ns earlier than in run chip-f6.
+
+Flat timing (own check, ``make flat-timing``)
+---------------------------------------------
+
+Both final netlists and SPEFs, antenna diodes put back; worst slack by
+region (ns)::
+
+    func  slow setup  u_chan0..3 +0.618 .. +0.646   top -0.266   boundary -0.736
+    func  fast hold   u_chan0/2 -0.119   u_chan1/3 -0.051   top -0.133   boundary -0.002
+    func  slow hold   top -0.139 (3 paths), partitions and boundary met
+    shift slow hold   u_chan0/2 -0.257   u_chan1/3 -0.091   top -0.332
+    shift fast hold   u_chan0/2 -0.210   u_chan1/3 -0.142   top -0.486   boundary -0.002
+
+Clock figures (func, slow unless stated)::
+
+    PASS u_chan0  insertion_max clk_core 5.522 ns   clk_d4 5.668 ns
+    PASS u_chan1  insertion_max clk_core 5.299 ns
+    PASS top      insertion_max clk_core 4.876 ns   clk_d2 5.040 ns
+    PASS u_chan0..3 crossing clk_d4>clk_core -0.340 .. -0.341 ns (fast: within 0.181 ns)
+    FAIL top      skew clk_core 1.107 ns (fast 0.845), u_ring_head.pool_empty_seen to u_pool/rsp_valid[1]
+    FAIL top      crossing clk_core>clk_d2 0.986 ns, clk_d2>clk_core -0.956 ns (fast: pass)
+    FAIL generator skew clk_core 3.371 ns, div4_q to reset_age[0]
+
+The partitions' crossings pass at both corners (run chip-f2: -0.41 to
+-0.50 ns slow once corrected), and their insertion stays under 6.0 ns. The
+generator's registers now sit at the top's latency while its two dividers
+stay on the trunk's end, which the per-region skew counts as 3.37 ns.

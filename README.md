@@ -59,10 +59,10 @@ by sign-off itself.
 | clock inside fce_chan | 1.6 ns share, 0.8 ns skew | passes sign-off's clocks item (16 of 16); latency 1.47 ns, skew 0.20 ns, port skew 0.14 ns in run chan-f2 | sign-off, runs chan-f2 and chan-f4 | met |
 | scan chains | one per partition, two in the top, shifted through | fce_chan: 3,350 flops, 2 lockups; top: 1,003 and 1,004 flops, 4 lockups; all six chains of the chip's final netlist shift as traced | `make scan-shift` on run chip-f2, `make check-floorplan` | met |
 | fce_chip routing and sign-off | all checks | routed (0 detailed-route violations, 0 antenna violations), GDS with seal ring and fill; LVS clean; sign-off open in electrical, slack, clocks and routing (TopMetal2 used by 91 nets); crossings and the gate-level bench pass since (the reset entry and the bench's edge count corrected); DRC not finished, its decks so far hold 1,322 pad exit-length markers on the kit's IO cells, 1,229 minimum-area markers found only in sign-off's own copy of the GDS, and 528 fill shapes off grid (fixed since); IR drop 0.27% VDD and 0.32% VSS | sign-off, run chip-f2 | open |
-| clock insertion, pad to any flop or SRAM | 6.0 ns | clk_core 5.49 to 5.52 ns and clk_d4 5.49 to 5.82 ns at the four partitions, 4.21 ns (clk_d2 5.02 ns) in the top (slow, routed and extracted, antenna diodes put back) | flat timing on run chip-f2 | met on run chip-f2; run chip-f6's extracted partition pins (5.08 ns) would miss it, run chip-f7 not yet measured |
-| skew within a domain, per instance and mode | 0.8 ns | partitions 0.22 ns (func); top 0.70 ns (func), 1.24 ns (shift); the generator's registers 2.98 ns from the top's (run chip-f4's clock step puts them at the top's latency). Across regions, as information: clk_core spreads 4.28 ns from the generator to u_chan0, clk_d4 2.13 ns | as above | open |
-| crossing skew clk_core to clk_d2 or clk_d4, per instance | 0.5 ns | clk_d4 to clk_core u_chan0 -0.410, u_chan1 -0.195, u_chan2 -0.499, u_chan3 -0.481 ns (slow), within 0.211 ns (fast); top clk_core to clk_d2 3.462 ns, clk_d2 to clk_core -1.190 ns | as above | met in the partitions, open in the top |
-| flat setup and hold across the hierarchy | 0 | func slow setup -2.901 ns (top), -3.337 ns (boundary); func fast hold -0.159 ns inside u_chan0 (clk_d4 to clk_core), met in the top; shift hold -0.254 ns (partitions, fast), -0.530 ns (top, slow); run chip-f6's extracted partition pins had clk_d4 0.90 ns ahead of clk_core, run chip-f7 brings them together | as above | open |
+| clock insertion, pad to any flop or SRAM | 6.0 ns | clk_core 5.30 to 5.52 ns and clk_d4 up to 5.67 ns at the four partitions, 4.88 ns (clk_d2 5.04 ns) in the top (slow, routed and extracted, antenna diodes put back) | flat timing on run chip-f7 | met |
+| skew within a domain, per instance and mode | 0.8 ns | partitions 0.22 ns (func); top clk_core 1.107 ns slow, 0.845 ns fast (u_ring_head.pool_empty_seen to u_pool/rsp_valid[1]); the generator 3.37 ns, its two dividers on the trunk's end and its other registers at the top's latency | as above | open |
+| crossing skew clk_core to clk_d2 or clk_d4, per instance | 0.5 ns | clk_d4 to clk_core -0.340 ns in each partition (slow), within 0.181 ns (fast); top clk_core to clk_d2 0.986 ns, clk_d2 to clk_core -0.956 ns (slow; fast within 0.49 ns) | as above | met in the partitions, open in the top |
+| flat setup and hold across the hierarchy | 0 | func slow setup -0.266 ns (top), -0.736 ns (boundary); func fast hold -0.119 ns inside u_chan0 and u_chan2, -0.133 ns in the top; shift hold -0.257 ns (partitions, slow), -0.486 ns (top, fast) | as above | open |
 | channels between partitions | 50 um | 49.92 and 49.98 um | `make check-floorplan` | met |
 | routing layers | Metal1 to Metal5 in the partition, to TopMetal1 at the top | 91 top nets above TopMetal1 in run chip-f2; with the detailed router's range reset, run chip-f3 has no signal wire on TopMetal2 (not yet signed off) | sign-off `routing` | met in the partition, open at the top |
 
