@@ -114,3 +114,36 @@ The partitions' crossings pass at both corners (run chip-f2: -0.41 to
 -0.50 ns slow once corrected), and their insertion stays under 6.0 ns. The
 generator's registers now sit at the top's latency while its two dividers
 stay on the trunk's end, which the per-region skew counts as 3.37 ns.
+
+Sign-off (``signoff run signoff/fce_chip.toml -j 10 --record``)
+-------------------------------------------------------------
+
+Items reported before landing (the drc item and those after it were still
+running)::
+
+    PASS lock design size placement structure antenna grid bench parasitics
+         equiv corners crossings constrained exceptions sdc coverage rtl
+         macros gatesim power ir mutants lvs
+    FAIL clocks      19 of 20: only the pending row fails (the check passes:
+                     the lockup latch's slew is gone); the row is removed
+    OPEN electrical  17 pins over slew (worst u_pool/_12296_/Y 4.794 ns),
+                     17 over capacitance (worst 743 fF), slow corner
+    OPEN slack       setup/func/slow -0.302 ns (13 of 5078 endpoints)
+                     output_setup/func/slow -0.340 ns (spill_data, 12 of 18)
+                     hold/func -0.189 slow, -0.106 typ, -0.039 fast
+                       (u_rstgen.u_core_sync.q to u_spill.line_active)
+                     hold/shift -0.319 slow, -0.396 typ, -0.416 fast
+                       (u_ring_head.ack to u_ring_head.u_ack_sync.stage1)
+    OPEN routing     86 nets with TopMetal2 shapes at the pad ring;
+                     minimum area 7,342 (Metal2), 1,701 (Metal3), 790 (Metal4);
+                     5 Metal2 spacing at u_pool/_01107_
+
+Against run chip-f2: func setup -3.568 to -0.302 ns, slew misses 130 to
+17, capacitance 57 to 17, the clocks item passes, LVS passes.
+
+The func hold miss is a clk_core to clk_d2 path: clk_d2 runs 0.84 ns
+behind the top's clk_core registers, and the flow's SDC lines leave hold
+into the divided clocks to sign-off because the two-corner session reads
+it 1.5 ns short at the fast corner; at the slow corner that reading was
+right, so the flow needs either clk_d2 brought to the top's latency or a
+one-corner hold view of these paths.

@@ -28,13 +28,16 @@ which holds both corners in one session, leaves the divided clocks' hold
 to sign-off (run chip-f6). Run chip-f6's extracted layout showed the
 partitions' clock pins apart: clk_d4 0.90 ns ahead of clk_core, and
 clk_core at 5.08 ns (slow), which with the partition's own 1.47 ns comes
-to about 6.5 ns against the 6.0 ns insertion limit. Run chip-f7
-brings both clocks to the partitions on one buf_16 a side from their
-muxes (within 0.06 ns at the placement estimate) and was in its flow at
-landing (`runs/chip-f6.rst`).
+to about 6.5 ns against the 6.0 ns insertion limit. Run chip-f7 brings
+both clocks to the partitions on one buf_16 a side from their muxes:
+routed and extracted, the partitions' insertion is 5.30 to 5.52 ns and
+their clock crossings pass at both corners, and the top's flat slow setup
+is -0.266 ns (run chip-f2: -2.901 ns). Its sign-off run was still going
+at landing; the items it had reported are in `signoff/pending` and
+`runs/chip-f7.rst`.
 Every open item stands in `signoff/pending`.
 
-![fce_chip routed, run chip-f2](runs/chip-f2.png)
+![fce_chip routed, run chip-f7](runs/chip-f7.png)
 
 ## Targets and results
 
@@ -57,7 +60,7 @@ by sign-off itself.
 | DRC and LVS, fce_chan | clean | 0 DRC markers (density left to the chip), LVS clean, 0 router violations | sign-off, run chan-f4 | met |
 | static IR drop, fce_chan | 1.5% per rail | 0.06% (0.74 mV) over the TopMetal1 pins | sign-off, run chan-f4 | met |
 | clock inside fce_chan | 1.6 ns share, 0.8 ns skew | passes sign-off's clocks item (16 of 16); latency 1.47 ns, skew 0.20 ns, port skew 0.14 ns in run chan-f2 | sign-off, runs chan-f2 and chan-f4 | met |
-| scan chains | one per partition, two in the top, shifted through | fce_chan: 3,350 flops, 2 lockups; top: 1,003 and 1,004 flops, 4 lockups; all six chains of the chip's final netlist shift as traced | `make scan-shift` on run chip-f2, `make check-floorplan` | met |
+| scan chains | one per partition, two in the top, shifted through | fce_chan: 3,350 flops, 2 lockups; top: 1,003 and 1,004 flops, 4 lockups; all six chains of the chip's final netlist shift as traced | `make scan-shift` on run chip-f7, `make check-floorplan` | met |
 | fce_chip routing and sign-off | all checks | routed (0 detailed-route violations, 0 antenna violations), GDS with seal ring and fill; LVS clean; sign-off open in electrical, slack, clocks and routing (TopMetal2 used by 91 nets); crossings and the gate-level bench pass since (the reset entry and the bench's edge count corrected); DRC not finished, its decks so far hold 1,322 pad exit-length markers on the kit's IO cells, 1,229 minimum-area markers found only in sign-off's own copy of the GDS, and 528 fill shapes off grid (fixed since); IR drop 0.27% VDD and 0.32% VSS | sign-off, run chip-f2 | open |
 | clock insertion, pad to any flop or SRAM | 6.0 ns | clk_core 5.30 to 5.52 ns and clk_d4 up to 5.67 ns at the four partitions, 4.88 ns (clk_d2 5.04 ns) in the top (slow, routed and extracted, antenna diodes put back) | flat timing on run chip-f7 | met |
 | skew within a domain, per instance and mode | 0.8 ns | partitions 0.22 ns (func); top clk_core 1.107 ns slow, 0.845 ns fast (u_ring_head.pool_empty_seen to u_pool/rsp_valid[1]); the generator 3.37 ns, its two dividers on the trunk's end and its other registers at the top's latency | as above | open |
@@ -92,7 +95,7 @@ Each is seen to fail on a spoiled input, which the same target runs.
 | check | target | state |
 |---|---|---|
 | floorplan and scan targets (outline, banks, pins, channels, each channel's fail pads beside its partition, chains, lockups, chain ends and crossing sources, scan enable) | `make check-floorplan`; in CI on the CI placement | passes on both levels (run chan-f4, 18 items; run chip-f5's placement, 54 items) and in CI; ten spoiled scan cases, a flipped bank and swapped west fail pads rejected |
-| scan shift simulation through every chain of the final netlist | `make scan-shift` | both levels pass (run chip-f2: six chains), spoiled netlists rejected |
+| scan shift simulation through every chain of the final netlist | `make scan-shift` | both levels pass (run chip-f7: six chains), spoiled netlists rejected |
 | four-state reset simulation, no control output unknown after reset | `make four-state` | passes; a copy with uncleared dividers is rejected |
 | flat timing across the hierarchy, both modes, slow and fast | `make flat-timing`, `make flat-negative` | run on both final netlists and SPEFs; the antenna diodes that the final netlists leave out and the SPEFs route through (1,413 on run chip-f2) are put back before the SPEFs are read, and one that cannot be placed fails; misses in the table above; its four spoiled cases fail, and so do a SPEF naming a diode on a missing net and a missing diode cell |
 | insertion and skew per partition instance, both modes | part of `make flat-timing` | as above, figures in the table of targets; each partition port's arrival and each clock's spread across regions are printed as information |
