@@ -37,4 +37,4 @@ chip-f3,fce_chip,6_final,func,,,,,,,,,,55,chip-f3.rst
 chip-f4,fce_chip,4_cts,func,,,14157,83.5,-0.867,0.796,-3.791,-0.0,3.991,24,chip-f4.rst
 chip-f5,fce_chip,5_1_grt,func,,,,,,,,,,,chip-f5.rst
 chip-f6,fce_chip,5_2_route,func,,,,,-2.545,1.41,,,,,chip-f6.rst
-chip-f7,fce_chip,6_final,func,,,,,-0.302,,,-0.340,,85,chip-f7.rst
+chip-f7,fce_chip,6_final,func,,,,,-0.302,,,-0.340,,81,chip-f7.rst
