@@ -147,3 +147,18 @@ into the divided clocks to sign-off because the two-corner session reads
 it 1.5 ns short at the fast corner; at the slow corner that reading was
 right, so the flow needs either clk_d2 brought to the top's latency or a
 one-corner hold view of these paths.
+
+The run ended after landing's first commit::
+
+    SIGNOFF FAIL fce_chip (not signed off): 24 passed; failed: clocks, levels,
+    record; open: routing, drc, slack, electrical
+    OPEN  drc      3 of 9: M2.d 11707, M3.d 2462, M4.d 1162, M2.b 2, M5.b 2, M5.e 2
+                   (6,557 s); the 1,322 Pad.fR markers at the bond pads are
+                   not counted
+    FAIL  levels   1 of 2: only its pending row fails (removed)
+    FAIL  record   0 of 1: only its pending row fails (removed); 14 figures
+                   written to runs/signoff.csv
+
+The minimum-area counts equal those of a klayout probe on the finished
+GDS (merged polygons under 0.144 um2), which reads 0 on each layer of run
+chip-f3's GDS, routed once.

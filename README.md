@@ -32,9 +32,11 @@ to about 6.5 ns against the 6.0 ns insertion limit. Run chip-f7 brings
 both clocks to the partitions on one buf_16 a side from their muxes:
 routed and extracted, the partitions' insertion is 5.30 to 5.52 ns and
 their clock crossings pass at both corners, and the top's flat slow setup
-is -0.266 ns (run chip-f2: -2.901 ns). Its sign-off run was still going
-at landing; the items it had reported are in `signoff/pending` and
-`runs/chip-f7.rst`.
+is -0.266 ns (run chip-f2: -2.901 ns). Its full sign-off run passes 24
+items, LVS, clocks, crossings, IR drop and the gate-level bench among
+them, and leaves routing, DRC (minimum-area pieces that the repair after
+routing left), slack and electrical open (`signoff/pending`,
+`runs/chip-f7.rst`).
 Every open item stands in `signoff/pending`.
 
 ![fce_chip routed, run chip-f7](runs/chip-f7.png)
@@ -61,7 +63,7 @@ by sign-off itself.
 | static IR drop, fce_chan | 1.5% per rail | 0.06% (0.74 mV) over the TopMetal1 pins | sign-off, run chan-f4 | met |
 | clock inside fce_chan | 1.6 ns share, 0.8 ns skew | passes sign-off's clocks item (16 of 16); latency 1.47 ns, skew 0.20 ns, port skew 0.14 ns in run chan-f2 | sign-off, runs chan-f2 and chan-f4 | met |
 | scan chains | one per partition, two in the top, shifted through | fce_chan: 3,350 flops, 2 lockups; top: 1,003 and 1,004 flops, 4 lockups; all six chains of the chip's final netlist shift as traced | `make scan-shift` on run chip-f7, `make check-floorplan` | met |
-| fce_chip routing and sign-off | all checks | routed (0 detailed-route and 0 antenna violations), GDS with seal ring and fill; of sign-off's items reported before landing, LVS, clocks, crossings, gate-level bench, IR drop and 19 others pass; open: slack (func setup -0.302 ns, spill_data output setup -0.340 ns, func hold -0.189 ns into clk_d2, shift hold -0.416 ns at the ring head's acknowledge synchronizer), electrical (17 pins over slew, 17 over capacitance), routing (86 nets with TopMetal2 shapes at the pad ring; 11,707 Metal2, 2,462 Metal3 and 1,162 Metal4 pieces under the minimum area in the finished GDS by a klayout probe, none in run chip-f3's, which was routed once); DRC and levels not reported at landing (run chip-f2: 1,322 pad exit-length markers on the kit's IO cells) | sign-off, run chip-f7 | open |
+| fce_chip routing and sign-off | all checks | routed (0 detailed-route and 0 antenna violations), GDS with seal ring and fill; of sign-off's items reported before landing, LVS, clocks, crossings, gate-level bench, IR drop and 19 others pass; open: slack (func setup -0.302 ns, spill_data output setup -0.340 ns, func hold -0.189 ns into clk_d2, shift hold -0.416 ns at the ring head's acknowledge synchronizer), electrical (17 pins over slew, 17 over capacitance), routing (86 nets with TopMetal2 shapes at the pad ring; 11,707 Metal2, 2,462 Metal3 and 1,162 Metal4 pieces under the minimum area in the finished GDS by a klayout probe, none in run chip-f3's, which was routed once); DRC: the same minimum-area pieces (11,707 M2.d, 2,462 M3.d, 1,162 M4.d) and 6 spacing markers; density passes; levels and record pass | sign-off, run chip-f7 | open |
 | clock insertion, pad to any flop or SRAM | 6.0 ns | clk_core 5.30 to 5.52 ns and clk_d4 up to 5.67 ns at the four partitions, 4.88 ns (clk_d2 5.04 ns) in the top (slow, routed and extracted, antenna diodes put back) | flat timing on run chip-f7 | met |
 | skew within a domain, per instance and mode | 0.8 ns | partitions 0.22 ns (func); top clk_core 1.107 ns slow, 0.845 ns fast (u_ring_head.pool_empty_seen to u_pool/rsp_valid[1]); the generator 3.37 ns, its two dividers on the trunk's end and its other registers at the top's latency | as above | open |
 | crossing skew clk_core to clk_d2 or clk_d4, per instance | 0.5 ns | clk_d4 to clk_core -0.340 ns in each partition (slow), within 0.181 ns (fast); top clk_core to clk_d2 0.986 ns, clk_d2 to clk_core -0.956 ns (slow; fast within 0.49 ns) | as above | met in the partitions, open in the top |
