@@ -29,11 +29,27 @@ set ::eco_cap_margin 15
 set ::eco_setup_margin 0.15
 set ::eco_hold_margin 0.05
 
+# Extraction runs in a session of its own on a copy of the database:
+# extract_parasitics takes the detailed router's patches off the database
+# that it reads (a probe on the flow's gcd design: 407 patches after
+# detailed routing, none after extraction), and the repair's detailed route
+# puts them back only where it routes again. Run chip-f7, extracted here
+# before and after its repair, kept none.
 proc eco_extract { stem } {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set odb $::env(RESULTS_DIR)/$stem.odb
   set spef $::env(RESULTS_DIR)/$stem.spef
-  write_spef $spef
+  set script $::env(RESULTS_DIR)/$stem.tcl
+  write_db $odb
+  set file [open $script w]
+  puts $file "read_db $odb"
+  puts $file "define_process_corner -ext_model_index 0 X"
+  puts $file "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $file "write_spef $spef"
+  close $file
+  set openroad [expr { [info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad" }]
+  exec $openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit $script \
+    >& $::env(LOG_DIR)/5_2_route_$stem.log
+  file delete $odb $script
   read_spef $spef
 }
 proc eco_summary { label } {
@@ -56,60 +72,130 @@ proc eco_summary { label } {
   }
 }
 
+# The detailed router's patches, the rectangles that it adds where a wire
+# or a via landing falls under the minimum area: run chip-f7's routed
+# database held none against 27,565 in run chip-f3's, which was routed
+# once, and its GDS held 11,707 Metal2 pieces under the minimum area. Each
+# step here writes the count, from a DEF of the database, so that the
+# step that loses them shows. So does the count of signal nets with a
+# wire on TopMetal2, which the router's range leaves out: sign-off found
+# 86 at the pad ring in run chip-f7 and none in run chip-f3.
+proc patch_count { label } {
+  set def $::env(RESULTS_DIR)/patch_count.def
+  write_def $def
+  set count 0
+  set top_nets {}
+  set in_nets 0
+  set net ""
+  set file [open $def]
+  while { [gets $file line] >= 0 } {
+    if { [string match "NETS *" $line] } {
+      set in_nets 1
+    } elseif { [string match "END NETS*" $line] } {
+      set in_nets 0
+    } elseif { $in_nets } {
+      if { [regexp {^\s*- (\S+)} $line -> name] } {
+        set net $name
+      }
+      if { [string first " RECT " $line] >= 0 } {
+        incr count
+      }
+      if { [regexp {(NEW|ROUTED|FIXED) TopMetal2 } $line] } {
+        dict set top_nets $net 1
+      }
+    }
+  }
+  close $file
+  file delete $def
+  puts "Patches $label: $count; signal nets on TopMetal2: [dict size $top_nets]\
+    [lrange [dict keys $top_nets] 0 9]"
+  return $count
+}
+patch_count "after the first detailed route"
+
 eco_extract 5_2_route_eco_in
 eco_summary "before repair"
 report_checks -path_delay max -format end -group_path_count 5
+report_check_types -max_slew -max_capacitance -violators -digits 3
 
-# Each cell's master and status before the repair
-set placed [dict create]
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
-}
-
+# One round of repair on the routed database: the repairs given, then the
+# new and resized cells legalized, the changed nets routed and antennas
+# repaired as in the flow's own loop.
 # With congestion left, incremental global routing reran its overflow
 # rounds without end: after the repair of run chip-f6 (1,000 cells legalized
 # around locked neighbours, up to 313 um away) it had not ended after 80
 # minutes. It goes on past overflow here, as the first global route does,
 # and the detailed router decides.
-global_route -start_incremental -allow_congestion
-repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin -verbose
-repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::eco_hold_margin -verbose
-eco_summary "after repair, with placement estimates for changed nets"
-
-# Only new and resized cells move: every other cell is held while they are
-# legalized, and placed again afterwards.
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![dict exists $placed $name] } {
-    continue
+proc eco_round { label repairs } {
+  set block [ord::get_db_block]
+  # Each cell's master and status before the repair
+  set placed [dict create]
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
   }
-  lassign [dict get $placed $name] master status
-  if { $master eq [[$inst getMaster] getName] && $status eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
+  global_route -start_incremental -allow_congestion
+  if { [lsearch $repairs design] >= 0 } {
+    repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin -verbose
   }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement
-global_route -end_incremental -allow_congestion -congestion_iterations 30 \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  if { [lsearch $repairs setup] >= 0 } {
+    repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -verbose
+  }
+  if { [lsearch $repairs hold] >= 0 } {
+    repair_timing -hold -hold_margin $::eco_hold_margin -verbose
+  }
+  eco_summary "$label, after repair, with placement estimates for changed nets"
 
-# The changed nets routed, then antennas as in the flow's own loop
-detailed_route {*}$::all_args
-set rounds 0
-while { [check_antennas] && $rounds < 3 } {
-  repair_antennas
+  # Only new and resized cells move: every other cell is held while they
+  # are legalized, and placed again afterwards.
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $placed $name] } {
+      continue
+    }
+    lassign [dict get $placed $name] master status
+    if { $master eq [[$inst getMaster] getName] && $status eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  global_route -end_incremental -allow_congestion -congestion_iterations 30 \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+  patch_count "$label, after legalization"
   detailed_route {*}$::all_args
-  incr rounds
+  patch_count "$label, after its detailed route"
+  set rounds 0
+  while { [check_antennas] && $rounds < 3 } {
+    repair_antennas
+    detailed_route {*}$::all_args
+    incr rounds
+    patch_count "$label, after antenna round $rounds"
+  }
 }
 
+eco_round "first round" {design setup hold}
 eco_extract 5_2_route_eco_out
+eco_summary "after the first round and routing"
+report_check_types -max_slew -max_capacitance -violators -digits 3
+
+# A second round for slew and capacitance
+# Run chip-f7's one round left 40 pins over slew and 32 over capacitance by
+# this extraction, from 62 and 36 before it, and sign-off read 17 and 17 at
+# the slow corner (u_pool/_12296_/Y at 743 fF); its legalization had moved
+# one cell 437 um. The pins that the routed nets leave over their limits get
+# one more round of design repair alone.
+if { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0 } {
+  eco_round "second round" {design}
+  eco_extract 5_2_route_eco_out2
+}
 eco_summary "after repair and routing"
 report_checks -path_delay max -format end -group_path_count 5
 # Pins still over their slew or capacitance limit, for the run's record
 report_check_types -max_slew -max_capacitance -violators -digits 3
+patch_count "at the end of the repair"
