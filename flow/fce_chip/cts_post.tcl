@@ -224,9 +224,6 @@ proc top_latency { clock } {
   }
   return [expr { $sum / $count }]
 }
-proc gap_d2 {} {
-  return [expr { [top_latency clk_core] - [top_latency clk_d2] }]
-}
 proc gap_rclk {} {
   set sum 0.0
   foreach chan $::partitions {
@@ -324,6 +321,110 @@ proc um_location { x y } {
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   return [list [expr { $x / double($units) }] [expr { $y / double($units) }]]
 }
+# Generator's clock paths
+# Placement's repair buffers the generator's clock nets as it does long
+# data wires. On run chip-f7's tree the divider's output crossed 440 um
+# north through two such buffers (101 fF on the divider's output), the
+# kept clk_d2 buffer's output came back to the clk_d2 mux through a
+# buf_16 840 um from it, and a third buffer 200 um from the generator
+# stood between the clk_core tree and the ring and clk_d2 muxes; the clk_d2
+# branch reached the mux 1.6 ns after the clk_core branch and the top's
+# clk_d2 registers 0.84 ns after its clk_core registers. Each clock input
+# of a kept generator cell goes back onto the net ahead of such buffers,
+# the kept clk_d2 and clk_d4 buffers go beside their muxes, and a repair
+# buffer left on a divider's output more than 100 um from it goes beside
+# the divider, so that the output drives local wire only.
+proc repair_buffer { inst } {
+  set name [$inst getName]
+  return [expr { ![$inst isDoNotTouch] && [lsearch -exact $::kept_clock_cells $name] < 0 &&
+                 [string match sg13g2_buf_* [[$inst getMaster] getName]] &&
+                 ([string match wire* $name] || [string match load_slew* $name] ||
+                  [string match max_cap* $name] || [string match split* $name]) }]
+}
+proc straighten_input { iterm } {
+  set old [$iterm getNet]
+  set net $old
+  set skipped {}
+  while { $net ne "NULL" && [net_driver $net] ne "" && [repair_buffer [[net_driver $net] getInst]] } {
+    set buffer [[net_driver $net] getInst]
+    lappend skipped [$buffer getName]
+    set net [[$buffer findITerm A] getNet]
+  }
+  if { $net eq $old || $net eq "NULL" } {
+    return ""
+  }
+  # A kept cell refuses a new connection until its mark is off.
+  set inst [$iterm getInst]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch $kept
+  puts "[$inst getName]/[[$iterm getMTerm] getName] back on [$net getName], past $skipped."
+  drop_idle_buffers $old
+  return $net
+}
+set generator_cells {}
+foreach name $::kept_clock_cells {
+  if { [string match u_clkgen.* $name] && [$block findInst $name] ne "NULL" } {
+    lappend generator_cells $name
+  }
+}
+foreach name $generator_cells {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "S" } {
+      straighten_input $iterm
+    }
+  }
+}
+foreach { buffer_name mux_name } {u_clkgen.u_d2_buf.u_cell u_clkgen.u_d2_mux.u_cell
+                                  u_clkgen.u_d4_buf.u_cell u_clkgen.u_d4_mux.u_cell} {
+  set buffer [$block findInst $buffer_name]
+  set mux [$block findInst $mux_name]
+  if { $buffer eq "NULL" || $mux eq "NULL" } {
+    utl::error FLW 743 "Generator cell $buffer_name or $mux_name not found."
+  }
+  lassign [$buffer getLocation] old_x old_y
+  lassign [$mux getLocation] mux_x mux_y
+  $buffer setDoNotTouch 0
+  $buffer setLocation [expr { $mux_x - 10 * $units }] $mux_y
+  $buffer setDoNotTouch 1
+  puts [format "%s moved %.0f um, beside %s." $buffer_name \
+    [expr { (abs($old_x - $mux_x) + abs($old_y - $mux_y)) / double($units) }] $mux_name]
+  set source [[$buffer findITerm A] getNet]
+  set driver [net_driver $source]
+  if { $driver eq "" } {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  foreach iterm [$source getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isOutputSignal] || ![repair_buffer $inst] } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr { (abs($x - $driver_x) + abs($y - $driver_y)) / double($units) }]
+    if { $distance > 100 } {
+      $inst setLocation [expr { $driver_x + 10 * $units }] $driver_y
+      puts [format "%s moved from %.0f um to beside %s." [$inst getName] $distance [[$driver getInst] getName]]
+    }
+  }
+}
+# The nets between the kept buffers and their muxes take no repair buffer
+# from the later repairs.
+foreach net_name {u_clkgen.d2_buffered u_clkgen.d4_buffered} {
+  set net [$block findNet $net_name]
+  if { $net eq "NULL" } {
+    utl::error FLW 744 "Generator net $net_name not found."
+  }
+  $net setDoNotTouch 1
+}
+estimate_parasitics -placement
+foreach pin {u_clkgen.u_core_mux.u_cell/X u_clkgen.u_d2_mux.u_cell/X u_clkgen.u_d4_mux.u_cell/X
+             u_clkgen.u_ring_mux.u_cell/X} {
+  puts [format "%s arrival %.3f ns" $pin [arrival $pin]]
+}
+
 set generator [[$block findInst u_clkgen.u_ring_mux.u_cell] getLocation]
 
 # Direct branches to the partitions' clk_core and clk_d4 pins
@@ -392,6 +493,69 @@ foreach { port mux } {clk_core u_clkgen.u_core_mux.u_cell clk_d4 u_clkgen.u_d4_m
 }
 global_connect
 estimate_parasitics -placement
+# Branches to the top's own trees
+# Each mux drove the roots of the top's trees in the north strip itself:
+# on run chip-f7's tree the clk_d2 mux (mux2_2) drove 327 fF over 750 um
+# with 1.04 ns of slew and the clk_core mux 220 fF, and rclk's top tree
+# hung behind the delay cells that match the partitions' rclk pins (shift
+# hold -0.416 ns at u_ring_head.u_ack_sync.stage1, fast). The mux's loads
+# that lead to no partition and are no pad now hang on one buf_16 beside
+# the mux, ${port}_top, which the matching below delays apart from the
+# partitions' branches.
+proc reaches_partition { iterm depth } {
+  set inst [$iterm getInst]
+  if { [[$inst getMaster] getName] eq "fce_chan" } {
+    return 1
+  }
+  if { $depth >= 10 || ![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]] } {
+    return 0
+  }
+  foreach out [$inst getITerms] {
+    if { ![$out isOutputSignal] || [$out getNet] eq "NULL" } {
+      continue
+    }
+    foreach load [[$out getNet] getITerms] {
+      if { ![$load isOutputSignal] && [reaches_partition $load [expr { $depth + 1 }]] } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+set top_branches {}
+foreach { port mux } {clk_core u_clkgen.u_core_mux.u_cell clk_d2 u_clkgen.u_d2_mux.u_cell
+                      clk_d4 u_clkgen.u_d4_mux.u_cell rclk u_clkgen.u_ring_mux.u_cell} {
+  set mux_inst [$block findInst $mux]
+  set mux_net [[$mux_inst findITerm X] getNet]
+  lassign [$mux_inst getLocation] mux_x mux_y
+  set far {}
+  set sum_y 0
+  foreach iterm [$mux_net getITerms] {
+    if { [$iterm isOutputSignal] || [string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]] } {
+      continue
+    }
+    if { [reaches_partition $iterm 0] } {
+      continue
+    }
+    lassign [pin_centre $iterm] x y
+    lappend far $iterm
+    incr sum_y $y
+  }
+  if { [llength $far] == 0 } {
+    puts "$port: no load of the top's own on $mux apart from the partitions'."
+    continue
+  }
+  set step [expr { $sum_y / [llength $far] > $mux_y ? 15 * $units : -15 * $units }]
+  clock_buffer ${port}_top sg13g2_buf_16 $mux_net $far [expr { $mux_x + 10 * $units }] [expr { $mux_y + $step }]
+  dict set top_branches $port ${port}_top
+  set names {}
+  foreach iterm $far {
+    lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  puts "$port: ${port}_top beside $mux drives $names."
+}
+global_connect
+estimate_parasitics -placement
 # How far a side's clk_core runs ahead of its clk_d4, mean of its pins
 proc side_gap { side } {
   set block [ord::get_db_block]
@@ -423,19 +587,82 @@ foreach chan $::partitions {
   puts [format "%s: clk_d4 %.3f ns ahead of clk_core at the pin, clk_core at %.3f ns." $chan [pin_gap $chan] \
     [arrival $chan/clk_core]]
 }
-# clk_d2 runs ahead of the top's clk_core registers in some placements
-# and behind them in others. A delay at the root of clk_core's register
-# tree also delayed the divider behind it and 5 ns were added before the
-# gap closed (run chip-x1), so only an early clk_d2 is delayed here; a late
-# one stands in the crossing figures of the flat timing.
-if { [gap_d2] > 0 } {
-  delay_branch clk_d2_branch [list -net [get_name [get_nets -of_objects [get_pins u_clkgen.u_d2_mux.u_cell/X]]]] \
-    gap_d2 [um_location {*}$generator]
-} else {
-  puts [format "clk_d2 runs %.3f ns behind the top's clk_core registers; left as it is." [expr { -[gap_d2] }]]
+# The top's trees
+# Each top branch is matched at its buffer: the mean latency of its
+# registers is counted once, and the buffer's input arrival plus that
+# offset stands for it while delay cells are tried, since a full count for
+# every trial took minutes. clk_d2 and clk_d4 are matched to the top's
+# clk_core registers: an early one is delayed at its own branch, and a late
+# one delays the top's clk_core branch, which no longer carries the
+# dividers or the partitions. rclk's top tree is matched to the top's
+# clk_core tree counted from each mux, since in shift both muxes pass
+# clk_core.
+set ::top_offset [dict create]
+foreach port [dict keys $top_branches] {
+  if { [catch { top_latency $port } latency] } {
+    puts "$port: ${port}_top drives no register of the top's own."
+    continue
+  }
+  dict set ::top_offset $port [expr { $latency - [arrival ${port}_top/A] }]
+  puts [format "%s: the top's registers at %.3f ns, %.3f ns after %s_top/A." $port \
+    [expr { [arrival ${port}_top/A] + [dict get $::top_offset $port] }] [dict get $::top_offset $port] $port]
 }
-delay_branch rclk_branch [list -net [get_name [get_nets -of_objects [get_pins u_clkgen.u_ring_mux.u_cell/X]]]] \
-  gap_rclk [um_location {*}$generator]
+proc top_arrival { port } {
+  return [expr { [arrival ${port}_top/A] + [dict get $::top_offset $port] }]
+}
+proc divided_late {} {
+  set late -1e9
+  foreach port {clk_d2 clk_d4} {
+    if { [dict exists $::top_offset $port] } {
+      set late [expr { max($late, [top_arrival $port] - [top_arrival clk_core]) }]
+    }
+  }
+  return $late
+}
+proc divided_gap { port } {
+  return [expr { [top_arrival clk_core] - [top_arrival $port] }]
+}
+proc rclk_top_gap {} {
+  return [expr { ([top_arrival clk_core] - [arrival u_clkgen.u_core_mux.u_cell/X])
+               - ([top_arrival rclk] - [arrival u_clkgen.u_ring_mux.u_cell/X]) }]
+}
+if { [dict exists $::top_offset clk_core] } {
+  if { [divided_late] > 0.02 } {
+    set location [um_location {*}[[$block findInst clk_core_top] getLocation]]
+    delay_branch clk_core_top [list -load_pins clk_core_top/A] divided_late $location
+  }
+  foreach port {clk_d2 clk_d4} {
+    if { [dict exists $::top_offset $port] && [divided_gap $port] > 0.02 } {
+      set location [um_location {*}[[$block findInst ${port}_top] getLocation]]
+      delay_branch ${port}_top [list -load_pins ${port}_top/A] [list divided_gap $port] $location
+    }
+  }
+  if { [dict exists $::top_offset rclk] && [rclk_top_gap] > 0.02 } {
+    set location [um_location {*}[[$block findInst rclk_top] getLocation]]
+    delay_branch rclk_top [list -load_pins rclk_top/A] rclk_top_gap $location
+  }
+  foreach port [dict keys $::top_offset] {
+    puts [format "%s: the top's registers at %.3f ns by the offset." $port [top_arrival $port]]
+  }
+} else {
+  puts "No clk_core_top branch: the top's trees are not matched apart from the partitions."
+}
+# The partitions' rclk pins are matched from the ring mux's other loads.
+set ring_net [[[$block findInst u_clkgen.u_ring_mux.u_cell] findITerm X] getNet]
+set partition_rclk {}
+foreach iterm [$ring_net getITerms] {
+  if { ![$iterm isOutputSignal] && [[$iterm getInst] getName] ne "rclk_top" &&
+       ![string match rclk_top_delay* [[$iterm getInst] getName]] } {
+    lappend partition_rclk [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+}
+if { [llength $partition_rclk] == 0 } {
+  utl::error FLW 745 "No load of the ring mux leads to the partitions' rclk pins."
+}
+puts "rclk to the partitions: $partition_rclk"
+delay_branch rclk_branch [list -load_pins $partition_rclk] gap_rclk [um_location {*}$generator]
+puts [format "Top's registers by full count: clk_core %.3f ns, clk_d2 %.3f ns, rclk %.3f ns." \
+  [top_latency clk_core] [top_latency clk_d2] [top_latency rclk]]
 
 # Generator's registers
 # The generator's own clk_core registers hang on the trunk's end, 2.97 ns
