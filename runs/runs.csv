@@ -38,3 +38,5 @@ chip-f4,fce_chip,4_cts,func,,,14157,83.5,-0.867,0.796,-3.791,-0.0,3.991,24,chip-
 chip-f5,fce_chip,5_1_grt,func,,,,,,,,,,,chip-f5.rst
 chip-f6,fce_chip,5_2_route,func,,,,,-2.545,1.41,,,,,chip-f6.rst
 chip-f7,fce_chip,6_final,func,,,,,-0.302,,,-0.340,,81,chip-f7.rst
+chip-f8,fce_chip,6_final,func,,,15310,83.7,-0.394,,,-0.089,,63,chip-f8.rst
+chip-f9,fce_chip,6_final,func,,,,,-0.276,,,,,,chip-f9.rst
