@@ -522,6 +522,76 @@ proc reaches_partition { iterm depth } {
   }
   return 0
 }
+# Repeaters on the long branches
+# A top branch's far loads, the roots that the tree builder put beside the
+# registers, lie up to 1,500 um from the mux. In the first try of run
+# chip-f8 clk_d2_top drove them alone over 1,500 um: the placement estimate
+# had the top's clk_d2 registers 0.48 ns ahead of clk_core's before its
+# delay cells, and once routed and extracted its wire carried 596 fF and
+# 0.81 ns at the fast corner (clk_core_top, 800 um: 198 fF, 0.17 ns), which
+# put clk_d2 0.55 ns behind and func hold at -0.200 ns. Loads more than
+# 300 um from the mux now hang on a chain of buf_16 repeaters 300 um
+# apart, up the channel and then across to their centre, as the trunk
+# does, so that no clock wire is long enough for the estimate to stray.
+proc top_repeaters { port mux_x mux_y } {
+  # The resizer's parasitics must see the branch buffer first (EST-0104).
+  global_connect
+  estimate_parasitics -placement
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set top [$block findInst ${port}_top]
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [[[$top findITerm X] getNet] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    lassign [pin_centre $iterm] x y
+    if { abs($x - $mux_x) + abs($y - $mux_y) > 300 * $units } {
+      lappend far [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  if { [llength $far] == 0 } {
+    return
+  }
+  set end_x [expr { $sum_x / [llength $far] }]
+  set end_y [expr { $sum_y / [llength $far] }]
+  # Places every 300 um from the mux, up or down the channel and then
+  # across, none within 150 um of the loads' centre
+  set step [expr { 300 * $units }]
+  set places {}
+  set length [expr { abs($end_y - $mux_y) + abs($end_x - $mux_x) }]
+  for { set done $step } { $done <= $length - 150 * $units } { incr done $step } {
+    set vertical [expr { abs($end_y - $mux_y) }]
+    if { $done <= $vertical } {
+      set y [expr { $mux_y + ($end_y > $mux_y ? $done : -$done) }]
+      lappend places [list $mux_x $y]
+    } else {
+      set across [expr { $done - $vertical }]
+      lappend places [list [expr { $mux_x + ($end_x > $mux_x ? $across : -$across) }] $end_y]
+    }
+  }
+  set index 0
+  foreach place $places {
+    lassign $place x y
+    set location [list [expr { double($x) / $units }] [expr { double($y) / $units }]]
+    if { $index == 0 } {
+      insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $far] -location $location \
+        -buffer_name ${port}_repeater_$index -net_name ${port}_far_net
+    } else {
+      # The loads' net by its loads, since insert_buffer may rename it
+      set far_net [get_name [get_nets -of_objects [lindex [get_pins $far] 0]]]
+      insert_buffer -buffer_cell sg13g2_buf_16 -net $far_net -location $location \
+        -buffer_name ${port}_repeater_$index -net_name ${port}_repeater_net_$index
+    }
+    incr index
+  }
+  puts [format "%s: %d repeaters to %d loads %.0f um away." $port $index [llength $far] \
+    [expr { double($length) / $units }]]
+}
 set top_branches {}
 foreach { port mux } {clk_core u_clkgen.u_core_mux.u_cell clk_d2 u_clkgen.u_d2_mux.u_cell
                       clk_d4 u_clkgen.u_d4_mux.u_cell rclk u_clkgen.u_ring_mux.u_cell} {
@@ -553,6 +623,7 @@ foreach { port mux } {clk_core u_clkgen.u_core_mux.u_cell clk_d2 u_clkgen.u_d2_m
     lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   }
   puts "$port: ${port}_top beside $mux drives $names."
+  top_repeaters $port $mux_x $mux_y
 }
 global_connect
 estimate_parasitics -placement

@@ -126,6 +126,71 @@ report_check_types -max_slew -max_capacitance -violators -digits 3
 # around locked neighbours, up to 313 um away) it had not ended after 80
 # minutes. It goes on past overflow here, as the first global route does,
 # and the detailed router decides.
+# Drivers of routed nets over their slew or capacitance limit
+# The design repair judges a net by its own estimate of the wire, and
+# leaves a routed net that runs longer than that estimate: in run chip-f8's
+# first try, sign-off read 19 pins over slew and 14 over capacitance at the
+# slow corner, on the pool's rsp_data nets to the south partitions
+# (u_pool/_12425_/Y, a21oi_2, 765 fF and 4.94 ns on rsp_data[77], which
+# crosses the north partition to u_chan1) and on d4_rst_n to the four
+# partitions (898 fF). The driver of each such net, unless it is a pad, a
+# macro or a partition, gets a buf_16 beside it that drives the net.
+proc buffer_overloaded_drivers {} {
+  set block [ord::get_db_block]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -digits 3
+  set text [sta::redirect_string_end]
+  set nets [dict create]
+  foreach line [split $text "\n"] {
+    if { ![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name] } {
+      continue
+    }
+    set slash [string last / $name]
+    if { $slash < 0 } {
+      continue
+    }
+    # The report prints bus brackets bare, the database escapes them.
+    set inst_name [string range $name 0 [expr { $slash - 1 }]]
+    set inst [$block findInst $inst_name]
+    if { $inst eq "NULL" } {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if { $inst eq "NULL" } {
+      utl::error FLW 746 "Pin $name of the violator report not found."
+    }
+    set iterm [$inst findITerm [string range $name [expr { $slash + 1 }] end]]
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    set net [$iterm getNet]
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if { [$candidate isOutputSignal] } {
+        set driver $candidate
+      }
+    }
+    if { $driver eq "" || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch] } {
+      continue
+    }
+    set master [[$driver getInst] getMaster]
+    if { [$master isPad] || [$master isBlock] || [$master getType] eq "PAD_OUTPUT" } {
+      continue
+    }
+    dict set nets [$net getName] $driver
+  }
+  set index 0
+  dict for { net_name driver } $nets {
+    lassign [[$driver getInst] getLocation] x y
+    set units [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell sg13g2_buf_16 -net $net_name \
+      -location [list [expr { double($x) / $units }] [expr { double($y) / $units }]] \
+      -buffer_name eco_drive_$index -net_name eco_drive_net_$index
+    puts "Driver [[$driver getInst] getName] of $net_name now drives eco_drive_$index beside it."
+    incr index
+  }
+  puts "Overloaded drivers buffered: $index"
+}
+
 proc eco_round { label repairs } {
   set block [ord::get_db_block]
   # Each cell's master and status before the repair
@@ -134,6 +199,9 @@ proc eco_round { label repairs } {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
   }
   global_route -start_incremental -allow_congestion
+  if { [lsearch $repairs drivers] >= 0 } {
+    buffer_overloaded_drivers
+  }
   if { [lsearch $repairs design] >= 0 } {
     repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin -verbose
   }
@@ -189,9 +257,11 @@ report_check_types -max_slew -max_capacitance -violators -digits 3
 # this extraction, from 62 and 36 before it, and sign-off read 17 and 17 at
 # the slow corner (u_pool/_12296_/Y at 743 fF); its legalization had moved
 # one cell 437 um. The pins that the routed nets leave over their limits get
-# one more round of design repair alone.
+# one more round: their drivers buffered, then design repair. In the first
+# try of run chip-f8, design repair alone took these counts from 49 and 33
+# to 46 and 29 (most of them the output pads' board-side pins).
 if { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0 } {
-  eco_round "second round" {design}
+  eco_round "second round" {drivers design}
   eco_extract 5_2_route_eco_out2
 }
 eco_summary "after repair and routing"

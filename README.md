@@ -16,30 +16,26 @@ frozen RTL, the testbench, the constraints of both modes, and the flow of
 both levels from RTL to GDS with stitched scan chains, clock trees, routing,
 extraction and hand-off views. The partition `fce_chan` is signed off: its
 recorded full run passes every check in both modes (run chan-f4: SIGNOFF
-PASS, 28 passed). The top `fce_chip` routes
-without overflow or detailed-route violations, with its logic held in the
-strip north of the array and the south partitions' buses over the north
-partitions on TopMetal1; its last full sign-off is run chip-f2 (state
-below). Since then the flow repairs the top after detailed routing, in the
-router's session, against extracted parasitics; the west fail pads sit
-beside their partitions (run chip-f5); the lockup latch that hung on the
-trunk's end moves to a leaf of the top's tree, and the flow's hold repair,
-which holds both corners in one session, leaves the divided clocks' hold
-to sign-off (run chip-f6). Run chip-f6's extracted layout showed the
-partitions' clock pins apart: clk_d4 0.90 ns ahead of clk_core, and
-clk_core at 5.08 ns (slow), which with the partition's own 1.47 ns comes
-to about 6.5 ns against the 6.0 ns insertion limit. Run chip-f7 brings
-both clocks to the partitions on one buf_16 a side from their muxes:
-routed and extracted, the partitions' insertion is 5.30 to 5.52 ns and
-their clock crossings pass at both corners, and the top's flat slow setup
-is -0.266 ns (run chip-f2: -2.901 ns). Its full sign-off run passes 24
-items, LVS, clocks, crossings, IR drop and the gate-level bench among
-them, and leaves routing, DRC (minimum-area pieces that the repair after
-routing left), slack and electrical open (`signoff/pending`,
-`runs/chip-f7.rst`).
+PASS, 28 passed; rebuilt from an empty build folder in run chip-f8: SIGNOFF
+PASS, 29 passed). The top `fce_chip` routes without overflow or
+detailed-route violations, with its logic held in the strip north of the
+array and the south partitions' buses over the north partitions on
+TopMetal1. Its last full sign-off is run chip-f8 (`runs/chip-f8.rst`):
+SIGNOFF OPEN, 26 items passed, LVS, clocks, crossings, IR drop and the
+gate-level bench among them; open are routing (86 nets with shapes above
+TopMetal1, all at the bond pads), DRC (4 Metal5 spacing markers at the
+partitions' edges; the minimum-area pieces of run chip-f7 are gone since
+extraction no longer strips the router's patches), slack (func setup
+-0.394 ns, hold -0.200 ns into clk_d2, shift hold -0.152 ns) and
+electrical (19 pins over slew). Since run chip-f8 the flow puts repeaters
+on the top's long clock branches and buffers the drivers that the routed
+nets leave over their limits; run chip-f9 (`runs/chip-f9.rst`), judged by
+sign-off's slack and electrical items only, clears func hold and output
+setup and leaves setup at -0.276 ns, recovery at -0.281 ns, shift hold at
+-0.111 ns and 10 pins over slew; its full sign-off is next.
 Every open item stands in `signoff/pending`.
 
-![fce_chip routed, run chip-f7](runs/chip-f7.png)
+![fce_chip routed, run chip-f8](runs/chip-f8.png)
 
 ## Targets and results
 
@@ -62,14 +58,14 @@ by sign-off itself.
 | DRC and LVS, fce_chan | clean | 0 DRC markers (density left to the chip), LVS clean, 0 router violations | sign-off, run chan-f4 | met |
 | static IR drop, fce_chan | 1.5% per rail | 0.06% (0.74 mV) over the TopMetal1 pins | sign-off, run chan-f4 | met |
 | clock inside fce_chan | 1.6 ns share, 0.8 ns skew | passes sign-off's clocks item (16 of 16); latency 1.47 ns, skew 0.20 ns, port skew 0.14 ns in run chan-f2 | sign-off, runs chan-f2 and chan-f4 | met |
-| scan chains | one per partition, two in the top, shifted through | fce_chan: 3,350 flops, 2 lockups; top: 1,003 and 1,004 flops, 4 lockups; all six chains of the chip's final netlist shift as traced | `make scan-shift` on run chip-f7, `make check-floorplan` | met |
-| fce_chip routing and sign-off | all checks | routed (0 detailed-route and 0 antenna violations), GDS with seal ring and fill; of sign-off's items reported before landing, LVS, clocks, crossings, gate-level bench, IR drop and 19 others pass; open: slack (func setup -0.302 ns, spill_data output setup -0.340 ns, func hold -0.189 ns into clk_d2, shift hold -0.416 ns at the ring head's acknowledge synchronizer), electrical (17 pins over slew, 17 over capacitance), routing (86 nets with TopMetal2 shapes at the pad ring; 11,707 Metal2, 2,462 Metal3 and 1,162 Metal4 pieces under the minimum area in the finished GDS by a klayout probe, none in run chip-f3's, which was routed once); DRC: the same minimum-area pieces (11,707 M2.d, 2,462 M3.d, 1,162 M4.d) and 6 spacing markers; density passes; levels and record pass | sign-off, run chip-f7 | open |
-| clock insertion, pad to any flop or SRAM | 6.0 ns | clk_core 5.30 to 5.52 ns and clk_d4 up to 5.67 ns at the four partitions, 4.88 ns (clk_d2 5.04 ns) in the top (slow, routed and extracted, antenna diodes put back) | flat timing on run chip-f7 | met |
-| skew within a domain, per instance and mode | 0.8 ns | partitions 0.22 ns (func); top clk_core 1.107 ns slow, 0.845 ns fast (u_ring_head.pool_empty_seen to u_pool/rsp_valid[1]); the generator 3.37 ns, its two dividers on the trunk's end and its other registers at the top's latency | as above | open |
-| crossing skew clk_core to clk_d2 or clk_d4, per instance | 0.5 ns | clk_d4 to clk_core -0.340 ns in each partition (slow), within 0.181 ns (fast); top clk_core to clk_d2 0.986 ns, clk_d2 to clk_core -0.956 ns (slow; fast within 0.49 ns) | as above | met in the partitions, open in the top |
-| flat setup and hold across the hierarchy | 0 | func slow setup -0.266 ns (top), -0.736 ns (boundary); func fast hold -0.119 ns inside u_chan0 and u_chan2, -0.133 ns in the top; shift hold -0.257 ns (partitions, slow), -0.486 ns (top, fast) | as above | open |
+| scan chains | one per partition, two in the top, shifted through | fce_chan: 3,350 flops, 2 lockups; top: 1,003 and 1,004 flops, 4 lockups; all six chains of the chip's final netlist shift as traced | scan shift (`make scan-shift`'s commands) on run chip-f8, `make check-floorplan` | met |
+| fce_chip routing and sign-off | all checks | routed (0 detailed-route and 0 antenna violations), GDS with seal ring and fill; SIGNOFF OPEN with 26 items passed, LVS, clocks, crossings, gate-level bench and IR drop (0.33%) among them; open: slack (func setup -0.394 ns slow; func hold +0.079 slow, -0.132 typ, -0.200 fast into clk_d2; spill_data output setup -0.089 ns; shift hold -0.120 slow, -0.139 typ, -0.152 fast), electrical (19 pins over slew, 14 over capacitance, slow), routing (86 nets with shapes above TopMetal1, all at the bond pads), DRC (2 M5.b and 2 M5.e at the partitions' edges; no minimum-area marker) | sign-off, run chip-f8 | open |
+| clock insertion, pad to any flop or SRAM | 6.0 ns | clk_core 4.06 to 4.25 ns and clk_d4 up to 3.96 ns at the four partitions, 4.40 ns (clk_d2 4.66 ns) in the top (slow, routed and extracted, antenna diodes put back) | flat timing on run chip-f8 | met |
+| skew within a domain, per instance and mode | 0.8 ns | partitions 0.22 ns (func), 0.33 ns (shift); top clk_core 0.795 ns func slow, 1.077 ns shift slow (u_ring_head.pool_empty_seen to u_spill.word[1], clk_d2's registers late); the generator 3.08 ns, its two dividers on the trunk's end and its other registers at the top's latency | as above | open |
+| crossing skew clk_core to clk_d2 or clk_d4, per instance | 0.5 ns | clk_d4 to clk_core 0.15 to 0.31 ns in the partitions (slow), within 0.22 ns (fast); top clk_core to clk_d2 0.747 ns, clk_d2 to clk_core -0.714 ns (slow; fast 0.631 and -0.598 ns) | as above | met in the partitions, open in the top |
+| flat setup and hold across the hierarchy | 0 | func slow setup -0.041 ns (top), -0.886 ns (boundary, the pool's rsp_data nets to the south partitions); func fast hold -0.116 ns inside u_chan0 and u_chan2, -0.311 ns in the top; shift hold -0.146 ns (top, slow), -0.123 ns (u_chan0 and u_chan2, fast), -0.263 ns (top, fast) | as above | open |
 | channels between partitions | 50 um | 49.92 and 49.98 um | `make check-floorplan` | met |
-| routing layers | Metal1 to Metal5 in the partition, to TopMetal1 at the top | 91 top nets above TopMetal1 in run chip-f2; with the detailed router's range reset, run chip-f3 has no signal wire on TopMetal2 (not yet signed off) | sign-off `routing` | met in the partition, open at the top |
+| routing layers | Metal1 to Metal5 in the partition, to TopMetal1 at the top | the routed top holds no signal wire on TopMetal2 (the repair step's DEF count after each routing step, run chip-f8); sign-off counts 86 nets with shapes above TopMetal1, all at the bond pads | sign-off `routing` | met in the partition, open at the top |
 
 Survivors of the mutant draw, each read against the RTL and the
 specification, and listed here because no test at the pins can catch them:
@@ -97,7 +93,7 @@ Each is seen to fail on a spoiled input, which the same target runs.
 | check | target | state |
 |---|---|---|
 | floorplan and scan targets (outline, banks, pins, channels, each channel's fail pads beside its partition, chains, lockups, chain ends and crossing sources, scan enable) | `make check-floorplan`; in CI on the CI placement | passes on both levels (run chan-f4, 18 items; run chip-f5's placement, 54 items) and in CI; ten spoiled scan cases, a flipped bank and swapped west fail pads rejected |
-| scan shift simulation through every chain of the final netlist | `make scan-shift` | both levels pass (run chip-f7: six chains), spoiled netlists rejected |
+| scan shift simulation through every chain of the final netlist | `make scan-shift` | both levels pass (run chip-f8: six chains), spoiled netlists rejected |
 | four-state reset simulation, no control output unknown after reset | `make four-state` | passes; a copy with uncleared dividers is rejected |
 | flat timing across the hierarchy, both modes, slow and fast | `make flat-timing`, `make flat-negative` | run on both final netlists and SPEFs; the antenna diodes that the final netlists leave out and the SPEFs route through (1,413 on run chip-f2) are put back before the SPEFs are read, and one that cannot be placed fails; misses in the table above; its four spoiled cases fail, and so do a SPEF naming a diode on a missing net and a missing diode cell |
 | insertion and skew per partition instance, both modes | part of `make flat-timing` | as above, figures in the table of targets; each partition port's arrival and each clock's spread across regions are printed as information |
