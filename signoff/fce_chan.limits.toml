@@ -36,3 +36,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.2]
+
+# outline fixed at RTL freeze: square at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1026007

@@ -85,3 +85,8 @@ load_ff = 5000
 [[goal]]
 figure = "bench_cycles_per_record"
 max = 16.0
+
+# die fixed at RTL freeze: the array, the top strip and the pad ring
+[[goal]]
+figure = "die_area_um2"
+max = 9841776
