@@ -22,8 +22,12 @@ help:
 # A stage runs again when the content of its inputs, the settings of its own
 # and earlier stages, the earlier stage or the tools change (flow/tools/stage.py).
 STAGE = $(PYTHON) $(FLOW_DIR)/tools/stage.py
+# Every flow stage runs on FLOW_THREADS threads, whatever NUM_CORES says:
+# placement, the tree builder and the routers give the same result again
+# only at the same thread count. NUM_CORES sets sign-off's jobs.
+FLOW_THREADS = 8
 ORFS  = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-        PROJECT_DIR=$(PROJECT_DIR) FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(NUM_CORES)
+        PROJECT_DIR=$(PROJECT_DIR) FLOW_DIR=$(FLOW_DIR) NUM_CORES=$(FLOW_THREADS)
 LIB_SCRIPTS = $(wildcard $(FLOW_DIR)/lib/*.tcl)
 RESULTS = results/ihp-sg13g2
 

@@ -48,6 +48,25 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_clock_uncertainty -setup 0.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# Pin-to-pin budget between clk_core and clk_d4
+# The top delivers the two clocks on separate branches and matches their
+# pins to within 0.15 ns once extracted, and the registers here see that
+# skew on every hand-off between the two domains. Run chip-f8's north
+# partitions had clk_core 0.14 ns behind clk_d4, and flat fast-corner hold
+# on the clk_d4 to clk_core records failed by 0.116 ns against this block's
+# own +0.014 ns. The budget is added to the uncertainty of both crossings.
+# In shift the two ports carry one clock and this has no effect, but the
+# same paths keep the margin that func gave them.
+if {$mode eq "func"} {
+    set pin_skew_budget 0.15
+    foreach {from to} {clk_d4 clk_core clk_core clk_d4} {
+        set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] \
+            -setup [expr {0.2 + $pin_skew_budget}]
+        set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] \
+            -hold [expr {0.05 + $pin_skew_budget}]
+    }
+}
+
 # Scan enable held by mode
 # scan_en is high in shift, where it also opens every clock gate through its
 # test enable, and low in func. test_mode is not read in the partition.

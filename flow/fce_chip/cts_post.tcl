@@ -147,6 +147,56 @@ foreach entry $::sram_clock_pins {
 }
 estimate_parasitics -placement
 
+# Clock repair buffers far from their registers
+# The tree builder's own net repair buffers a long leaf next to its driver
+# and leaves the wire behind it: in run chip-f9, wire4713 stood beside
+# its tree buffer at (1440, 2085) um and clocked u_pool/rsp_valid[3], which
+# placement had pulled 650 um south towards u_chan3's pin, over one wire of
+# 156 fF; sign-off read 157 ps of clock slew at that pin (typical) against
+# 150. Such a buffer whose loads are all register clock pins moves to
+# their centre, so the long wire lies ahead of it, where no register sees
+# its slew.
+foreach inst [$block getInsts] {
+  if { ![regexp {^wire[0-9]+$} [lindex [split [$inst getName] /] end]]
+       || ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set output [[$inst findITerm X] getNet]
+  if { $output eq "NULL" || [$output getSigType] ne "CLOCK" } {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set sinks 0
+  foreach iterm [$output getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+    if { [llength $pin] != 1 || ![get_property $pin is_register_clock] } {
+      set sinks -1
+      break
+    }
+    lassign [pin_centre $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr sinks
+  }
+  if { $sinks <= 0 } {
+    continue
+  }
+  set x [expr { $sum_x / $sinks }]
+  set y [expr { $sum_y / $sinks }]
+  lassign [$inst getLocation] old_x old_y
+  set distance [expr { (abs($x - $old_x) + abs($y - $old_y)) / double($units) }]
+  if { $distance <= 150 } {
+    continue
+  }
+  $inst setLocation $x $y
+  puts [format "Moved clock repair buffer %s %.0f um to its %d registers." [$inst getName] $distance $sinks]
+}
+estimate_parasitics -placement
+
 # Lockup latches
 # The tree builder hung scan_lockup_1's GATE_N on a clk_d4 leaf beside the
 # partitions, 1,000 um from the latch in the north strip; repair then

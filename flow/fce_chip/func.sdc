@@ -64,7 +64,12 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Board
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The chip's Liberty views are written with HAND_OFF_VIEWS set, which
+# leaves the driving cell out: write_timing_model would count it into
+# every arc.
+if {!([info exists ::env(HAND_OFF_VIEWS)] && [string is true -strict $::env(HAND_OFF_VIEWS)])} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 5.0 [all_outputs]
 
 # Fail inputs against fmt_clk at its pad

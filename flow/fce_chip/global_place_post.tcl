@@ -56,3 +56,60 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Clock generator: $members cells fenced"
+
+# Input pads that fan out across the die
+# A pad's core pin is weak, and placement's design repair leaves the net it
+# drives as it is: in run chip-f9 sign-off read 2.935 ns of slew on
+# u_pad_test_mode's p2c and 3.611 ns at the far end of test_mode_in, which
+# runs to the four partitions and the clock generator. Every input pad
+# whose loads spread over more than 300 um gets a buf_16 on the core edge
+# in front of it, and design repair then buffers the rest of the net from
+# there. The clock pads are left to the trunk and the tree builder.
+estimate_parasitics -placement
+set units [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set spread_limit [expr { 300 * $units }]
+set buffered 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "sg13g2_IOPadIn" } {
+    continue
+  }
+  if { [string match "u_pad_clk_core*" [$inst getName]] || [string match "u_pad_rclk*" [$inst getName]] } {
+    continue
+  }
+  set net [[$inst findITerm p2c] getNet]
+  if { $net eq "NULL" } {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm getInst] eq $inst } {
+      continue
+    }
+    set box [$iterm getBBox]
+    lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  }
+  if { [llength $xs] == 0 } {
+    continue
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set spread [expr { [lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] }]
+  set pin [[$inst findITerm p2c] getBBox]
+  set x [expr { min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin] + 5 * $units), [$core xMax] - 5 * $units) }]
+  set y [expr { min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin] + 5 * $units), [$core yMax] - 5 * $units) }]
+  set far [expr { abs([lindex $xs 0] - $x) + abs([lindex $ys 0] - $y) }]
+  if { $spread < $spread_limit && $far < $spread_limit } {
+    continue
+  }
+  set name [string map {\\ "" [ _ ] _ . _} [$inst getName]]
+  insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] \
+    -location [list [expr { double($x) / $units }] [expr { double($y) / $units }]] \
+    -buffer_name ${name}_drive -net_name ${name}_driven
+  puts [format "Pad %s: buf_16 at %.1f %.1f, loads spread %.0f um" [$inst getName] \
+    [expr { double($x) / $units }] [expr { double($y) / $units }] [expr { double($spread) / $units }]]
+  incr buffered
+}
+puts "Input pads buffered: $buffered"

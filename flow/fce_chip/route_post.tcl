@@ -35,23 +35,165 @@ set ::eco_hold_margin 0.05
 # detailed routing, none after extraction), and the repair's detailed route
 # puts them back only where it routes again. Run chip-f7, extracted here
 # before and after its repair, kept none.
+# Each corner gets its own parasitics, read with read_spef -corner, as
+# sign-off reads them: the kit gives one rule set, and sign-off scales it to
+# maximum RC at the slow corner and minimum RC at the fast one. Run chip-f9
+# read one nominal SPEF for both corners, and its repair ended at +0.012 ns
+# where sign-off read -0.276 ns.
+set ::eco_rc_factors {
+  slow {res 1.0 cap 1.12}
+  fast {res 1.0 cap 0.88}
+}
 proc eco_extract { stem } {
   set odb $::env(RESULTS_DIR)/$stem.odb
-  set spef $::env(RESULTS_DIR)/$stem.spef
   set script $::env(RESULTS_DIR)/$stem.tcl
   write_db $odb
   set file [open $script w]
   puts $file "read_db $odb"
   puts $file "define_process_corner -ext_model_index 0 X"
   puts $file "extract_parasitics -ext_model_file $::env(RCX_RULES)"
-  puts $file "write_spef $spef"
+  set res 1.0
+  set cap 1.0
+  dict for { corner factors } $::eco_rc_factors {
+    set res_next [dict get $factors res]
+    set cap_next [dict get $factors cap]
+    puts $file [format "adjust_rc -res_factor %.6f -cc_factor %.6f -gndc_factor %.6f" \
+      [expr { $res_next / $res }] [expr { $cap_next / $cap }] [expr { $cap_next / $cap }]]
+    puts $file "write_spef $::env(RESULTS_DIR)/${stem}_$corner.spef"
+    set res $res_next
+    set cap $cap_next
+  }
   close $file
   set openroad [expr { [info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad" }]
   exec $openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit $script \
     >& $::env(LOG_DIR)/5_2_route_$stem.log
+  mode_corner_check $stem $odb
   file delete $odb $script
-  read_spef $spef
+  foreach { scene corner } $::eco_scenes {
+    read_spef -corner $scene $::env(RESULTS_DIR)/${stem}_$corner.spef
+  }
 }
+set ::eco_scenes {slow slow fast fast}
+# Hold per mode and corner
+# This session times func alone, with both corners loaded. Shift hold was
+# therefore repaired only by chance: sign-off read -0.111 ns (slow) to
+# -0.084 ns (fast) at u_ring_head.u_ack_sync.stage1 in run chip-f9, a
+# register of the ring head that shift clocks from clk_core through the
+# ring mux. And with both corners loaded a divided clock keeps the slow
+# latency up to its divider at the fast corner, so hold into clk_d2 and
+# clk_d4 is false here (cts_post.tcl). A second mode in this session is
+# not possible: the wire estimate keeps its layer values per scene from
+# the session's start, and a scene added later stopped estimate_parasitics
+# and set_layer_rc on an assertion (probe on run chip-f9's clock tree).
+# Each extraction is therefore followed by sign-off's SDC of each mode,
+# timed on the same parasitics one corner at a time in sessions of their
+# own. Their worst setup and hold go to the log, and the data pins under
+# the hold margin that this session does not time get delay cells in the
+# next round, while their func setup allows.
+set ::eco_hold_report $::env(RESULTS_DIR)/eco_hold.txt
+proc mode_corner_check { stem odb } {
+  set script $::env(RESULTS_DIR)/${stem}_corner.tcl
+  file delete $::eco_hold_report
+  set openroad [expr { [info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad" }]
+  foreach mode {func shift} {
+    foreach corner {slow fast} libraries [list $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)] {
+      set file [open $script w]
+      puts $file "define_corners $corner"
+      puts $file "foreach library {$libraries} { read_liberty -corner $corner \$library }"
+      puts $file "read_db $odb"
+      puts $file "set ::clock_tree_built 1"
+      puts $file "read_sdc [file dirname $::env(CHIP_SDC)]/$mode.sdc"
+      puts $file "read_spef $::env(RESULTS_DIR)/${stem}_$corner.spef"
+      puts $file "sta::redirect_string_begin"
+      puts $file "report_worst_slack -max -digits 3"
+      puts $file "report_worst_slack -min -digits 3"
+      puts $file "puts \"ECO $stem $mode $corner: \[join \[split \[string trim \[sta::redirect_string_end\]\] \\n\] {, }\]\""
+      puts $file "sta::redirect_file_append_begin $::eco_hold_report"
+      puts $file "puts {mode $mode}"
+      puts $file "report_checks -path_delay min -slack_max $::eco_hold_margin -group_path_count 1000\
+        -endpoint_path_count 1 -format end -digits 3"
+      puts $file "sta::redirect_file_end"
+      puts $file "puts {hold $mode $corner done}"
+      close $file
+      set log $::env(LOG_DIR)/5_2_route_${stem}_${mode}_$corner.log
+      catch { exec $openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit $script >& $log }
+      set handle [open $log]
+      set text [read $handle]
+      close $handle
+      if { [string first "hold $mode $corner done" $text] < 0 } {
+        utl::error FLW 747 "Timing of $mode at the $corner corner did not finish, see $log."
+      }
+      regexp {ECO [^\n]*} $text line
+      puts $line
+    }
+  }
+  file delete $script
+  set pins [hold_report_pins]
+  puts "Hold below [format %.3f $::eco_hold_margin] ns by mode and corner after $stem: [llength $pins] pins"
+  foreach entry [lrange $pins 0 9] {
+    puts [format "  %s %s %.3f ns" {*}$entry]
+  }
+}
+# The worst slack of each data pin in the last report: mode, pin, slack
+proc hold_report_pins {} {
+  set worst [dict create]
+  if { ![file exists $::eco_hold_report] } {
+    return {}
+  }
+  set handle [open $::eco_hold_report]
+  set mode ""
+  while { [gets $handle line] >= 0 } {
+    regexp {^mode (\S+)$} $line -> mode
+    if { [regexp {^(\S+/\S+) \(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+) \((VIOLATED|MET)\)} $line -> pin slack] } {
+      set key [list $mode $pin]
+      if { ![dict exists $worst $key] || $slack < [dict get $worst $key] } {
+        dict set worst $key $slack
+      }
+    }
+  }
+  close $handle
+  set pins {}
+  dict for { key slack } $worst {
+    if { $slack < $::eco_hold_margin } {
+      lappend pins [list {*}$key $slack]
+    }
+  }
+  return [lsort -real -index 2 $pins]
+}
+# Delay cells ahead of each such pin: a dlygate4sd3_1 adds about 0.3 ns at
+# the fast corner and 0.7 ns at the slow one, and one goes in while the
+# pin's func setup slack keeps the setup margin and the slow delay. A func
+# pin that this session times itself is left to its own hold repair.
+proc repair_hold_report {} {
+  set inserted 0
+  foreach entry [hold_report_pins] {
+    lassign $entry mode pin_name slack
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+    if { [llength $pin] != 1 || [get_property $pin direction] ne "input" } {
+      puts "Hold report: $pin_name is not a data input here, left."
+      continue
+    }
+    set own [get_property $pin slack_min]
+    if { $mode eq "func" && [string is double -strict $own] && $own < 1e10 } {
+      continue
+    }
+    set cells [expr { int(ceil(($::eco_hold_margin - $slack) / 0.3)) }]
+    for { set index 0 } { $index < $cells } { incr index } {
+      set setup [get_property $pin slack_max]
+      if { [string is double -strict $setup] && $setup < $::eco_setup_margin + 0.8 } {
+        puts [format "Hold report: %s stopped at %d cells, func setup %.3f ns." $pin_name $index $setup]
+        break
+      }
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
+        -buffer_name hold_report -net_name hold_report_net
+      estimate_parasitics -placement
+      incr inserted
+    }
+    puts [format "Hold report: %s (%s, %.3f ns) %d cells" $pin_name $mode $slack $index]
+  }
+  puts "Delay cells for hold by mode and corner: $inserted"
+}
+
 proc eco_summary { label } {
   puts "ECO $label:"
   report_worst_slack -max -digits 3
@@ -133,8 +275,8 @@ report_check_types -max_slew -max_capacitance -violators -digits 3
 # slow corner, on the pool's rsp_data nets to the south partitions
 # (u_pool/_12425_/Y, a21oi_2, 765 fF and 4.94 ns on rsp_data[77], which
 # crosses the north partition to u_chan1) and on d4_rst_n to the four
-# partitions (898 fF). The driver of each such net, unless it is a pad, a
-# macro or a partition, gets a buf_16 beside it that drives the net.
+# partitions (898 fF). The driver of each such net gets a buf_16 beside it
+# that drives the net.
 proc buffer_overloaded_drivers {} {
   set block [ord::get_db_block]
   sta::redirect_string_begin
@@ -172,15 +314,20 @@ proc buffer_overloaded_drivers {} {
     if { $driver eq "" || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch] } {
       continue
     }
-    set master [[$driver getInst] getMaster]
-    if { [$master isPad] || [$master isBlock] || [$master getType] eq "PAD_OUTPUT" } {
+    # A net with a chip pin is a pad's board side, which takes no buffer.
+    # SRAM, partition and input pad outputs do: sign-off read 75 fF on
+    # u_bank0's A_DOUT[1] against the SRAM's 64 fF in run chip-f9.
+    if { [llength [$net getBTerms]] > 0 } {
       continue
     }
     dict set nets [$net getName] $driver
   }
   set index 0
   dict for { net_name driver } $nets {
-    lassign [[$driver getInst] getLocation] x y
+    # Beside the driving pin, which on a macro lies far from its origin
+    set box [$driver getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
     set units [$block getDbUnitsPerMicron]
     insert_buffer -buffer_cell sg13g2_buf_16 -net $net_name \
       -location [list [expr { double($x) / $units }] [expr { double($y) / $units }]] \
@@ -210,6 +357,9 @@ proc eco_round { label repairs } {
   }
   if { [lsearch $repairs hold] >= 0 } {
     repair_timing -hold -hold_margin $::eco_hold_margin -verbose
+  }
+  if { [lsearch $repairs corners] >= 0 } {
+    repair_hold_report
   }
   eco_summary "$label, after repair, with placement estimates for changed nets"
 
@@ -247,7 +397,7 @@ proc eco_round { label repairs } {
   }
 }
 
-eco_round "first round" {design setup hold}
+eco_round "first round" {drivers design setup hold corners}
 eco_extract 5_2_route_eco_out
 eco_summary "after the first round and routing"
 report_check_types -max_slew -max_capacitance -violators -digits 3
