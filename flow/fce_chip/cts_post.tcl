@@ -962,6 +962,48 @@ set_false_path -from [get_ports {fail*}]
 # which load one corner at a time; this SDC line stays in the flow's
 # sessions (4_cts.sdc onward) and is not in func.sdc.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks {clk_d2 clk_d4}]
+# Reset fanout trees
+# Design repair at placement spreads each synchronized reset over a chain
+# of its weakest buffers: in run chip-f9 the clk_core reset passed eight
+# buf_1 and buf_2 levels on its way to the spill unit (5.7 ns of the 6.4
+# ns from the synchronizer), and sign-off read recovery at -0.281 ns there.
+# Every buffer between a synchronizer and the reset pins it feeds takes at
+# least the drive of a buf_4, so that each level is a short stage, as in
+# a clock tree.
+set reset_buffers [dict create]
+foreach inst [$block getInsts] {
+  set reset [$inst findITerm RESET_B]
+  if { $reset eq "NULL" || [$reset getNet] eq "NULL" } {
+    continue
+  }
+  set net [$reset getNet]
+  for { set depth 0 } { $depth < 16 } { incr depth } {
+    set driver [net_driver $net]
+    if { $driver eq "" } {
+      break
+    }
+    set buffer [$driver getInst]
+    if { ![regexp {^sg13g2_buf_[0-9]+$} [[$buffer getMaster] getName]] || [$buffer isDoNotTouch] } {
+      break
+    }
+    dict set reset_buffers [$buffer getName] $buffer
+    set net [[$buffer findITerm A] getNet]
+    if { $net eq "NULL" } {
+      break
+    }
+  }
+}
+set strong [[ord::get_db] findMaster sg13g2_buf_4]
+set resized 0
+dict for { name buffer } $reset_buffers {
+  if { [lsearch {sg13g2_buf_1 sg13g2_buf_2} [[$buffer getMaster] getName]] >= 0 } {
+    $buffer swapMaster $strong
+    incr resized
+  }
+}
+puts "Reset trees: [dict size $reset_buffers] buffers, $resized raised to buf_4."
+estimate_parasitics -placement
+
 # The worst setup paths ahead of repair, for the run's record
 report_checks -path_delay max -format end -group_path_count 8
 report_checks -path_delay max -fields {slew cap input_pins} -digits 3

@@ -329,9 +329,19 @@ proc buffer_overloaded_drivers {} {
     set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
     set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
     set units [$block getDbUnitsPerMicron]
-    insert_buffer -buffer_cell sg13g2_buf_16 -net $net_name \
+    set command [list insert_buffer -buffer_cell sg13g2_buf_16 -net $net_name \
       -location [list [expr { double($x) / $units }] [expr { double($y) / $units }]] \
-      -buffer_name eco_drive_$index -net_name eco_drive_net_$index
+      -buffer_name eco_drive_$index -net_name eco_drive_net_$index]
+    # In the second round insert_buffer refused the parasitics read from
+    # the SPEF (EST-0104, run chip-g1), where the first round took them. It
+    # then goes on with the placement estimate, as design repair there did.
+    if { [catch { {*}$command } message] } {
+      if { [string first EST-0104 $message] < 0 } {
+        error $message
+      }
+      estimate_parasitics -placement
+      {*}$command
+    }
     puts "Driver [[$driver getInst] getName] of $net_name now drives eco_drive_$index beside it."
     incr index
   }

@@ -30,6 +30,79 @@ if { $view == "lef" } {
   set outline [format "RECT  %g %g %g %g ;" [expr { double([$die xMin]) / $units }] \
     [expr { double([$die yMin]) / $units }] [expr { double([$die xMax]) / $units }] \
     [expr { double([$die yMax]) / $units }]]
+
+  # Supply shapes past the outline
+  # The core grid puts a via stack where a TopMetal1 strap meets a Metal1
+  # rail on the north or south edge. The stack reaches 0.31 um past the
+  # outline on Metal5 and 0.63 um on TopMetal1, beyond the blockages above,
+  # and in run chip-f8 the top's router laid a Metal5 wire 0.01 um from two
+  # of them (M5.b, M5.e). Each such shape is therefore a blockage of its own,
+  # whole on Metal2 to Metal5 so that the router sees its width for the wide
+  # spacing, and only outside the outline on TopMetal1, where the rest is
+  # the strap's pin.
+  set past_outline {}
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        set shapes {}
+        if { [$box isVia] } {
+          set via [$box getBlockVia]
+          if { $via == "NULL" } {
+            set via [$box getTechVia]
+          }
+          lassign [$box getViaXY] x y
+          foreach shape [$via getBoxes] {
+            lappend shapes [list [[$shape getTechLayer] getName] [expr { $x + [$shape xMin] }] \
+              [expr { $y + [$shape yMin] }] [expr { $x + [$shape xMax] }] [expr { $y + [$shape yMax] }]]
+          }
+        } else {
+          lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        foreach shape $shapes {
+          lassign $shape layer x1 y1 x2 y2
+          if { $layer ni {Metal2 Metal3 Metal4 Metal5 TopMetal1} } {
+            continue
+          }
+          if { $x1 >= [$die xMin] && $y1 >= [$die yMin] && $x2 <= [$die xMax] && $y2 <= [$die yMax] } {
+            continue
+          }
+          if { $layer == "TopMetal1" } {
+            set pieces {}
+            if { $y2 > [$die yMax] } {
+              lappend pieces [list $x1 [expr { max($y1, [$die yMax]) }] $x2 $y2]
+            }
+            if { $y1 < [$die yMin] } {
+              lappend pieces [list $x1 $y1 $x2 [expr { min($y2, [$die yMin]) }]]
+            }
+            if { $x2 > [$die xMax] } {
+              lappend pieces [list [expr { max($x1, [$die xMax]) }] $y1 $x2 $y2]
+            }
+            if { $x1 < [$die xMin] } {
+              lappend pieces [list $x1 $y1 [expr { min($x2, [$die xMin]) }] $y2]
+            }
+          } else {
+            set pieces [list [list $x1 $y1 $x2 $y2]]
+          }
+          foreach piece $pieces {
+            lappend past_outline [list $layer {*}[lmap value $piece { expr { double($value) / $units } }]]
+          }
+        }
+      }
+    }
+  }
+  set past_outline [lsort -unique $past_outline]
+  puts "Supply shapes past the outline: [llength $past_outline]"
+  set extra_obstructions {}
+  foreach layer {Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+    set rects [lsearch -all -inline -index 0 $past_outline $layer]
+    if { $rects ne {} } {
+      lappend extra_obstructions "    LAYER $layer ;"
+      foreach rect $rects {
+        lappend extra_obstructions [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}[lrange $rect 1 end]]
+      }
+    }
+  }
+
   set kept {}
   set in_obstruction 0
   set skipping 0
@@ -41,6 +114,7 @@ if { $view == "lef" } {
     } elseif { $in_obstruction && $word == "END" } {
       set in_obstruction 0
       set skipping 0
+      lappend kept {*}$extra_obstructions
     } elseif { $in_obstruction && $word == "LAYER" } {
       set layer [lindex $line 1]
       set skipping [expr { $layer == "TopMetal1" }]
