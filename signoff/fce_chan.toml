@@ -128,3 +128,9 @@ reason = "lockup latches between clock trees on the scan chains, transparent whi
 what = "unread_input"
 names = ["test_mode"]
 reason = "test_mode is gated with scan_out at the top, and the partition reads scan_en alone"
+
+# Faults of this design for the release: a port budget under the
+# specification's must fail the SDC check
+[[fault]]
+patch = "tests/faults/response_budget_cut.patch"
+fails = "sdc"

@@ -117,3 +117,13 @@ reason = "scan flops are swapped in at the floorplan and the chains stitched aft
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches between clock trees on the scan chains, transparent while the launching clock is low"
+
+# Faults of this design for the release: the tester-facing budgets under
+# the specification's must fail the SDC check
+[[fault]]
+patch = "tests/faults/fail_budget_cut.patch"
+fails = "sdc"
+
+[[fault]]
+patch = "tests/faults/spill_budget_cut.patch"
+fails = "sdc"
