@@ -1,0 +1,517 @@
+Dezful-FCE integration notes
+============================
+
+Dezful-FCE is a die of 2,856 by 3,446 um in IHP SG13G2 with one ring of
+114 pads from the kit's I/O library: 86 signal pads and 28 supply pads.
+The core runs at 1.2 V and the I/O cells at 3.3 V. The four channel
+partitions sit in a 2x2 array with the top's logic in a strip north of
+them, and each site's fail pins are on the west or east edge beside its
+partition. The GDS for the foundry is ``fce_chip_finished.gds``, which
+``make chip-signoff-gds`` writes with the seal ring and the density fill.
+What is seen at the pins, and their timing, is given in *Dezful-FCE
+interface*, and the behaviour behind them in *Dezful-FCE specification*.
+
+Pads
+----
+
+The floorplan spreads the pads of each edge evenly between the corner
+cells, in the order of the tables below, and rounds each position down to
+the micron. An I/O cell is 80 um wide and 180 um deep. Its 70 by 70 um
+bond pad lies between 70 and 140 um from the die edge, centred on the cell
+along the edge, so every bond pad centre is 105 um from its edge: x =
+105 um on the west edge, x = 2,751 um on the east, y = 105 um on the south
+and y = 3,341 um on the north. The tables give the centre along the edge,
+measured from the die's south-west corner. Pads follow each other about
+87.5 um apart on the west edge, 90.2 um on the east, 85.0 um on the north
+and 88.3 um on the south. As a check on these figures, the floorplan
+check of run chip-f5 found the middle of each channel's eleven fail pads
+at y = 892 um (channel 1) and 2,291 um (channel 0), as the west table
+gives.
+
+Output pads drive 16 mA on the forwarded clocks and the spill port and
+4 mA on ``ring_out`` and ``scan_out``. Every other signal pad is an
+input.
+
+West edge, south to north
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+==== ================= =================== ======
+slot pad               cell                y (um)
+==== ================= =================== ======
+1    ``clk_core``      sg13g2_IOPadIn      367
+2    ``fail1_data[0]`` sg13g2_IOPadIn      454
+3    ``fail1_data[1]`` sg13g2_IOPadIn      542
+4    ``fail1_data[2]`` sg13g2_IOPadIn      629
+5    ``fail1_data[3]`` sg13g2_IOPadIn      717
+6    ``fail1_data[4]`` sg13g2_IOPadIn      804
+7    ``fail1_data[5]`` sg13g2_IOPadIn      892
+8    ``fail1_data[6]`` sg13g2_IOPadIn      979
+9    ``fail1_data[7]`` sg13g2_IOPadIn      1067
+10   ``fail1_data[8]`` sg13g2_IOPadIn      1154
+11   ``fail1_data[9]`` sg13g2_IOPadIn      1242
+12   ``fail1_frame``   sg13g2_IOPadIn      1329
+13   VDD               sg13g2_IOPadVdd     1416
+14   VSS               sg13g2_IOPadVss     1504
+15   IOVDD             sg13g2_IOPadIOVdd   1591
+16   IOVSS             sg13g2_IOPadIOVss   1679
+17   ``fmt_clk_w``     sg13g2_IOPadOut16mA 1766
+18   ``fail0_data[0]`` sg13g2_IOPadIn      1854
+19   ``fail0_data[1]`` sg13g2_IOPadIn      1941
+20   ``fail0_data[2]`` sg13g2_IOPadIn      2029
+21   ``fail0_data[3]`` sg13g2_IOPadIn      2116
+22   ``fail0_data[4]`` sg13g2_IOPadIn      2204
+23   ``fail0_data[5]`` sg13g2_IOPadIn      2291
+24   ``fail0_data[6]`` sg13g2_IOPadIn      2378
+25   ``fail0_data[7]`` sg13g2_IOPadIn      2466
+26   ``fail0_data[8]`` sg13g2_IOPadIn      2553
+27   ``fail0_data[9]`` sg13g2_IOPadIn      2641
+28   ``fail0_frame``   sg13g2_IOPadIn      2728
+29   VDD               sg13g2_IOPadVdd     2816
+30   VSS               sg13g2_IOPadVss     2903
+31   IOVDD             sg13g2_IOPadIOVdd   2991
+32   IOVSS             sg13g2_IOPadIOVss   3078
+==== ================= =================== ======
+
+East edge, south to north
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+==== ================= =================== ======
+slot pad               cell                y (um)
+==== ================= =================== ======
+1    ``fail3_data[0]`` sg13g2_IOPadIn      370
+2    ``fail3_data[1]`` sg13g2_IOPadIn      460
+3    ``fail3_data[2]`` sg13g2_IOPadIn      550
+4    ``fail3_data[3]`` sg13g2_IOPadIn      640
+5    ``fail3_data[4]`` sg13g2_IOPadIn      730
+6    ``fail3_data[5]`` sg13g2_IOPadIn      821
+7    ``fail3_data[6]`` sg13g2_IOPadIn      911
+8    ``fail3_data[7]`` sg13g2_IOPadIn      1001
+9    ``fail3_data[8]`` sg13g2_IOPadIn      1091
+10   ``fail3_data[9]`` sg13g2_IOPadIn      1181
+11   ``fail3_frame``   sg13g2_IOPadIn      1272
+12   VDD               sg13g2_IOPadVdd     1362
+13   VSS               sg13g2_IOPadVss     1452
+14   IOVDD             sg13g2_IOPadIOVdd   1542
+15   IOVSS             sg13g2_IOPadIOVss   1632
+16   ``fmt_clk_e``     sg13g2_IOPadOut16mA 1723
+17   ``fail2_data[0]`` sg13g2_IOPadIn      1813
+18   ``fail2_data[1]`` sg13g2_IOPadIn      1903
+19   ``fail2_data[2]`` sg13g2_IOPadIn      1993
+20   ``fail2_data[3]`` sg13g2_IOPadIn      2083
+21   ``fail2_data[4]`` sg13g2_IOPadIn      2173
+22   ``fail2_data[5]`` sg13g2_IOPadIn      2264
+23   ``fail2_data[6]`` sg13g2_IOPadIn      2354
+24   ``fail2_data[7]`` sg13g2_IOPadIn      2444
+25   ``fail2_data[8]`` sg13g2_IOPadIn      2534
+26   ``fail2_data[9]`` sg13g2_IOPadIn      2624
+27   ``fail2_frame``   sg13g2_IOPadIn      2715
+28   VDD               sg13g2_IOPadVdd     2805
+29   VSS               sg13g2_IOPadVss     2895
+30   IOVDD             sg13g2_IOPadIOVdd   2985
+31   IOVSS             sg13g2_IOPadIOVss   3075
+==== ================= =================== ======
+
+North edge, west to east
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+==== ================== =================== ======
+slot pad                cell                x (um)
+==== ================== =================== ======
+1    VDD                sg13g2_IOPadVdd     365
+2    VSS                sg13g2_IOPadVss     450
+3    IOVDD              sg13g2_IOPadIOVdd   535
+4    IOVSS              sg13g2_IOPadIOVss   620
+5    ``spill_data[0]``  sg13g2_IOPadOut16mA 705
+6    ``spill_data[1]``  sg13g2_IOPadOut16mA 790
+7    ``spill_data[2]``  sg13g2_IOPadOut16mA 875
+8    ``spill_data[3]``  sg13g2_IOPadOut16mA 960
+9    ``spill_data[4]``  sg13g2_IOPadOut16mA 1045
+10   ``spill_data[5]``  sg13g2_IOPadOut16mA 1130
+11   ``spill_data[6]``  sg13g2_IOPadOut16mA 1215
+12   ``spill_data[7]``  sg13g2_IOPadOut16mA 1300
+13   ``spill_clk``      sg13g2_IOPadOut16mA 1385
+14   ``spill_data[8]``  sg13g2_IOPadOut16mA 1470
+15   ``spill_data[9]``  sg13g2_IOPadOut16mA 1555
+16   ``spill_data[10]`` sg13g2_IOPadOut16mA 1640
+17   ``spill_data[11]`` sg13g2_IOPadOut16mA 1725
+18   ``spill_data[12]`` sg13g2_IOPadOut16mA 1810
+19   ``spill_data[13]`` sg13g2_IOPadOut16mA 1895
+20   ``spill_data[14]`` sg13g2_IOPadOut16mA 1980
+21   ``spill_data[15]`` sg13g2_IOPadOut16mA 2065
+22   ``spill_valid``    sg13g2_IOPadOut16mA 2150
+23   VDD                sg13g2_IOPadVdd     2235
+24   VSS                sg13g2_IOPadVss     2320
+25   IOVDD              sg13g2_IOPadIOVdd   2405
+26   IOVSS              sg13g2_IOPadIOVss   2490
+==== ================== =================== ======
+
+South edge, west to east
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+==== =============== ================== ======
+slot pad             cell               x (um)
+==== =============== ================== ======
+1    VDD             sg13g2_IOPadVdd    368
+2    VSS             sg13g2_IOPadVss    456
+3    IOVDD           sg13g2_IOPadIOVdd  544
+4    IOVSS           sg13g2_IOPadIOVss  633
+5    ``rclk``        sg13g2_IOPadIn     721
+6    ``ring_rst_n``  sg13g2_IOPadIn     809
+7    ``ring_en``     sg13g2_IOPadIn     898
+8    ``ring_upd``    sg13g2_IOPadIn     986
+9    ``ring_in``     sg13g2_IOPadIn     1074
+10   ``ring_out``    sg13g2_IOPadOut4mA 1163
+11   ``rst_n``       sg13g2_IOPadIn     1251
+12   ``test_mode``   sg13g2_IOPadIn     1339
+13   ``scan_en``     sg13g2_IOPadIn     1428
+14   ``scan_in[0]``  sg13g2_IOPadIn     1516
+15   ``scan_in[1]``  sg13g2_IOPadIn     1604
+16   ``scan_in[2]``  sg13g2_IOPadIn     1692
+17   ``scan_in[3]``  sg13g2_IOPadIn     1781
+18   ``scan_in[4]``  sg13g2_IOPadIn     1869
+19   ``scan_in[5]``  sg13g2_IOPadIn     1957
+20   ``scan_out[0]`` sg13g2_IOPadOut4mA 2046
+21   ``scan_out[1]`` sg13g2_IOPadOut4mA 2134
+22   ``scan_out[2]`` sg13g2_IOPadOut4mA 2222
+23   ``scan_out[3]`` sg13g2_IOPadOut4mA 2311
+24   ``scan_out[4]`` sg13g2_IOPadOut4mA 2399
+25   ``scan_out[5]`` sg13g2_IOPadOut4mA 2487
+==== =============== ================== ======
+
+Supplies
+--------
+
+Each edge carries its supply pads in groups of four (VDD, VSS, IOVDD and
+IOVSS), two groups on the west, east and north edges and one on the south,
+whose 21 signal pads leave room for no second group.
+
+======= ==== =================== ==================================
+supply  pads cell                nominal, and the range signed off
+======= ==== =================== ==================================
+VDD     7    sg13g2_IOPadVdd     1.2 V core, 1.08 to 1.32 V
+VSS     7    sg13g2_IOPadVss     core ground
+IOVDD   7    sg13g2_IOPadIOVdd   3.3 V I/O, 3.0 to 3.6 V
+IOVSS   7    sg13g2_IOPadIOVss   I/O ground
+======= ==== =================== ==================================
+
+The I/O cells join their supply rails by abutment around the ring. The
+core supply pads feed a TopMetal1 and TopMetal2 ring between the pads and
+the core, from which TopMetal2 straps cross the core to the partitions'
+TopMetal1 straps. Sign-off of run chip-f8 found a static IR drop of 0.33%
+(3.94 mV) in the top, against its share of 1.5%. Every supply pad should
+be bonded.
+
+Site board
+----------
+
+The constraints of both modes take a 5 pF load on each output and each
+input driven by an ``sg13g2_buf_4`` cell, and every budget at a pin is
+measured at the chip's pad. A board that loads an output with more than
+5 pF, or drives an input otherwise than that cell, needs the pin's timing
+checked again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - pins
+     - connect to
+     - timing at the chip's pads
+   * - ``clk_core``
+     - tester clock, at the corner pin of the previous part's board
+     - 140 MHz, and 25 MHz in ``shift``
+   * - ``fail0_*``, ``fail1_*``
+     - formatters of sites 0 and 1, west edge
+     - 12 ns max, 2 ns min after the rising edge of ``fmt_clk_w``
+   * - ``fmt_clk_w``
+     - clock of the formatters of sites 0 and 1
+     - ``clk_d4`` forwarded, 35 MHz
+   * - ``fail2_*``, ``fail3_*``, ``fmt_clk_e``
+     - formatters of sites 2 and 3, east edge
+     - as on the west edge, against ``fmt_clk_e``
+   * - ``spill_data``, ``spill_valid``
+     - tester capture, sampled on the rising edge of ``spill_clk``
+     - valid from 5.7 ns before to 2.0 ns after that edge
+   * - ``spill_clk``
+     - tester capture clock
+     - ``clk_d2`` forwarded and inverted, 70 MHz
+   * - ``rclk``, ``ring_en``, ``ring_upd``, ``ring_in``, ``ring_out``
+     - tester serial port
+     - 20 MHz, 20 ns in and out against ``rclk``
+   * - ``rst_n``, ``ring_rst_n``
+     - tester
+     - asynchronous, see Power-up and reset
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - tester
+     - ``test_mode`` and ``scan_en`` low in functional use, and 20 ns in
+       and out against ``clk_core`` in ``shift``
+
+The spill data and clock leave through the same kind of pad into the same
+load, so the chip's budget rests on the difference of the two paths. Any
+skew between ``spill_clk`` and the data on the board comes out of the
+tester's own margin.
+
+Fail input budget
+^^^^^^^^^^^^^^^^^
+
+A formatter launches its fail data on the rising edge of ``fmt_clk`` at
+the chip's pad, and the partition's receive registers capture it on the
+next rising edge of ``clk_d4``, one ``clk_d4`` period (28.56 ns) after the
+``clk_core`` edge from which ``fmt_clk`` was forwarded. The forwarded
+clock therefore makes a round trip: from the ``clk_core`` pad through the
+clock trunk and the generator to a 16 mA output pad, across the board to
+the formatter, and back with the data to an input pad and the partition.
+At the slow corner the specification (Constraints, Fail inputs) shares
+the period as follows, counted from the ``clk_core`` edge at its pad:
+
+====================================================== ========= ===========
+event                                                  step (ns) time (ns)
+====================================================== ========= ===========
+``fmt_clk`` edge at its pad, after the input pad,      6.0       6.0
+trunk, generator, route and the 16 mA pad into 5 pF
+data at the chip's fail pads, after the board and the  12.0      18.0
+formatter
+data at the partition pin, after the input pad and     1.1       19.1
+route
+capture edge at the receive registers                            32.6
+                                                                 (28.56 +
+                                                                 4.0)
+====================================================== ========= ===========
+
+That leaves about 13 ns at the slow corner.
+
+The 12 ns belong to the board alone. They hold the flight of ``fmt_clk``
+from the chip to the formatter, the formatter's clock-to-output and the
+flight of the data back, and the same path must take at least 2 ns, which
+leaves about 3 ns of hold margin at the fast corner (an estimate, since
+the fast column of the specification's table scales the tree). The
+constraints put these figures on the pins as they stand:
+``flow/fce_chip/func.sdc`` defines ``fmt_clk_w`` and ``fmt_clk_e`` as
+clocks generated from ``u_clkgen.u_d4_buf`` on their own output ports and
+gives the fail pins an input delay of 12.0 ns max and 2.0 ns min against
+them. Once the clock tree is built the clocks are propagated, so the
+forwarded edge includes the real generator, tree and pad delays. Before
+the tree, 3.4 ns (the 16 mA pad into 5 pF at the slow corner) stands in
+for the pad. In ``shift`` the pads forward ``clk_core`` and the fail pins
+keep the same budget against it. Run chip-f8's sign-off lists no fail
+input among its open slack items, and its records do not give the
+margin left.
+
+Power-up and reset
+------------------
+
+The chip needs both resets at power-up, with its clocks running:
+
+#. Bring up the supplies with ``test_mode`` and ``scan_en`` low.
+#. Start ``clk_core`` and ``rclk``, and hold ``rst_n`` and ``ring_rst_n``
+   low.
+#. Keep ``ring_rst_n`` low for at least four ``rclk`` cycles and ``rst_n``
+   low for at least 16 ``clk_core`` cycles. At power-up the dividers start
+   in an unknown state, and the spill outputs are cleared asynchronously
+   twelve cycles into the reset as the generator counts it, which is
+   about 15 cycles after ``rst_n`` falls because of the two-flop
+   synchronizer in front.
+#. Release ``ring_rst_n``, then ``rst_n``.
+#. The forwarded clocks start on the first ``clk_core`` edge after the
+   chip leaves reset. The channels accept records whose fourth beat is
+   registered on ``fmt_clk`` edge 64 or later (*Dezful-FCE interface*,
+   Resets). The working configuration takes its reset values (seed
+   0xFFFF, enable 1, chain limit 4 lines), so no ring access is needed
+   before traffic.
+
+The four-state reset check (``make four-state``, which passed in run
+chip-f8) holds both resets low for eight ``rclk`` cycles (about 56
+``clk_core`` cycles), releases ``ring_rst_n``, and releases ``rst_n`` two
+``rclk`` cycles later. It then finds no control output unknown. Each reset
+also works alone and in mid-traffic, as the interface describes. A later
+``rst_n`` stops the forwarded clocks at the end of a whole period when it
+stays low for at least eight ``clk_core`` cycles, and a shorter pulse may
+leave them running. ``test_mode`` is static, and after a scan session
+the tester applies both resets again before functional use.
+
+Register ring
+-------------
+
+The tester reaches the chip's configuration and counters through the
+register ring, a 448-bit shift register on ``rclk`` (20 MHz, asynchronous
+to ``clk_core``) from ``ring_in`` through the top's segment and the four
+partitions to ``ring_out``. ``ring_en`` alone shifts it, ``ring_upd``
+alone loads the shifted configuration into every partition (seed, enable,
+drain and chain limit), and both together capture the counters. The
+tester uses it to change the hash seed or the chain limit, to disable a
+site, to start a drain and to read ``drain_done``, and to read the
+accepted, dropped and refused counts of each channel. Functional use at
+the reset configuration needs none of this. The field layout, the
+order of the segments and the spacing rules are in *Dezful-FCE
+interface*, Register ring. ``ring_out`` drives a 4 mA pad, and its 20 ns
+budget counts that pad's 5.3 ns into 5 pF at the slow corner. In
+``shift`` the ring registers are on the scan chains, and the tester holds
+``rclk`` low and the ring inputs steady.
+
+Scan test
+---------
+
+Settings
+^^^^^^^^
+
+In ``test_mode`` the bypass muxes of the clock generator hand ``clk_core``
+to the ``clk_d2``, ``clk_d4`` and ring clock nets, so every register of
+the chip and of the four partitions runs on the bypassed ``clk_core`` from
+the pad. ``test_mode`` also holds the synchronized resets inactive, and
+``scan_en`` opens every clock gate through its test enable.
+
+======================================= ============== ====================
+pin                                     shift          capture
+======================================= ============== ====================
+``test_mode``                           1              1
+``scan_en``                             1              0
+``clk_core``                            25 MHz (40 ns) capture pulse
+``rclk``                                low            low
+``rst_n``, ``ring_rst_n``               no effect      no effect
+``ring_en``, ``ring_upd``, ``ring_in``  steady         as the patterns
+                                                       assume
+fail inputs                             not used       as the patterns
+                                                       assume
+======================================= ============== ====================
+
+In ``shift`` each ``scan_in`` may change from 0 to 20 ns after the
+``clk_core`` edge at its pad, and each ``scan_out`` is valid from 20 ns
+before the next edge until that edge. The pads forward ``clk_core`` on
+``fmt_clk_w`` and ``fmt_clk_e``, and inverted on ``spill_clk``. In a
+capture cycle the fail and ring inputs reach their registers like any
+other data input.
+
+Chains
+^^^^^^
+
+There are six chains, chain ``k`` from ``scan_in[k]`` to ``scan_out[k]``
+on the south edge. Chains 0 to 3 pass through ``u_chan0`` to ``u_chan3``
+and chains 4 and 5 through the top. The registers of each chain are
+grouped by the clock tree that reaches them in ``func``, and a lockup
+latch sits wherever the chain passes from one group to the next.
+
+===== ============= ============== ============ =========
+chain ``scan_in``   ``scan_out``   through      registers
+===== ============= ============== ============ =========
+0     x = 1,516 um  x = 2,046 um   ``u_chan0``  3,350
+1     x = 1,604 um  x = 2,134 um   ``u_chan1``  3,350
+2     x = 1,692 um  x = 2,222 um   ``u_chan2``  3,350
+3     x = 1,781 um  x = 2,311 um   ``u_chan3``  3,350
+4     x = 1,869 um  x = 2,399 um   top          1,003
+5     x = 1,957 um  x = 2,487 um   top          1,004
+===== ============= ============== ============ =========
+
+Each partition chain holds two lockup latches, and the two top chains
+hold four between them. These figures are those of run chip-f8's final
+netlists, whose six chains the scan shift simulation (``make
+scan-shift``) shifted as traced. A full load of the longest chain takes
+3,350 cycles, 134 us at 25 MHz. Every ``scan_out`` pad is gated by
+``test_mode`` and reads 0 in ``func``.
+
+``make scan-description`` writes the chains for the test program into
+``build/handoff/scan`` (``HANDOFF_OUT`` moves it): ``fce_chan_scan.txt``
+and ``fce_chan_scan.csv`` for the partition, and ``fce_chip_scan.txt`` and
+``fce_chip_scan.csv`` for the chip, whose partition chains list their
+registers as ``u_chanN/`` followed by the partition's own path. Each
+chain's text gives its pads and partition ports, its length, its first
+and last register, the register groups, and every lockup latch with the
+two registers it sits between. The CSV files list the registers in order
+from bit 1, the one that ``scan_in`` feeds, with a column that marks a
+register holding the inverse of the bit shifted in. The chip's text file
+also names each bypass mux and the clock net to which it hands
+``clk_core``. The target reads the final netlists and the stitcher's
+records, follows every link in the netlist from ``scan_in`` to
+``scan_out``, and writes nothing when a link, a register or a clock does
+not agree. It must also reject a copy of the partition's netlist whose
+chain skips one flop and a copy of its record with a spoiled line.
+
+Scan capture
+^^^^^^^^^^^^
+
+In a capture cycle ``test_mode`` stays high and ``scan_en`` is low, so
+every register takes its functional data on the bypassed ``clk_core``,
+every clock gate follows its functional enable, and the synchronized
+resets stay inactive. Capture is not one of the specification's two modes
+(``func`` and ``shift``), so no sign-off run times it.
+
+.. Scan capture timing: the next sentence holds until a run of the flat
+   timing in capture at the slow and fast corners is recorded. It then
+   becomes "Scan capture is timed by the project's own flat timing at the
+   slow and fast corners (run NAME: figures)."
+
+Scan capture is unchecked: no run of the project's own flat timing has
+timed it yet, so its setup and hold stand among the unchecked checks
+below.
+
+Open items and unchecked checks
+-------------------------------
+
+The design is not signed off. Run chip-f8's sign-off of the top ended
+SIGNOFF OPEN with 26 items passed, LVS, clocks, crossings, the gate-level
+bench and IR drop among them, and the partition is signed off (runs
+chan-f4 and chip-f8). Run chip-f9 was judged by sign-off's slack and
+electrical items only, and its full sign-off is the next step. The items
+below stand open in the project's list of pending items, or are not
+checked at all, and the last column says what each means for
+integration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 52 32
+
+   * - item
+     - state
+     - for integration
+   * - routing
+     - Run chip-f8: 86 nets with a shape above TopMetal1, all at the bond
+       pads (x = 105 um, the west bond pads' centre, and the like), while
+       the routed database holds no signal wire on TopMetal2.
+     - At the pads alone.
+   * - DRC
+     - Run chip-f8: 2 M5.b and 2 M5.e markers at (1246.70, 1405.22) and
+       (1609.30, 1405.22) um on the partitions' edges, not examined. The
+       1,322 Pad.fR markers where a bond pad meets its I/O cell are not
+       counted by sign-off.
+     - The Pad.fR markers concern every bond pad.
+   * - slack
+     - Run chip-f8: func setup -0.394 ns (slow, the pool's rsp_data nets
+       to the south partitions), ``spill_data`` output setup -0.089 ns,
+       func hold -0.200 ns (fast, into ``clk_d2``), shift hold -0.152 ns
+       (fast). Run chip-f9: setup -0.276 ns, recovery -0.281 ns, shift
+       hold -0.111 ns (slow, ``u_ring_head.u_ack_sync.stage1``). Func
+       hold and ``spill_data`` output setup pass.
+     - A hold miss in ``shift`` does not depend on the shift frequency.
+       The spill port's setup passes in run chip-f9 only.
+   * - electrical
+     - Run chip-f8: 19 pins over slew and 14 over capacitance (slow). Run
+       chip-f9: 10 and 6, the worst at ``u_pad_test_mode.u_cell/p2c``
+       (2.935 ns) on the ``test_mode`` net.
+     - The worst pin of run chip-f9 is on the core side of the
+       ``test_mode`` pad.
+   * - clock skew
+     - Flat timing on run chip-f8: the top's ``clk_core`` to ``clk_d2``
+       crossing 0.747 ns and ``clk_d2`` to ``clk_core`` -0.714 ns (slow)
+       against 0.5 ns, and 3.075 ns among the generator's own registers.
+       The partitions' crossings pass.
+     - Inside the chip.
+   * - flat timing
+     - Run chip-f8: func slow setup -0.041 ns in the top (``spill_data[8]``
+       output) and -0.886 ns across the boundary, func fast hold
+       -0.116 ns inside ``u_chan0`` and ``u_chan2`` and -0.311 ns in the
+       top, shift hold -0.146 ns (top, slow), -0.123 ns (``u_chan0`` and
+       ``u_chan2``, fast) and -0.263 ns (top, fast).
+     - The ``spill_data`` output and the shift hold misses as above.
+   * - scan capture
+     - Unchecked, see Scan capture.
+     - Capture patterns may fail where shift passes.
+   * - scan description
+     - ``make scan-description`` has not yet been run on a recorded run's
+       final netlists.
+     - The files under Chains come from the next full run.
+   * - fail input hold
+     - The fast column of the fail input budget is an estimate, and no
+       run records the margin at the fail pins.
+     - The board must keep the 2 ns minimum.
+   * - supply order
+     - The order in which VDD and IOVDD come up is not examined.
+     - The kit's I/O library documentation governs it.
