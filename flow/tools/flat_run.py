@@ -299,7 +299,8 @@ def main():
     parser.add_argument('--chip-spef', type=Path, default=CHIP_RESULTS / '6_final.spef')
     parser.add_argument('--chan-spef', type=Path, default=CHAN_RESULTS / '6_final.spef')
     parser.add_argument('--no-spef', action='store_true', help='time without parasitics')
-    parser.add_argument('--modes', nargs='+', choices=['func', 'shift'], default=['func', 'shift'])
+    parser.add_argument('--modes', nargs='+', choices=['func', 'shift', 'capture'], default=['func', 'shift'],
+                        help='scan capture (flow/fce_chip/capture.sdc) runs only when named')
     parser.add_argument('--corners', nargs='+', choices=['slow', 'fast'], default=['slow', 'fast'])
     parser.add_argument('--case', type=Path, help='Tcl file sourced after the design is read')
     parser.add_argument('--out', type=Path, default=BUILD / 'fce_chip' / 'reports' / 'flat')

@@ -61,8 +61,8 @@ if { !$no_spef } {
   set chip_spef [readable "top parasitics" [setting FLAT_CHIP_SPEF]]
   set chan_spef [readable "partition parasitics" [setting FLAT_CHAN_SPEF]]
 }
-if { $mode ni {func shift} } {
-  stop input "mode $mode is neither func nor shift"
+if { $mode ni {func shift capture} } {
+  stop input "mode $mode is not func, shift or capture"
 }
 
 # Liberty of the corner
