@@ -567,3 +567,7 @@ four-state:
 	  echo "four-state check failed on the spoiled clk_gen.sv for another reason"; status=1; \
 	fi; \
 	exit $$status
+include $(FLOW_DIR)/final_reports.mk
+include $(FLOW_DIR)/scan_description.mk
+include $(FLOW_DIR)/handoff.mk
+include $(FLOW_DIR)/top_layer.mk
