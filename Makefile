@@ -462,6 +462,25 @@ signoff-chan: chan-gds
 signoff-chip: chip-signoff-gds chan-abstract
 	$(SIGNOFF) run signoff/fce_chip.toml -j $(NUM_CORES) --out $(BUILD)/signoff/fce_chip
 
+# Cells of both levels against the size estimate: synthesized, with and
+# without buffers and ties, and placed after routing by origin
+CELLS_OUT = $(BUILD)/own/cells
+.PHONY: cells
+cells:
+	@mkdir -p $(CELLS_OUT)
+	@for level in fce_chan fce_chip; do \
+	  echo "== $$level synthesized"; \
+	  $(PYTHON) $(FLOW_DIR)/tools/cell_count.py \
+	    $(BUILD)/$$level/reports/ihp-sg13g2/$$level/base/synth_stat.txt || exit 1; \
+	  echo "== $$level placed after routing"; \
+	  CELLS_ODB=$(BUILD)/$$level/results/ihp-sg13g2/$$level/base/6_final.odb \
+	    CELLS_REPORT=$(CELLS_OUT)/$$level.txt openroad -no_init -no_splash -exit \
+	    $(FLOW_DIR)/tools/placed_cells.tcl > $(CELLS_OUT)/$$level.log 2>&1 || \
+	    { echo "FAIL cells: $$level, see $(CELLS_OUT)/$$level.log"; exit 1; }; \
+	  grep -q "placed cells done" $(CELLS_OUT)/$$level.log || { echo "FAIL cells: $$level incomplete"; exit 1; }; \
+	  cat $(CELLS_OUT)/$$level.txt; \
+	done
+
 # Flat timing across both levels and the clock figures of each partition
 # instance, both modes, slow and fast corners, then the spoiled cases that
 # each must fail
