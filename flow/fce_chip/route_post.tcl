@@ -412,16 +412,25 @@ eco_extract 5_2_route_eco_out
 eco_summary "after the first round and routing"
 report_check_types -max_slew -max_capacitance -violators -digits 3
 
-# A second round for slew and capacitance
+# A second round
 # Run chip-f7's one round left 40 pins over slew and 32 over capacitance by
 # this extraction, from 62 and 36 before it, and sign-off read 17 and 17 at
 # the slow corner (u_pool/_12296_/Y at 743 fF); its legalization had moved
 # one cell 437 um. The pins that the routed nets leave over their limits get
 # one more round: their drivers buffered, then design repair. In the first
 # try of run chip-f8, design repair alone took these counts from 49 and 33
-# to 46 and 29 (most of them the output pads' board-side pins).
-if { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0 } {
-  eco_round "second round" {drivers design}
+# to 46 and 29 (most of them the output pads' board-side pins). The first
+# round's own cells can open new hold misses in a mode or corner that this
+# session does not time: in the first try of run chip-g2 shift hold fell to
+# -0.316 ns at u_ring_head.capture_pending, and a second round of slew and
+# capacitance alone left it at -0.209 ns. The second round therefore
+# repairs setup, hold and the per-mode hold report as the first does.
+sta::redirect_string_begin
+report_worst_slack -max -digits 3
+regexp {worst slack max (\S+)} [sta::redirect_string_end] -> worst_setup
+if { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0
+     || [llength [hold_report_pins]] > 0 || $worst_setup < 0 } {
+  eco_round "second round" {drivers design setup hold corners}
   eco_extract 5_2_route_eco_out2
 }
 eco_summary "after repair and routing"
