@@ -337,6 +337,12 @@ chip-signoff-gds: chip-gds
 	  env PYTHON_EXE=$(KLAYOUT_PYTHON) bash $(FLOW_DIR)/fce_chip/finish.sh \
 	    --gds $(CHIP_RESULTS)/6_final.gds --top fce_chip --out $(CHIP_SIGNOFF_GDS) --threads 4
 
+# Picture of the finished chip with the partitions' cells and wiring
+.PHONY: chip-picture
+chip-picture:
+	$(KLAYOUT_PYTHON) $(FLOW_DIR)/tools/gds_picture.py --gds $(CHIP_SIGNOFF_GDS) \
+	  --lyp $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp --png $(CHIP_WORK)/fce_chip_gds.png --width 700
+
 # Reports and checks of the top read its results as they stand.
 chip-flow-checks:
 	for mode in func shift; do \

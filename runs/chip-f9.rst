@@ -55,3 +55,45 @@ Sign-off, slack and electrical only (``--only slack,electrical``)::
 The run is better on every item it was judged by, except recovery into
 the spill unit's port counters, which is new. Its DRC, LVS and the rest
 are not run; its full sign-off is the next step.
+
+Full sign-off
+-------------
+
+The flow at commit 1ac3b98 rebuilt both levels from an empty build folder
+on a new machine (``make chip-signoff-gds``, 10 threads); every clock
+step figure equals the one above, so the rebuild is run chip-f9. Then
+``signoff run signoff/fce_chip.toml -j 6 --record`` as the baseline of
+the closure runs, and the flat timing (``flow/tools/flat_run.py all``).
+The partition was not signed off in this build folder, so LVS could not
+take the partition's GDS as clean (below); run chan-f4 is its sign-off.
+
+::
+
+    OPEN  electrical   9 of 19: 10 pins over slew (worst u_pad_test_mode.u_cell/p2c
+                       2.935 ns, _0733_/A 3.611 ns on test_mode_in), 6 over capacitance
+                       (u_pool/g_port[3].u_buffer.credit/Q 643 fF, u_bank0.read_line[3]/Q
+                       330 fF); typical: u_bank0's A_DOUT[1] 75.2 fF against 64
+    OPEN  slack        34 of 39: recovery/func/slow -0.281 ns (u_rstgen.u_core_reset to
+                       u_spill.g_port[0].line_count[8], 12 endpoints), setup/func/slow
+                       -0.276 ns (u_bank3.read_line[5] to u_bank0 A_BM[0], 12 endpoints),
+                       hold/shift -0.111 / -0.090 / -0.084 ns at u_ring_head.u_ack_sync.stage1
+    FAIL  clocks       17 of 19: clock slew 156.8 ps at the typical corner against 150 at
+                       u_pool/rsp_valid[3]/CLK, behind the tree builder's wire4713, 650 um away
+    OPEN  routing      5 of 6: 86 nets above TopMetal1, all at the bond pads
+    ERROR lvs          25 of 26: inside/fce_chan, no sign-off of the partition's GDS in
+                       this build folder
+    PASS  ir           static drop within the limit
+
+The recovery path shows the cause of the reset miss: from the
+synchronizer the clk_core reset passes a hold delay cell, a nand2b and
+eight levels of buf_1 to buf_4 fanout buffers (5.7 ns of the 6.4 ns) on
+its way to the spill unit.
+
+Flat timing (own check), worst slack (ns)::
+
+    func  slow setup  partitions +0.621 .. +0.646   top +0.012   boundary +0.013
+    func  fast hold   u_chan0/2 -0.111 (39 endpoints)   u_chan1/3 -0.005   top +0.090
+    shift slow hold   top -0.159 (u_ring_head.u_ack_sync.stage1)
+    shift fast hold   u_chan0/2 -0.105   top -0.120
+    func  slow top clk_core skew 1.240 ns (u_pool/rsp_valid[1]/CLK at 4.951 ns)
+    func  slow generator skew 3.311 ns, generator with top 3.717 ns
