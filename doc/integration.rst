@@ -434,26 +434,22 @@ every clock gate follows its functional enable, and the synchronized
 resets stay inactive. Capture is not one of the specification's two modes
 (``func`` and ``shift``), so no sign-off run times it.
 
-.. Scan capture timing: the next sentence holds until a run of the flat
-   timing in capture at the slow and fast corners is recorded. It then
-   becomes "Scan capture is timed by the project's own flat timing at the
-   slow and fast corners (run NAME: figures)."
-
-Scan capture is unchecked: no run of the project's own flat timing has
-timed it yet, so its setup and hold stand among the unchecked checks
-below.
+Scan capture is timed by the project's own flat timing at the slow and
+fast corners (``make flat-capture``, ``flow/fce_chip/capture.sdc``). In run
+chip-g2 setup holds with +4.701 ns at the shift clock and hold with
++0.045 ns in the top, while fast-corner hold misses by -0.007 ns at
+``u_bank0``'s write data inside ``u_chan0`` and ``u_chan2``, the same
+paths that func and shift read there. The kit's scan flops check D and
+SCD alike, so capture reads the same figures as shift.
 
 Open items and unchecked checks
 -------------------------------
 
-The design is not signed off. Run chip-f8's sign-off of the top ended
-SIGNOFF OPEN with 26 items passed, LVS, clocks, crossings, the gate-level
-bench and IR drop among them, and the partition is signed off (runs
-chan-f4 and chip-f8). Run chip-f9 was judged by sign-off's slack and
-electrical items only, and its full sign-off is the next step. The items
-below stand open in the project's list of pending items, or are not
-checked at all, and the last column says what each means for
-integration.
+The design is not signed off. Run chip-g2's sign-off of the top ends
+CHIP_VERDICT, and the partition is signed off (run chan-f5, with its
+release run). The items below stand open in the project's list of
+pending items, or are not checked at all, and the last column says what
+each means for integration.
 
 .. list-table::
    :header-rows: 1
@@ -462,52 +458,40 @@ integration.
    * - item
      - state
      - for integration
+   * - slack
+     - Run chip-g2: func setup -0.084 ns (slow) at the generator's
+       ``div4_q`` from ``reset_age[6]``, ``spill_data[8]`` output setup
+       -0.100 ns (slow). Hold, recovery and removal pass in both modes.
+     - The spill port's budget is 0.1 ns short at the slow corner.
+   * - clock slew
+     - Run chip-g2: 939 ps at the typical corner at one register's clock
+       pin (``u_pool/rsp_valid[3]``) against 150 ps.
+     - Inside the chip.
    * - routing
-     - Run chip-f8: 86 nets with a shape above TopMetal1, all at the bond
-       pads (x = 105 um, the west bond pads' centre, and the like), while
-       the routed database holds no signal wire on TopMetal2.
+     - Shapes on TopMetal2 at the 86 signal pads' bond pads, which sign-off
+       counts; no signal wire or via lies on TopMetal2 (own check).
      - At the pads alone.
    * - DRC
-     - Run chip-f8: 2 M5.b and 2 M5.e markers at (1246.70, 1405.22) and
-       (1609.30, 1405.22) um on the partitions' edges, not examined. The
-       1,322 Pad.fR markers where a bond pad meets its I/O cell are not
-       counted by sign-off.
+     - DRC_G2 The 1,322 Pad.fR markers where a bond pad meets its I/O
+       cell are not counted by sign-off.
      - The Pad.fR markers concern every bond pad.
-   * - slack
-     - Run chip-f8: func setup -0.394 ns (slow, the pool's rsp_data nets
-       to the south partitions), ``spill_data`` output setup -0.089 ns,
-       func hold -0.200 ns (fast, into ``clk_d2``), shift hold -0.152 ns
-       (fast). Run chip-f9: setup -0.276 ns, recovery -0.281 ns, shift
-       hold -0.111 ns (slow, ``u_ring_head.u_ack_sync.stage1``). Func
-       hold and ``spill_data`` output setup pass.
-     - A hold miss in ``shift`` does not depend on the shift frequency.
-       The spill port's setup passes in run chip-f9 only.
-   * - electrical
-     - Run chip-f8: 19 pins over slew and 14 over capacitance (slow). Run
-       chip-f9: 10 and 6, the worst at ``u_pad_test_mode.u_cell/p2c``
-       (2.935 ns) on the ``test_mode`` net.
-     - The worst pin of run chip-f9 is on the core side of the
-       ``test_mode`` pad.
    * - clock skew
-     - Flat timing on run chip-f8: the top's ``clk_core`` to ``clk_d2``
-       crossing 0.747 ns and ``clk_d2`` to ``clk_core`` -0.714 ns (slow)
-       against 0.5 ns, and 3.075 ns among the generator's own registers.
-       The partitions' crossings pass.
+     - Flat timing on run chip-g2: the top's ``clk_core`` skew 1.306 ns
+       (slow) against 0.8, from the pool's ``rsp_valid`` registers, and
+       3.102 ns among the generator's registers. The partitions' skew and
+       every crossing pass.
      - Inside the chip.
    * - flat timing
-     - Run chip-f8: func slow setup -0.041 ns in the top (``spill_data[8]``
-       output) and -0.886 ns across the boundary, func fast hold
-       -0.116 ns inside ``u_chan0`` and ``u_chan2`` and -0.311 ns in the
-       top, shift hold -0.146 ns (top, slow), -0.123 ns (``u_chan0`` and
-       ``u_chan2``, fast) and -0.263 ns (top, fast).
-     - The ``spill_data`` output and the shift hold misses as above.
+     - Run chip-g2: func slow setup -0.046 ns in the top (``spill_data[8]``
+       output), fast hold -0.007 ns inside ``u_chan0`` and ``u_chan2``
+       (SRAM write data). The boundary passes in both modes.
+     - The ``spill_data`` output as above.
    * - scan capture
-     - Unchecked, see Scan capture.
+     - Timed by the flat timing only, see Scan capture; fast hold -0.007 ns.
      - Capture patterns may fail where shift passes.
    * - scan description
-     - ``make scan-description`` has not yet been run on a recorded run's
-       final netlists.
-     - The files under Chains come from the next full run.
+     - ``make scan-description`` passes on run chip-g2's final netlists.
+     - The files under Chains are those of run chip-g2.
    * - fail input hold
      - The fast column of the fail input budget is an estimate, and no
        run records the margin at the fail pins.

@@ -40,3 +40,7 @@ chip-f6,fce_chip,5_2_route,func,,,,,-2.545,1.41,,,,,chip-f6.rst
 chip-f7,fce_chip,6_final,func,,,,,-0.302,,,-0.340,,81,chip-f7.rst
 chip-f8,fce_chip,6_final,func,,,15310,83.7,-0.394,,,-0.089,,63,chip-f8.rst
 chip-f9,fce_chip,6_final,func,,,,,-0.276,,,,,,chip-f9.rst
+chan-f5,fce_chan,6_final,func,40,17650,22203,,0.544,,,,,17,chan-f5.rst
+chan-f5,fce_chan,6_final,shift,40,17650,22203,,7.746,,,,,17,chan-f5.rst
+chip-g1,fce_chip,5_2_route,func,,,,,-0.101,,,,,,chip-g1.rst
+chip-g2,fce_chip,6_final,func,,10210,15389,,-0.084,,,-0.100,,,chip-g2.rst

@@ -308,7 +308,10 @@ def clocks(args):
         fails.append(f'{table.name} was not written')
     for entry in timing_rows:
         worst = number(entry['worst_ns'])
-        if worst is None or entry['verdict'] != ('FAIL' if worst < 0 else 'PASS'):
+        violating = number(entry['violating'])
+        # A miss under half a picosecond prints as -0.000 with its count
+        failing = worst is not None and (worst < 0 or (violating or 0) > 0)
+        if worst is None or violating is None or entry['verdict'] != ('FAIL' if failing else 'PASS'):
             fails.append(f'unparsed row of {table.name}: {"/".join(entry.values())[:120]}')
             continue
         rows.append(row('flat', entry['mode'], entry['corner'], 'flat', entry['scope'], entry['check'],

@@ -108,7 +108,10 @@ def check_summary(kind, mode, corner, path):
     if kind == 'timing':
         for row in rows:
             worst = number(row['worst_ns'])
-            if worst is None or row['verdict'] != ('FAIL' if worst < 0 else 'PASS'):
+            violating = number(row['violating'])
+            # A miss under half a picosecond prints as -0.000 with its count
+            failing = worst is not None and (worst < 0 or (violating or 0) > 0)
+            if worst is None or violating is None or row['verdict'] != ('FAIL' if failing else 'PASS'):
                 fails.append(f"FAIL summary: unparsed row {'/'.join(row.values())}")
         found = {(row['check'], row['scope']) for row in rows}
         for check in ('setup', 'hold'):

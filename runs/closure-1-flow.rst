@@ -1,0 +1,65 @@
+Closure 1: the flow's repair against sign-off's parasitics
+==========================================================
+
+Cause. The repair after routing extracted one nominal SPEF and read it
+for both corners, while sign-off scales the kit's single rule set to
+maximum RC at the slow corner and minimum RC at the fast one (capacitance
+x 1.12 and x 0.88, resistance as it is). Run chip-f9's repair ended at
++0.012 ns where sign-off read -0.276 ns, and it left the rsp_data and
+d4_rst_n drivers overloaded because it judged their nets by its own
+figures. Its session timed func alone, with both corners loaded, so shift
+hold and hold into the divided clocks were never repaired.
+
+Fix (``flow/fce_chip/route_post.tcl``, runs chip-g1 and chip-g2):
+
+- one SPEF per corner, scaled as sign-off scales, read with ``read_spef
+  -corner``, so the repair and its driver buffering judge the extracted
+  nets;
+- after each extraction, sign-off's own SDC of each mode timed one corner
+  per session on the same SPEFs, its worst slacks logged, and the data
+  pins under the hold margin that the repair's session cannot see
+  (shift, and func into clk_d2 and clk_d4) given delay cells in the next
+  round, as far as their func setup allows;
+- a second round with setup, hold and that hold report, since the first
+  round's own cells opened new shift hold misses (-0.316 ns at
+  ``u_ring_head.capture_pending`` in run chip-g2's first try).
+
+A second mode inside the repair's session was tried first and dropped:
+a scene defined after the session's start stopped ``set_layer_rc`` and
+``estimate_parasitics`` on an assertion. The repair on the routed database
+is the scripted ECO stage of the flow; a repair in a session of its own
+was not tried again, since such a session could not route on (run
+chip-f3, DRT-1010).
+
+Flow's last figures against sign-off (run chip-g2, ns)::
+
+    ECO 5_2_route_eco_out2 func slow: worst slack max -0.175, worst slack min 0.217
+    ECO 5_2_route_eco_out2 func fast: worst slack max 0.759, worst slack min 0.085
+    ECO 5_2_route_eco_out2 shift slow: worst slack max 4.625, worst slack min 0.094
+    ECO 5_2_route_eco_out2 shift fast: worst slack max 5.996, worst slack min 0.085
+
+=====  ======  ==========  ==============  ==========  ==============
+mode   corner  flow setup  sign-off setup  flow hold   sign-off hold
+=====  ======  ==========  ==============  ==========  ==============
+func   slow    -0.175      SETUP_FS        +0.217      HOLD_FS
+func   fast    +0.759      SETUP_FF        +0.085      HOLD_FF
+shift  slow    +4.625      SETUP_SS        +0.094      HOLD_SS
+shift  fast    +5.996      SETUP_SF        +0.085      HOLD_SF
+=====  ======  ==========  ==============  ==========  ==============
+
+Before and after (sign-off, slow corner unless stated):
+
+====================================  ==============  ==============
+item                                  run chip-f9     run chip-g2
+====================================  ==============  ==============
+flow's last setup against sign-off    +0.012 / -0.276 -0.175 / SETUP_FS
+func setup                            -0.276          SETUP_FS
+recovery                              -0.281          met
+shift hold slow / typ / fast          -0.111 / -0.090 / -0.084   met
+pins over slew / capacitance          10 / 6          0 / 0
+====================================  ==============  ==============
+
+What is left: the func slow miss is now in the clock generator
+(``reset_age[6]`` into ``div4_q``, closure 3); the flow reads it worse
+than sign-off, since its session mixes the two corners on the generated
+clocks' paths.

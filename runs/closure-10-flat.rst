@@ -1,0 +1,50 @@
+Closure 10: flat timing and clock figures per instance
+======================================================
+
+Both final netlists and SPEFs in OpenSTA, every partition instance, both
+modes, slow and fast (``make flat-timing``), and capture (``make
+flat-capture``). Worst slack by region (ns):
+
+======================  ==========  ==========  ==========  ==========
+check                   chip-f8     chip-f9     chip-g2     limit
+======================  ==========  ==========  ==========  ==========
+func slow setup, top    -0.041      +0.012      -0.046      0
+func slow setup, bound. -0.886      +0.013      +0.209      0
+func fast hold, u_chan0 -0.116      -0.111      -0.007      0
+func fast hold, top     -0.311      +0.090      +0.120      0
+shift slow hold, top    -0.146      -0.159      +0.045      0
+shift fast hold, top    -0.263      -0.120      +0.120      0
+shift fast hold, chan0  -0.123      -0.105      -0.007      0
+capture setup (slow)    --          --          +4.701      0
+capture fast hold       --          --          -0.007      0
+======================  ==========  ==========  ==========  ==========
+
+Clock figures, run chip-g2 (ns; limits 6.0 insertion, 0.8 skew, 0.5
+crossing):
+
+==========  =====  ===============  ==============  =====================
+region      mode   insertion slow   skew slow/fast  crossing slow
+==========  =====  ===============  ==============  =====================
+u_chan0     func   4.114 / 3.932    0.223 / 0.100   d4>core 0.192
+u_chan1     func   4.046 / 3.889    0.223 / 0.101   d4>core 0.168
+u_chan2     func   4.115 / 3.934    0.223 / 0.100   d4>core 0.192
+u_chan3     func   4.043 / 3.890    0.223 / 0.101   d4>core 0.164
+top         func   4.906 (clk_core) 1.306 / 0.945   core>d2 -0.471,
+                                                    d2>core -0.116
+generator   func   4.338            3.102 / 1.369   --
+u_chan0     shift  4.266            0.376 / 0.118   one clock
+top         shift  4.905            1.306 / 0.945   one clock
+==========  =====  ===============  ==============  =====================
+
+(insertion for the partitions as clk_core / clk_d4.)
+
+Met: insertion everywhere, the partitions' skew and crossings in both
+modes, the boundary in both modes, hold in the top in both modes. Open:
+the top's clk_core skew and the generator's (closure 3), the top's func
+setup at ``spill_data[8]``'s output (-0.046 ns flat, -0.100 ns at
+sign-off), and -0.007 ns of fast hold at the SRAM write data inside
+``u_chan0`` and ``u_chan2`` (closure 4).
+
+The flat tool printed "-0.000 ns" for a miss under half a picosecond in
+``u_chan1`` and took its own summary row as unparsed; its summary check
+now counts the violating endpoints as well.

@@ -10,65 +10,90 @@ tester asks for a drain. Four hardened channel partitions (`fce_chan`) sit in a
 2x2 array under the top (`fce_chip`), which holds the overflow pool, the spill
 unit, the clock generator and the pad ring.
 
+![fce_chip, finished GDS of run chip-g2](runs/chip-g2.png)
 
-The design is **not signed off**. This checkout holds the specification, the
-frozen RTL, the testbench, the constraints of both modes, and the flow of
-both levels from RTL to GDS with stitched scan chains, clock trees, routing,
-extraction and hand-off views. The partition `fce_chan` is signed off: its
-recorded full run passes every check in both modes (run chan-f4: SIGNOFF
-PASS, 28 passed; rebuilt from an empty build folder in run chip-f8: SIGNOFF
-PASS, 29 passed). The top `fce_chip` routes without overflow or
-detailed-route violations, with its logic held in the strip north of the
-array and the south partitions' buses over the north partitions on
-TopMetal1. Its last full sign-off is run chip-f8 (`runs/chip-f8.rst`):
-SIGNOFF OPEN, 26 items passed, LVS, clocks, crossings, IR drop and the
-gate-level bench among them; open are routing (86 nets with shapes above
-TopMetal1, all at the bond pads), DRC (4 Metal5 spacing markers at the
-partitions' edges; the minimum-area pieces of run chip-f7 are gone since
-extraction no longer strips the router's patches), slack (func setup
--0.394 ns, hold -0.200 ns into clk_d2, shift hold -0.152 ns) and
-electrical (19 pins over slew). Since run chip-f8 the flow puts repeaters
-on the top's long clock branches and buffers the drivers that the routed
-nets leave over their limits; run chip-f9 (`runs/chip-f9.rst`), judged by
-sign-off's slack and electrical items only, clears func hold and output
-setup and leaves setup at -0.276 ns, recovery at -0.281 ns, shift hold at
--0.111 ns and 10 pins over slew; its full sign-off is next.
-Every open item stands in `signoff/pending`.
-
-![fce_chip routed, run chip-f8](runs/chip-f8.png)
+The partition `fce_chan` is signed off: run chan-f5 passes every check in
+both modes (`SIGNOFF PASS`, 29 passed) and its release run passes too (31
+passed, its fault caught). The top `fce_chip` is **not signed off**. Its
+full sign-off of run chip-g2 (`runs/chip-g2.rst`) ends CHIP_VERDICT; LVS,
+electrical, IR drop, crossings, the gate-level bench, coverage and mutants
+pass, and what is open stands in `signoff/pending` with its figure and
+cause: setup -0.084 ns into the clock generator's dividers and -0.100 ns at
+the `spill_data[8]` output (slow), clock slew at one pool register in the
+array's channel (939 ps at the typical corner), the top's and the
+generator's skew in the flat clock figures, -0.007 ns of flat fast hold at
+an SRAM input inside two partitions, and sign-off's count of the bond
+pads' own TopMetal2 shapes, which the row names a tool matter.
+RELEASE_SENTENCE
+The figures below come from commit FIGURES_COMMIT.
 
 ## Targets and results
 
 Slow corner (1.08 V, 125 C) with 5% derates and 0.2 ns setup uncertainty
 unless stated; hold at the fast corner (1.32 V, -40 C). Sign-off figures
 come from `signoff run` on the routed layouts, with parasitics extracted
-by sign-off itself.
+by sign-off itself; flat figures from the project's flat timing of both
+final netlists and SPEFs.
 
-| target | limit | measured | source | state |
+| target | limit | measured | run | state |
 |---|---|---|---|---|
-| testbench, ten runs at the pins | pass | 15 of 15 items (fce_chan), 14 of 14 (fce_chip) | `signoff run`, both levels | met |
-| channel throughput | at most 16 cycles per record | 11.50 (worst channel); 5.99 and 7.95 on the two streams of review row R9 | bench run `test=workload` | met |
-| line and branch coverage | 90% | fce_chan 99.2%, 98.9%; fce_chip 99.4%, 99.2% | `signoff run` | met |
-| mutants | 85% of 30, 70% of 20 in control | fce_chan 93.3%, 95.0%; fce_chip 86.7%, 100% | `signoff run` | met |
-| partition size | 16,000 cells | 15,982 synthesized without buffers and ties, 22,221 placed after tree, hold repair and routing | run chan-f4 | met |
-| partition outline at RTL freeze | 52% of cells and banks | 1,012.80 x 1,013.04 um (52.0% for run chan-p7's placement; 58.9% with the tree and repair buffers of run chan-f2) | `doc/plan.rst`, Sizes and margins | met |
-| die | holds the array, the top strip and the pad ring | 2,856 x 3,446 um, 9,841,776 um2 | `doc/plan.rst` | met |
-| setup, fce_chan, all modes and corners | 0 | func +0.488 ns slow, +2.088 typ, +2.290 fast; shift +7.954 slow | sign-off, run chan-f4 | met |
-| hold, fce_chan | 0 | func +0.014 ns fast, +0.087 typ, +0.241 slow; shift +0.014 fast | sign-off, run chan-f4 | met |
-| DRC and LVS, fce_chan | clean | 0 DRC markers (density left to the chip), LVS clean, 0 router violations | sign-off, run chan-f4 | met |
-| static IR drop, fce_chan | 1.5% per rail | 0.06% (0.74 mV) over the TopMetal1 pins | sign-off, run chan-f4 | met |
-| clock inside fce_chan | 1.6 ns share, 0.8 ns skew | passes sign-off's clocks item (16 of 16); latency 1.47 ns, skew 0.20 ns, port skew 0.14 ns in run chan-f2 | sign-off, runs chan-f2 and chan-f4 | met |
-| scan chains | one per partition, two in the top, shifted through | fce_chan: 3,350 flops, 2 lockups; top: 1,003 and 1,004 flops, 4 lockups; all six chains of the chip's final netlist shift as traced | scan shift (`make scan-shift`'s commands) on run chip-f8, `make check-floorplan` | met |
-| fce_chip routing and sign-off | all checks | routed (0 detailed-route and 0 antenna violations), GDS with seal ring and fill; SIGNOFF OPEN with 26 items passed, LVS, clocks, crossings, gate-level bench and IR drop (0.33%) among them; open: slack (func setup -0.394 ns slow; func hold +0.079 slow, -0.132 typ, -0.200 fast into clk_d2; spill_data output setup -0.089 ns; shift hold -0.120 slow, -0.139 typ, -0.152 fast), electrical (19 pins over slew, 14 over capacitance, slow), routing (86 nets with shapes above TopMetal1, all at the bond pads), DRC (2 M5.b and 2 M5.e at the partitions' edges; no minimum-area marker) | sign-off, run chip-f8 | open |
-| clock insertion, pad to any flop or SRAM | 6.0 ns | clk_core 4.06 to 4.25 ns and clk_d4 up to 3.96 ns at the four partitions, 4.40 ns (clk_d2 4.66 ns) in the top (slow, routed and extracted, antenna diodes put back) | flat timing on run chip-f8 | met |
-| skew within a domain, per instance and mode | 0.8 ns | partitions 0.22 ns (func), 0.33 ns (shift); top clk_core 0.795 ns func slow, 1.077 ns shift slow (u_ring_head.pool_empty_seen to u_spill.word[1], clk_d2's registers late); the generator 3.08 ns, its two dividers on the trunk's end and its other registers at the top's latency | as above | open |
-| crossing skew clk_core to clk_d2 or clk_d4, per instance | 0.5 ns | clk_d4 to clk_core 0.15 to 0.31 ns in the partitions (slow), within 0.22 ns (fast); top clk_core to clk_d2 0.747 ns, clk_d2 to clk_core -0.714 ns (slow; fast 0.631 and -0.598 ns) | as above | met in the partitions, open in the top |
-| flat setup and hold across the hierarchy | 0 | func slow setup -0.041 ns (top), -0.886 ns (boundary, the pool's rsp_data nets to the south partitions); func fast hold -0.116 ns inside u_chan0 and u_chan2, -0.311 ns in the top; shift hold -0.146 ns (top, slow), -0.123 ns (u_chan0 and u_chan2, fast), -0.263 ns (top, fast) | as above | open |
-| channels between partitions | 50 um | 49.92 and 49.98 um | `make check-floorplan` | met |
-| routing layers | Metal1 to Metal5 in the partition, to TopMetal1 at the top | the routed top holds no signal wire on TopMetal2 (the repair step's DEF count after each routing step, run chip-f8); sign-off counts 86 nets with shapes above TopMetal1, all at the bond pads | sign-off `routing` | met in the partition, open at the top |
+| testbench, ten runs at the pins | pass | 15 of 15 items (fce_chan), 14 of 14 (fce_chip) | chan-f5, chip-g2 | met |
+| channel throughput | at most 16 cycles per record | 11.50 (worst channel) | chan-f5 | met |
+| line and branch coverage | 90% | fce_chan 99.2%, 98.9%; fce_chip 99.4%, 99.2% | chan-f4, chip-f8 (passed again in chan-f5, chip-g2) | met |
+| mutants | 85% of 30, 70% of 20 in control | passed at both levels | chan-f5, chip-g2 | met |
+| partition size | about 16,000 cells | 15,982 synthesized without buffers and ties (17,650 with them), 22,203 placed after routing | chan-f5 | met |
+| chip size | about 73,000 placed cells | 72,961 synthesized without buffers and ties (80,810 with them), 104,201 placed (see Size) | chan-f5, chip-g2 | met in logic, placed count explained |
+| partition outline | 1,026,007 um2 | 1,012.80 x 1,013.04 um | chan-f5 | met |
+| die | 9,841,776 um2 | 2,856 x 3,446 um | chip-g2 | met |
+| setup, fce_chan | 0 | func +0.544 slow, +2.111 typ, +2.303 fast; shift +7.746 slow | chan-f5 | met |
+| hold, fce_chan | 0 | func +0.217 slow, +0.075 typ, +0.006 fast; shift the same | chan-f5 | met |
+| DRC, LVS, IR, fce_chan | clean, 1.5% | 0 markers, LVS clean, 0.054% (0.65 mV) | chan-f5 | met |
+| setup, fce_chip | 0 | CHIP_SETUP | chip-g2 | open |
+| hold, recovery, removal, fce_chip | 0 | CHIP_HOLD | chip-g2 | met |
+| spill output budget | 5.7 ns | -0.100 ns at spill_data[8] | chip-g2 | open |
+| pins over slew or capacitance, fce_chip | 0 | 0 at every corner (run chip-f9: 10 and 6) | chip-g2 | met |
+| clock-pin slew, typical | 150 ps | 939 ps at u_pool/rsp_valid[3]/CLK, the only pin over | chip-g2 | open |
+| DRC, fce_chip | clean | CHIP_DRC | chip-g2 | DRC_STATE |
+| LVS, fce_chip | clean | 25 of 25 items | chip-g2 | met |
+| static IR drop, fce_chip | 1.5% per rail | CHIP_IR | chip-g2 | met |
+| routing layers | Metal5 in the partition, TopMetal1 at the top | no signal wire or via above TopMetal1 (own check); sign-off counts the 86 bond pads' TopMetal2 pins | chip-g2 | met by the own check; sign-off row 'tool:' |
+| clock insertion, pad to any register | 6.0 ns | partitions 4.04 to 4.12 ns (clk_core), top 4.91 ns, generator 4.34 ns | chip-g2, flat | met |
+| skew per domain and instance, both modes | 0.8 ns | partitions 0.22 ns func, 0.38 ns shift; top clk_d2 0.33 ns; top clk_core 1.306 ns; generator 3.102 ns | chip-g2, flat | open in the top |
+| crossing skew clk_core to clk_d2 or clk_d4 | 0.5 ns | partitions clk_d4 to clk_core 0.16 to 0.19 ns; top clk_core to clk_d2 -0.471 ns, clk_d2 to clk_core -0.116 ns | chip-g2, flat | met |
+| flat setup and hold across the hierarchy | 0 | setup -0.046 ns in the top (spill_data[8] output), boundary +0.209 ns; fast hold -0.007 ns inside u_chan0 and u_chan2, +0.120 ns in the top; shift hold +0.045 ns in the top | chip-g2, flat | open |
+| partition clock pin budget | 0.15 ns between clk_core and clk_d4 | north pair 0.051 ns slow, 0.048 ns fast after repair | chip-g2 | met |
+| scan chains | one per partition, two in the top, shifted through | six chains of the final netlist shift as traced; described for test link by link | chip-g2 | met |
+
+Worst slack of the top by mode and corner (sign-off, run chip-g2, ns):
+
+CHIP_TABLE
+
+### Size
+
+The plan estimates about 73,000 placed cells, 16,000 per partition and
+9,000 in the top. Synthesis gives 15,982 and 9,033 cells without buffers
+and ties (72,961 in the chip), as planned. Placed after routing there are
+22,203 per partition and 15,389 in the top, 104,201 in the chip (`make
+cells`, run chip-g2):
+
+| level | synthesized | ties | clock tree | hold | repair | antenna | placed |
+|---|---|---|---|---|---|---|---|
+| fce_chan | 16,649 | 685 | 362 | 1,475 | 2,902 | 130 | 22,203 |
+| fce_chip (top) | 9,603 | 581 | 382 | 1,422 | 2,611 | 790 | 15,389 |
+
+The placed count adds the tie cells that every flop without a reset and
+every constant pin needs, the clock trees, the hold delay cells (most at
+the SRAM inputs and at the partitions' response inputs, whose budget
+allows 0 ns of hold), the buffers of design and timing repair (the long
+wires of the top and the partitions' fanout), and antenna diodes. Neither
+the function nor the padding was changed to meet the estimate.
+
+The "synthesized" column counts the cells that kept their synthesis
+names, resized ones among them, so it includes synthesis's own buffers.
 
 Survivors of the mutant draw, each read against the RTL and the
 specification, and listed here because no test at the pins can catch them:
+
 
 | level | mutant | why it survives |
 |---|---|---|
@@ -79,12 +104,22 @@ specification, and listed here because no test at the pins can catch them:
 | fce_chip | `u_core_mux.select` inverted | equivalent: both data inputs of that mux are one net |
 | fce_chip | two mutants of the pool banks' round-robin arbiter | change only the order of service under contention, which the specification leaves free |
 
-
 ## RTL freeze
 
-The RTL is frozen at commit 9fa4320 (`runs/rtl-freeze.rst`), with
-coverage and mutants passing at both levels. Later RTL changes need a
-reason from a report, a review row or a failing test.
+The RTL is frozen at commit 9fa4320 (`runs/rtl-freeze.rst`). No RTL
+changed in the closure runs.
+
+## Closure
+
+Each class of the closure has a record in `runs/` with its cause, fix,
+report lines and figures before and after: the flow against sign-off
+(`closure-1-flow.rst`), the top's data paths (`closure-2-array.rst`), the
+clock structure (`closure-3-clock.rst`), the partition's clock pin budget
+(`closure-4-boundary.rst`), hold in shift and into the divided clocks
+(`closure-5-hold.rst`), resets (`closure-6-reset.rst`), electrical
+(`closure-7-electrical.rst`), the Metal5 markers (`closure-8-drc.rst`),
+the shapes above TopMetal1 (`closure-9-toplayer.rst`) and the flat figures
+(`closure-10-flat.rst`). Runs chip-g1 and chip-g2 carry the changes.
 
 ## Own checks
 
@@ -92,11 +127,14 @@ Each is seen to fail on a spoiled input, which the same target runs.
 
 | check | target | state |
 |---|---|---|
-| floorplan and scan targets (outline, banks, pins, channels, each channel's fail pads beside its partition, chains, lockups, chain ends and crossing sources, scan enable) | `make check-floorplan`; in CI on the CI placement | passes on both levels (run chan-f4, 18 items; run chip-f5's placement, 54 items) and in CI; ten spoiled scan cases, a flipped bank and swapped west fail pads rejected |
-| scan shift simulation through every chain of the final netlist | `make scan-shift` | both levels pass (run chip-f8: six chains), spoiled netlists rejected |
-| four-state reset simulation, no control output unknown after reset | `make four-state` | passes; a copy with uncleared dividers is rejected |
-| flat timing across the hierarchy, both modes, slow and fast | `make flat-timing`, `make flat-negative` | run on both final netlists and SPEFs; the antenna diodes that the final netlists leave out and the SPEFs route through (1,413 on run chip-f2) are put back before the SPEFs are read, and one that cannot be placed fails; misses in the table above; its four spoiled cases fail, and so do a SPEF naming a diode on a missing net and a missing diode cell |
-| insertion and skew per partition instance, both modes | part of `make flat-timing` | as above, figures in the table of targets; each partition port's arrival and each clock's spread across regions are printed as information |
+| floorplan and scan targets | `make check-floorplan`; in CI on the CI placement | passes on both levels (chip-g2), ten spoiled scan cases, a flipped bank and swapped fail pads rejected |
+| scan shift simulation through every chain | `make scan-shift` | both levels pass (chip-g2), spoiled netlists rejected |
+| scan chain description for test | `make scan-description` | six chains, every link found in the final netlist (chip-g2); a skipped flop and a garbled record rejected |
+| four-state reset simulation | `make four-state` | passes; uncleared dividers rejected |
+| flat timing across the hierarchy, both modes, slow and fast, and capture | `make flat-timing`, `make flat-negative`, `make flat-capture` | run on chip-g2, misses in the table above; spoiled cases fail |
+| insertion, skew and crossing per instance | part of `make flat-timing` | as above |
+| hand-off views read back | `make handoff-check` | both levels pass (chip-g2); a renamed LEF pin and a dropped SPEF net rejected |
+| no signal wiring above TopMetal1 outside the bond pads | `make top-layer-check` | passes (chip-g2); a DEF with one TopMetal2 wire rejected |
 
 ## Documents
 
@@ -104,9 +142,12 @@ Each is seen to fail on a spoiled input, which the same target runs.
   floorplan and the derived sizes, budgets and constraints.
 - `doc/interface.rst`: the pins, their timing, the fail and spill protocols,
   the register ring and the outcome wherever requests meet.
+- `doc/integration.rst`: what chip integration and the site board need:
+  pads by edge, supplies, board, the FMT_CLK round trip, reset order, the
+  ring, scan settings, open items.
 - `doc/design_review.rst`: the review table.
-- `runs/`: the table of runs (`runs.csv`) and a record of each run that
-  decided something.
+- `runs/`: the table of runs (`runs.csv`), the sign-off record
+  (`signoff.csv`) and a record of each run that decided something.
 
 ## Tools
 
@@ -134,6 +175,9 @@ both levels. Other targets:
 | `make chan-gds`, `make chip-gds` | a level from RTL through synthesis, floorplan, scan stitching, placement, clock tree, global and detailed routing, fill, extraction and GDS; at the top, detailed routing is followed in the router's session by extraction, repair of slew, capacitance and setup against the extracted parasitics, and routing of the changes (`flow/fce_chip/route_post.tcl`) |
 | `make chan-abstract` | the partition's LEF and one Liberty view per corner, each in a session of its own, from the final database and its SPEF |
 | `make signoff` | both levels to GDS, `signoff run` on each, then the own checks below (outside CI) |
+| `make handoff` | the hand-off views of both levels under `build/handoff` (GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode, scan description) |
+| `make final-reports` | timing reports per level, mode and corner with port budgets and per-instance clock figures |
+| `make cells`, `make chip-picture` | cell counts against the estimate; the picture of the finished chip |
 | `make scan-shift`, `make flat-timing`, `make flat-negative`, `make four-state`, `make check-floorplan` | the own checks |
 | `make chan-report`, `make chip-report` | timing per mode and the layout picture of a stage (REPORT_STAGE) |
 | `make chan-clock-report` | insertion delay and skew per clock of the partition (CLOCK_STAGE) |
