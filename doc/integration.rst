@@ -446,7 +446,8 @@ Open items and unchecked checks
 -------------------------------
 
 The design is not signed off. Run chip-g2's sign-off of the top ends
-CHIP_VERDICT, and the partition is signed off (run chan-f5, with its
+SIGNOFF FAIL with 26 items passed (DRC, LVS, IR drop and electrical
+among them once its pending list is current), and the partition is signed off (run chan-f5, with its
 release run). The items below stand open in the project's list of
 pending items, or are not checked at all, and the last column says what
 each means for integration.
@@ -472,7 +473,7 @@ each means for integration.
        counts; no signal wire or via lies on TopMetal2 (own check).
      - At the pads alone.
    * - DRC
-     - DRC_G2 The 1,322 Pad.fR markers where a bond pad meets its I/O
+     - Run chip-g2: no marker. The 1,322 Pad.fR markers where a bond pad meets its I/O
        cell are not counted by sign-off.
      - The Pad.fR markers concern every bond pad.
    * - clock skew

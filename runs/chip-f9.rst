@@ -65,7 +65,8 @@ step figure equals the one above, so the rebuild is run chip-f9. Then
 ``signoff run signoff/fce_chip.toml -j 6 --record`` as the baseline of
 the closure runs, and the flat timing (``flow/tools/flat_run.py all``).
 The partition was not signed off in this build folder, so LVS could not
-take the partition's GDS as clean (below); run chan-f4 is its sign-off.
+take the partition's GDS as clean and the levels check failed (below);
+run chan-f4 is the partition's sign-off.
 
 ::
 
@@ -82,7 +83,11 @@ take the partition's GDS as clean (below); run chan-f4 is its sign-off.
     OPEN  routing      5 of 6: 86 nets above TopMetal1, all at the bond pads
     ERROR lvs          25 of 26: inside/fce_chan, no sign-off of the partition's GDS in
                        this build folder
+    OPEN  drc          3 of 6: 2 M5.b and 2 M5.e at (1246.70, 1405.22) and (1609.30,
+                       1405.22) um, and 8,192 metal1_pin_Offgrid (7,815 s)
     PASS  ir           static drop within the limit
+    SIGNOFF FAIL fce_chip (not signed off): 23 passed; failed: lvs, clocks, levels;
+      open: routing, drc, slack, electrical; not applicable: frozen, rebuilt, faults, record
 
 The recovery path shows the cause of the reset miss: from the
 synchronizer the clk_core reset passes a hold delay cell, a nand2b and

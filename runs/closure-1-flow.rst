@@ -41,10 +41,10 @@ Flow's last figures against sign-off (run chip-g2, ns)::
 =====  ======  ==========  ==============  ==========  ==============
 mode   corner  flow setup  sign-off setup  flow hold   sign-off hold
 =====  ======  ==========  ==============  ==========  ==============
-func   slow    -0.175      SETUP_FS        +0.217      HOLD_FS
-func   fast    +0.759      SETUP_FF        +0.085      HOLD_FF
-shift  slow    +4.625      SETUP_SS        +0.094      HOLD_SS
-shift  fast    +5.996      SETUP_SF        +0.085      HOLD_SF
+func   slow    -0.175      -0.100          +0.217      +0.261
+func   fast    +0.759      +0.741          +0.085      +0.127
+shift  slow    +4.625      +4.631          +0.094      +0.149
+shift  fast    +5.996      +5.960          +0.085      +0.127
 =====  ======  ==========  ==============  ==========  ==============
 
 Before and after (sign-off, slow corner unless stated):
@@ -52,14 +52,18 @@ Before and after (sign-off, slow corner unless stated):
 ====================================  ==============  ==============
 item                                  run chip-f9     run chip-g2
 ====================================  ==============  ==============
-flow's last setup against sign-off    +0.012 / -0.276 -0.175 / SETUP_FS
-func setup                            -0.276          SETUP_FS
+flow's last setup against sign-off    +0.012 / -0.276 -0.175 / -0.100
+func setup                            -0.276          -0.100
 recovery                              -0.281          met
 shift hold slow / typ / fast          -0.111 / -0.090 / -0.084   met
 pins over slew / capacitance          10 / 6          0 / 0
 ====================================  ==============  ==============
 
-What is left: the func slow miss is now in the clock generator
-(``reset_age[6]`` into ``div4_q``, closure 3); the flow reads it worse
-than sign-off, since its session mixes the two corners on the generated
-clocks' paths.
+The flow's per-mode figures come within 50 ps of sign-off's at six of
+the eight points and miss it at two, both on the safe side: func slow
+setup (75 ps) and shift slow hold (55 ps).
+They are read on the repair's last extraction, ahead of the final fill
+and report, and the generator's paths into the dividers, where the two
+differ most, are not examined yet. What is left at sign-off: the func
+slow miss in the clock generator (``reset_age[6]`` into ``div4_q``,
+-0.084 ns, closure 3) and the spill output (-0.100 ns).

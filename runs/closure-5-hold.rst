@@ -28,8 +28,8 @@ Report lines (run chip-g2)::
 =======================================  ====================  ==========
 figure                                   chip-f9               chip-g2
 =======================================  ====================  ==========
-sign-off shift hold slow / typ / fast    -0.111/-0.090/-0.084  HOLD_SHIFT
-sign-off func hold slow / typ / fast     met                   HOLD_FUNC
+sign-off shift hold slow / typ / fast    -0.111/-0.090/-0.084  +0.149/+0.184/+0.127
+sign-off func hold slow / typ / fast     met                   +0.261/+0.184/+0.127
 flat shift hold in the top (slow)        -0.159                +0.045
 =======================================  ====================  ==========
 

@@ -25,5 +25,11 @@ spacing errors at the markers, which it does not see with the old one.
 =================================  ============  ============
 sign-off DRC                       chip-f9       chip-g2
 =================================  ============  ============
-M5.b / M5.e                        2 / 2         M5_G2
+M5.b / M5.e                        2 / 2         0 / 0
+metal1_pin_Offgrid                 8,192         0
+run time of the DRC item           7,815 s       3,842 s
 =================================  ============  ============
+
+The rebuild of run chip-f9 also showed 8,192 ``metal1_pin_Offgrid``
+markers of the deck's extra rules, the first at (2441.21, 2382.74) um;
+run chip-g2 shows none. Their cause was not examined.

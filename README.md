@@ -15,7 +15,7 @@ unit, the clock generator and the pad ring.
 The partition `fce_chan` is signed off: run chan-f5 passes every check in
 both modes (`SIGNOFF PASS`, 29 passed) and its release run passes too (31
 passed, its fault caught). The top `fce_chip` is **not signed off**. Its
-full sign-off of run chip-g2 (`runs/chip-g2.rst`) ends CHIP_VERDICT; LVS,
+full sign-off of run chip-g2 (`runs/chip-g2.rst`) ends SIGNOFF FAIL with 26 items passed; LVS, DRC (0 markers),
 electrical, IR drop, crossings, the gate-level bench, coverage and mutants
 pass, and what is open stands in `signoff/pending` with its figure and
 cause: setup -0.084 ns into the clock generator's dividers and -0.100 ns at
@@ -24,8 +24,13 @@ array's channel (939 ps at the typical corner), the top's and the
 generator's skew in the flat clock figures, -0.007 ns of flat fast hold at
 an SRAM input inside two partitions, and sign-off's count of the bond
 pads' own TopMetal2 shapes, which the row names a tool matter.
-RELEASE_SENTENCE
-The figures below come from commit FIGURES_COMMIT.
+Its DRC and electrical items failed only on pending rows that nothing
+failed under any more, and its clocks item on one pin; with `signoff/pending`
+brought up to date, those items rerun (`--only electrical,clocks,slack,routing`)
+end with electrical passing and routing, slack and clocks open, nothing
+failed. Release 1.0 is recorded in `runs/release-1.0.rst`: the partition's
+release run passes, the top's fails on the open items above.
+The figures below come from the flow at commit 4520cb4, built as run chip-g2.
 
 ## Targets and results
 
@@ -48,14 +53,14 @@ final netlists and SPEFs.
 | setup, fce_chan | 0 | func +0.544 slow, +2.111 typ, +2.303 fast; shift +7.746 slow | chan-f5 | met |
 | hold, fce_chan | 0 | func +0.217 slow, +0.075 typ, +0.006 fast; shift the same | chan-f5 | met |
 | DRC, LVS, IR, fce_chan | clean, 1.5% | 0 markers, LVS clean, 0.054% (0.65 mV) | chan-f5 | met |
-| setup, fce_chip | 0 | CHIP_SETUP | chip-g2 | open |
-| hold, recovery, removal, fce_chip | 0 | CHIP_HOLD | chip-g2 | met |
+| setup, fce_chip | 0 | func -0.100 ns slow (registers -0.084 ns), +0.449 typ, +0.741 fast; shift +4.631 slow | chip-g2 | open |
+| hold, recovery, removal, fce_chip | 0 | func +0.261 slow, +0.184 typ, +0.127 fast; shift +0.149 slow; recovery and removal met | chip-g2 | met |
 | spill output budget | 5.7 ns | -0.100 ns at spill_data[8] | chip-g2 | open |
 | pins over slew or capacitance, fce_chip | 0 | 0 at every corner (run chip-f9: 10 and 6) | chip-g2 | met |
 | clock-pin slew, typical | 150 ps | 939 ps at u_pool/rsp_valid[3]/CLK, the only pin over | chip-g2 | open |
-| DRC, fce_chip | clean | CHIP_DRC | chip-g2 | DRC_STATE |
+| DRC, fce_chip | clean | 0 markers (run chip-f9: 2 M5.b, 2 M5.e at the partitions' edges); 0 router violations | chip-g2 | met |
 | LVS, fce_chip | clean | 25 of 25 items | chip-g2 | met |
-| static IR drop, fce_chip | 1.5% per rail | CHIP_IR | chip-g2 | met |
+| static IR drop, fce_chip | 1.5% per rail | 0.42% (5.06 mV) from the pads | chip-g2 | met |
 | routing layers | Metal5 in the partition, TopMetal1 at the top | no signal wire or via above TopMetal1 (own check); sign-off counts the 86 bond pads' TopMetal2 pins | chip-g2 | met by the own check; sign-off row 'tool:' |
 | clock insertion, pad to any register | 6.0 ns | partitions 4.04 to 4.12 ns (clk_core), top 4.91 ns, generator 4.34 ns | chip-g2, flat | met |
 | skew per domain and instance, both modes | 0.8 ns | partitions 0.22 ns func, 0.38 ns shift; top clk_d2 0.33 ns; top clk_core 1.306 ns; generator 3.102 ns | chip-g2, flat | open in the top |
@@ -66,7 +71,16 @@ final netlists and SPEFs.
 
 Worst slack of the top by mode and corner (sign-off, run chip-g2, ns):
 
-CHIP_TABLE
+| mode | corner | setup | hold |
+|---|---|---|---|
+| func | slow | -0.100 (spill_data[8] output; registers -0.084 at u_clkgen.div4_q) | +0.261 |
+| func | typical | +0.449 | +0.184 |
+| func | fast | +0.741 | +0.127 |
+| shift | slow | +4.631 | +0.149 |
+| shift | typical | +5.450 | +0.184 |
+| shift | fast | +5.960 | +0.127 |
+
+Recovery and removal pass at every corner.
 
 ### Size
 
