@@ -29,7 +29,8 @@ failed under any more, and its clocks item on one pin; with `signoff/pending`
 brought up to date, those items rerun (`--only electrical,clocks,slack,routing`)
 end with electrical passing and routing, slack and clocks open, nothing
 failed. Release 1.0 is recorded in `runs/release-1.0.rst`: the partition's
-release run passes, the top's fails on the open items above.
+release run passes, the top's fails on the open items above. Release 1.0
+is the commit that adds that record.
 The figures below come from the flow at commit 4520cb4, built as run chip-g2.
 
 ## Targets and results
