@@ -57,6 +57,42 @@ foreach inst [$block getInsts] {
 }
 puts "Clock generator: $members cells fenced"
 
+# Pool registers kept in the top strip
+# Placement pulls the pool's output registers towards the partition pins
+# they drive: in run chip-g2 u_pool/rsp_valid[3] stood in the channel
+# between the east partitions, 1,400 um from the pool's clock tree, and
+# sign-off read 939 ps of clock slew at its clock pin (typical) and 1.31 ns
+# of clk_core skew in the top. Every register of the pool below the
+# array's north edge goes back into the strip at the same x, so that the
+# long wire carries its data, which repair buffers, and not its clock.
+set array_top ""
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "fce_chan" } {
+    set top_edge [[$inst getBBox] yMax]
+    if { $array_top eq "" || $top_edge > $array_top } {
+      set array_top $top_edge
+    }
+  }
+}
+if { $array_top eq "" } {
+  utl::error FLW 748 "No partition found to bound the top strip."
+}
+set strip_y [expr { $array_top + 20 * [$block getDbUnitsPerMicron] }]
+set moved 0
+foreach inst [$block getInsts] {
+  if { ![string match "u_pool/*" [$inst getName]] || ![string match "sg13g2_s*df*" [[$inst getMaster] getName]] } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if { $y < $array_top } {
+    $inst setLocation $x $strip_y
+    puts [format "Pool register %s moved %.0f um north into the strip." [$inst getName] \
+      [expr { double($strip_y - $y) / [$block getDbUnitsPerMicron] }]]
+    incr moved
+  }
+}
+puts "Pool registers moved into the strip: $moved"
+
 # Input pads that fan out across the die
 # A pad's core pin is weak, and placement's design repair leaves the net it
 # drives as it is: in run chip-f9 sign-off read 2.935 ns of slew on
