@@ -17,8 +17,7 @@ both modes (`SIGNOFF PASS`, 29 passed) and its release run passes too (31
 passed, its fault caught). The top `fce_chip` is **not signed off**. Its
 full sign-off of run chip-g2 (`runs/chip-g2.rst`) ends SIGNOFF FAIL with 26 items passed; LVS, DRC (0 markers),
 electrical, IR drop, crossings, the gate-level bench, coverage and mutants
-pass, and what is open stands in `signoff/pending` with its figure and
-cause: setup -0.084 ns into the clock generator's dividers and -0.100 ns at
+pass, and it left open: setup -0.084 ns into the clock generator's dividers and -0.100 ns at
 the `spill_data[8]` output (slow), clock slew at one pool register in the
 array's channel (939 ps at the typical corner), the top's and the
 generator's skew in the flat clock figures, -0.007 ns of flat fast hold at
@@ -31,7 +30,18 @@ end with electrical passing and routing, slack and clocks open, nothing
 failed. Release 1.0 is recorded in `runs/release-1.0.rst`: the partition's
 release run passes, the top's fails on the open items above. Release 1.0
 is the commit that adds that record.
-The figures below come from the flow at commit 4520cb4, built as run chip-g2.
+The flow at this commit adds one step to run chip-g2's: placement keeps
+the pool's registers in the top strip (run chip-g3, `runs/chip-g3.rst`).
+On that build sign-off's slack, clocks and electrical items pass (setup
++0.002 ns, hold +0.084 ns, no clock pin over its slew), judged with
+`--only`; its full sign-off had not ended at landing, so the full figures
+below are run chip-g2's unless a row names run chip-g3. Run chip-g2 was
+built by the flow at commit 4520cb4. What stands open now is in
+`signoff/pending` with its figure and cause: the top's clk_core skew
+(0.877 ns) and the generator's (3.133 ns) in the flat clock figures, flat
+fast hold inside u_chan0 and u_chan2 (-0.021 ns func, -0.053 ns shift),
+and sign-off's count of the bond pads' own TopMetal2 shapes (a 'tool:'
+row).
 
 ## Targets and results
 
@@ -54,19 +64,19 @@ final netlists and SPEFs.
 | setup, fce_chan | 0 | func +0.544 slow, +2.111 typ, +2.303 fast; shift +7.746 slow | chan-f5 | met |
 | hold, fce_chan | 0 | func +0.217 slow, +0.075 typ, +0.006 fast; shift the same | chan-f5 | met |
 | DRC, LVS, IR, fce_chan | clean, 1.5% | 0 markers, LVS clean, 0.054% (0.65 mV) | chan-f5 | met |
-| setup, fce_chip | 0 | func -0.100 ns slow (registers -0.084 ns), +0.449 typ, +0.741 fast; shift +4.631 slow | chip-g2 | open |
-| hold, recovery, removal, fce_chip | 0 | func +0.261 slow, +0.184 typ, +0.127 fast; shift +0.149 slow; recovery and removal met | chip-g2 | met |
-| spill output budget | 5.7 ns | -0.100 ns at spill_data[8] | chip-g2 | open |
+| setup, fce_chip | 0 | func +0.002 ns slow, +0.556 typ, +0.794 fast; shift +4.590 slow (run chip-g2: -0.100 ns slow) | chip-g3 | met |
+| hold, recovery, removal, fce_chip | 0 | func +0.291 slow, +0.220 typ, +0.084 fast, shift the same; recovery and removal met | chip-g3 | met |
+| spill output budget | 5.7 ns | met (run chip-g2: -0.100 ns at spill_data[8]) | chip-g3 | met |
 | pins over slew or capacitance, fce_chip | 0 | 0 at every corner (run chip-f9: 10 and 6) | chip-g2 | met |
-| clock-pin slew, typical | 150 ps | 939 ps at u_pool/rsp_valid[3]/CLK, the only pin over | chip-g2 | open |
+| clock-pin slew, typical | 150 ps | every pin within (run chip-g2: 939 ps at u_pool/rsp_valid[3]/CLK) | chip-g3 | met |
 | DRC, fce_chip | clean | 0 markers (run chip-f9: 2 M5.b, 2 M5.e at the partitions' edges); 0 router violations | chip-g2 | met |
 | LVS, fce_chip | clean | 25 of 25 items | chip-g2 | met |
 | static IR drop, fce_chip | 1.5% per rail | 0.42% (5.06 mV) from the pads | chip-g2 | met |
 | routing layers | Metal5 in the partition, TopMetal1 at the top | no signal wire or via above TopMetal1 (own check); sign-off counts the 86 bond pads' TopMetal2 pins | chip-g2 | met by the own check; sign-off row 'tool:' |
 | clock insertion, pad to any register | 6.0 ns | partitions 4.04 to 4.12 ns (clk_core), top 4.91 ns, generator 4.34 ns | chip-g2, flat | met |
-| skew per domain and instance, both modes | 0.8 ns | partitions 0.22 ns func, 0.38 ns shift; top clk_d2 0.33 ns; top clk_core 1.306 ns; generator 3.102 ns | chip-g2, flat | open in the top |
-| crossing skew clk_core to clk_d2 or clk_d4 | 0.5 ns | partitions clk_d4 to clk_core 0.16 to 0.19 ns; top clk_core to clk_d2 -0.471 ns, clk_d2 to clk_core -0.116 ns | chip-g2, flat | met |
-| flat setup and hold across the hierarchy | 0 | setup -0.046 ns in the top (spill_data[8] output), boundary +0.209 ns; fast hold -0.007 ns inside u_chan0 and u_chan2, +0.120 ns in the top; shift hold +0.045 ns in the top | chip-g2, flat | open |
+| skew per domain and instance, both modes | 0.8 ns | partitions 0.22 ns func, 0.38 ns shift; top clk_d2 0.32 ns; top clk_core 0.877 ns (run chip-g2: 1.306); generator 3.133 ns | chip-g3, flat | open in the top |
+| crossing skew clk_core to clk_d2 or clk_d4 | 0.5 ns | partitions clk_d4 to clk_core up to 0.29 ns; top clk_core to clk_d2 0.459 ns, clk_d2 to clk_core -0.348 ns | chip-g3, flat | met |
+| flat setup and hold across the hierarchy | 0 | setup met in both modes (top +0.130 ns, boundary +0.102 ns); fast hold -0.021 ns (func) and -0.053 ns (shift) inside u_chan0 and u_chan2, top +0.095 ns | chip-g3, flat | open inside the partitions |
 | partition clock pin budget | 0.15 ns between clk_core and clk_d4 | north pair 0.051 ns slow, 0.048 ns fast after repair | chip-g2 | met |
 | scan chains | one per partition, two in the top, shifted through | six chains of the final netlist shift as traced; described for test link by link | chip-g2 | met |
 
