@@ -152,9 +152,13 @@ chan-cells: chan-synth
 # clk_core's latency (flow/fce_chan/cts.tcl and cts_post.tcl); timing is
 # repaired after the SDC is read again against the built tree.
 # The hold margin covers the extracted wires: run chan-f1 missed SRAM data
-# hold by up to 0.08 ns at the fast corner after a 0.05 ns margin.
+# hold by up to 0.08 ns at the fast corner after a 0.05 ns margin. With
+# 0.15 ns run chan-f5 signed off at +0.006 ns on u_bank0's write data
+# (fast), and in flat timing, where the top's clock pins replace the ideal
+# ports, the same pins read -0.021 ns inside u_chan0 and u_chan2 (run
+# chip-g3): 0.25 ns leaves about 0.1 ns there.
 CHAN_CTS_SETTINGS = CTS_CLUSTER_SIZE=8 CTS_BUF_DISTANCE=200 SKIP_CTS_REPAIR_TIMING=1 \
-                    HOLD_SLACK_MARGIN=0.15
+                    HOLD_SLACK_MARGIN=0.25
 CHAN_CTS = $(CHAN_CTS_SETTINGS) PRE_CTS_TCL=$(FLOW_DIR)/lib/cts_pre.tcl \
            POST_CTS_TCL=$(FLOW_DIR)/fce_chan/cts_post.tcl
 CHAN_GRT = PRE_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/fce_chan/grt.tcl
@@ -462,11 +466,14 @@ signoff:
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
+# SIGNOFF_FLAGS=--record keeps the run's figures in sign-off's record,
+# and --release judges the release bars.
+SIGNOFF_FLAGS ?=
 signoff-chan: chan-gds
-	$(SIGNOFF) run signoff/fce_chan.toml -j $(NUM_CORES) --out $(BUILD)/signoff/fce_chan
+	$(SIGNOFF) run signoff/fce_chan.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) --out $(BUILD)/signoff/fce_chan
 
 signoff-chip: chip-signoff-gds chan-abstract
-	$(SIGNOFF) run signoff/fce_chip.toml -j $(NUM_CORES) --out $(BUILD)/signoff/fce_chip
+	$(SIGNOFF) run signoff/fce_chip.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) --out $(BUILD)/signoff/fce_chip
 
 # Cells of both levels against the size estimate: synthesized, with and
 # without buffers and ties, and placed after routing by origin

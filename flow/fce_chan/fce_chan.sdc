@@ -140,21 +140,33 @@ if {$mode eq "shift"} {
 set_input_delay {*}$core -min 0.0 $scan_inputs
 
 # Ring crossings
-# rclk is asynchronous to clk_core, and only exists in func.
+# rclk is asynchronous to clk_core, and only exists in func. Sign-off
+# checks no hold between the two in func. The flow keeps that hold check,
+# since in shift and capture all three ports carry clk_core and these paths
+# then need hold like any other: with it the flow's hold repair gives them
+# its margin. Flat timing read -0.053 ns (fast, shift) from u_ring.held
+# into u_ring.cfg_drain inside u_chan0 in run chip-g3, where the partition
+# alone, with ideal ports, signed off. Between these two periods the
+# tightest hold is that of one shared edge.
+set signing_off [info exists ::env(SIGNOFF_MODE)]
 if {$mode eq "func"} {
     # Update and capture toggles and the held configuration into clk_core,
     # bounded to one clk_core period so that the held bits settle well
     # before the synchronized toggle loads them.
     set_max_delay 7.14 -ignore_clock_latency -from [get_clocks rclk] -to [get_clocks clk_core]
 
-    # No hold check between asynchronous clocks
-    set_false_path -hold -from [get_clocks rclk] -to [get_clocks clk_core]
+    # No hold check between asynchronous clocks (at sign-off)
+    if {$signing_off} {
+        set_false_path -hold -from [get_clocks rclk] -to [get_clocks clk_core]
+    }
 
     # Acknowledge and status snapshot into rclk, bounded to one clk_core
     # period, far less than the rclk cycles that the ring waits for the
     # synchronized acknowledge.
     set_max_delay 7.14 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks rclk]
 
-    # No hold check between asynchronous clocks
-    set_false_path -hold -from [get_clocks clk_core] -to [get_clocks rclk]
+    # No hold check between asynchronous clocks (at sign-off)
+    if {$signing_off} {
+        set_false_path -hold -from [get_clocks clk_core] -to [get_clocks rclk]
+    }
 }

@@ -205,10 +205,10 @@ estimate_parasitics -placement
 # placement's repair buffer (wire4712) on clk_core_in, the trunk's end that
 # the generator's registers share, since its chain comes from them; there
 # the tree builder does not see it. A latch on a leaf moves as an SRAM
-# pin does. A latch on clk_core_in, through any such buffers, moves to the
-# nearest leaf of the top's clk_core register tree, whose latency the
-# generator's registers are matched to below, so that it opens half a
-# cycle after the generator register that it holds.
+# pin does. A latch on clk_core_in, through any such buffers, holds a
+# generator register, which runs on that leaf (below), and stays there, so
+# that it opens half a cycle after that register. (Up to run chip-g3 the
+# generator's registers and such a latch moved to the top's latency.)
 foreach inst [$block getInsts] {
   if { ![string match "sg13g2_dll*" [[$inst getMaster] getName]] } {
     continue
@@ -236,7 +236,7 @@ foreach inst [$block getInsts] {
   if { [$source getName] ne "clk_core_in" } {
     utl::error FLW 742 "$label is on [$net getName], neither a tree's leaf nor behind clk_core_in."
   }
-  move_to_leaf $iterm "clknet_*clk_core_tree_regs" "" $label
+  puts "$label stays on [$net getName], behind clk_core_in with the generator's registers."
 }
 estimate_parasitics -placement
 
@@ -274,11 +274,26 @@ proc top_latency { clock } {
   }
   return [expr { $sum / $count }]
 }
+# In shift the ring mux passes clk_core from its A1 input, so a partition's
+# rclk pin arrives at the A1 input's arrival, plus the mux, plus the branch
+# from the mux. Up to run chip-g3 each branch was counted from its own
+# mux's output, which left out that the generator's clk_core tree reaches
+# the two muxes at different times: extracted, the ring mux's A1 input 0.13
+# ns (fast) before the clk_core mux's inputs in run chip-g3, where flat
+# timing read rclk about 0.2 ns ahead of clk_core at u_chan0's pins and
+# shift hold from the partition's rclk registers into its clk_core
+# registers at -0.053 ns. The mux's A1 delay is taken as the clk_core
+# mux's own, since here its A0 input carries rclk from its pad, at
+# another slew.
+proc shift_rclk_arrival { chan } {
+  return [expr { [arrival $chan/rclk] - [arrival u_clkgen.u_ring_mux.u_cell/X]
+                 + [arrival u_clkgen.u_ring_mux.u_cell/A1]
+                 + [arrival u_clkgen.u_core_mux.u_cell/X] - [arrival u_clkgen.u_core_mux.u_cell/A0] }]
+}
 proc gap_rclk {} {
   set sum 0.0
   foreach chan $::partitions {
-    set sum [expr { $sum + ([arrival $chan/clk_core] - [arrival u_clkgen.u_core_mux.u_cell/X])
-                         - ([arrival $chan/rclk] - [arrival u_clkgen.u_ring_mux.u_cell/X]) }]
+    set sum [expr { $sum + [arrival $chan/clk_core] - [shift_rclk_arrival $chan] }]
   }
   return [expr { $sum / [llength $::partitions] }]
 }
@@ -708,6 +723,151 @@ foreach chan $::partitions {
   puts [format "%s: clk_d4 %.3f ns ahead of clk_core at the pin, clk_core at %.3f ns." $chan [pin_gap $chan] \
     [arrival $chan/clk_core]]
 }
+# Balance below the top's clk_core branch
+# Behind clk_core_top and its repeaters the tree builder makes two trees for
+# the top's clk_core: one for plain registers (*_tree_regs) and one for the
+# SRAMs and the clock gates, whose registers sit a gate and two or three
+# buffers deeper. In run chip-g3 (flat timing, slow) the register tree's
+# leaves arrived at 4.0 to 4.24 ns, the gated leaves at 4.5 to 4.88 ns and
+# u_bank1's SRAM leaf at 4.06 ns: 0.877 ns of skew against 0.8. The
+# reference is the 90th percentile of the sinks' arrivals, since the
+# placement estimate here puts a few long leaves far later than extraction
+# does (run chip-g4's first try: latest 5.33 ns, the gated bulk 4.75 to
+# 4.94 ns). Every subtree whose latest sink lies more than 0.35 ns before
+# the reference takes a delay branch at its buffer's input, centred 0.175
+# ns before the reference: from the branch down, a subtree early as a
+# whole takes one branch, and a deeper one only where its parent is not
+# early as a whole. Only buffers take one, not the clock gates. A
+# subtree's sinks are counted once and its input's arrival plus their
+# offset stands for them while delay cells are tried, as for the top's
+# branches below.
+set ::balance_window 0.35
+proc clock_input { inst } {
+  foreach name {A CLK A0} {
+    set iterm [$inst findITerm $name]
+    if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" } {
+      return $iterm
+    }
+  }
+  return ""
+}
+proc balance_top_tree { port } {
+  set block [ord::get_db_block]
+  set root [$block findInst ${port}_top]
+  if { $root eq "NULL" } {
+    puts "$port: no ${port}_top branch, its tree is not balanced."
+    return
+  }
+  # Each sink's chain of clock cells up to the branch buffer
+  set nodes [dict create]
+  set parents [dict create]
+  set all_arrivals {}
+  set sinks 0
+  set late -1e9
+  foreach pin [all_registers -clock_pins -edge_triggered -clock $port] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set arrival [get_property $pin arrival_max_rise]
+    set chain {}
+    set net [$iterm getNet]
+    set found 0
+    for { set depth 0 } { $depth < 24 && $net ne "NULL" } { incr depth } {
+      set driver [net_driver $net]
+      if { $driver eq "" } {
+        break
+      }
+      set inst [$driver getInst]
+      if { $inst eq $root } {
+        set found 1
+        break
+      }
+      set chain [linsert $chain 0 [$inst getName]]
+      set input [clock_input $inst]
+      if { $input eq "" } {
+        break
+      }
+      set net [$input getNet]
+    }
+    if { !$found || [llength $chain] == 0 } {
+      continue
+    }
+    incr sinks
+    lappend all_arrivals $arrival
+    set late [expr { max($late, $arrival) }]
+    set parent ""
+    foreach name $chain {
+      dict lappend nodes $name $arrival
+      dict set parents $name $parent
+      set parent $name
+    }
+  }
+  if { $sinks == 0 } {
+    puts "$port: no register below ${port}_top."
+    return
+  }
+  set sorted [lsort -real $all_arrivals]
+  set reference [lindex $sorted [expr { int(0.9 * ([llength $sorted] - 1)) }]]
+  puts [format "%s: sinks below %s_top at %.3f (first), %.3f (10%%), %.3f (50%%), %.3f (90%%), %.3f ns (last)." \
+    $port $port [lindex $sorted 0] [lindex $sorted [expr { int(0.1 * ([llength $sorted] - 1)) }]] \
+    [lindex $sorted [expr { int(0.5 * ([llength $sorted] - 1)) }]] $reference [lindex $sorted end]]
+  set threshold [expr { $reference - $::balance_window }]
+  set ::balance_target [expr { $reference - $::balance_window / 2 }]
+  # Early subtrees whose parent is not early as a whole
+  set early {}
+  dict for { name arrivals } $nodes {
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    if { $latest >= $threshold } {
+      continue
+    }
+    set parent [dict get $parents $name]
+    if { $parent ne "" && [tcl::mathfunc::max {*}[dict get $nodes $parent]] < $threshold
+         && [string match sg13g2_buf_* [[[$block findInst $parent] getMaster] getName]] } {
+      continue
+    }
+    if { ![string match sg13g2_buf_* [[[$block findInst $name] getMaster] getName]] } {
+      puts [format "%s: %s is early (%.3f ns) but no buffer, left." $port $name $latest]
+      continue
+    }
+    lappend early [list $name [tcl::mathfunc::min {*}$arrivals] $latest [llength $arrivals]]
+  }
+  puts [format "%s: %d sinks below %s_top, %d subtrees end before %.3f ns." \
+    $port $sinks $port [llength $early] $threshold]
+  set index 0
+  foreach entry $early {
+    lassign $entry name first last count
+    set inst [$block findInst $name]
+    set input [clock_input $inst]
+    set pin $name/[[$input getMTerm] getName]
+    set ::balance_pin $pin
+    set ::balance_offset [expr { ($first + $last) / 2 - [arrival $pin] }]
+    puts [format "%s: %s, %d sinks at %.3f to %.3f ns." $port $name $count $first $last]
+    delay_branch ${port}_balance_$index [list -load_pins $pin] balance_gap \
+      [um_location {*}[$inst getLocation]]
+    incr index
+  }
+}
+proc balance_gap {} {
+  return [expr { $::balance_target - ([arrival $::balance_pin] + $::balance_offset) }]
+}
+proc top_spread { port } {
+  set first 1e9
+  set last -1e9
+  foreach pin [all_registers -clock_pins -edge_triggered -clock $port] {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if { [string match "u_clkgen*" $cell] || [string match "u_chan*" $cell] } {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    set first [expr { min($first, $arrival) }]
+    set last [expr { max($last, $arrival) }]
+  }
+  return [format "%.3f to %.3f ns, %.3f ns of skew" $first $last [expr { $last - $first }]]
+}
+puts "clk_core: the top's registers at [top_spread clk_core] before the balance."
+balance_top_tree clk_core
+global_connect
+estimate_parasitics -placement
+puts "clk_core: the top's registers at [top_spread clk_core] after the balance."
+
 # The top's trees
 # Each top branch is matched at its buffer: the mean latency of its
 # registers is counted once, and the buffer's input arrival plus that
@@ -716,8 +876,7 @@ foreach chan $::partitions {
 # clk_core registers: an early one is delayed at its own branch, and a late
 # one delays the top's clk_core branch, which no longer carries the
 # dividers or the partitions. rclk's top tree is matched to the top's
-# clk_core tree counted from each mux, since in shift both muxes pass
-# clk_core.
+# clk_core tree as shift sees them, where the ring mux passes clk_core.
 set ::top_offset [dict create]
 foreach port [dict keys $top_branches] {
   if { [catch { top_latency $port } latency] } {
@@ -743,9 +902,12 @@ proc divided_late {} {
 proc divided_gap { port } {
   return [expr { [top_arrival clk_core] - [top_arrival $port] }]
 }
+# In shift terms, as for the partitions' rclk pins (gap_rclk)
 proc rclk_top_gap {} {
-  return [expr { ([top_arrival clk_core] - [arrival u_clkgen.u_core_mux.u_cell/X])
-               - ([top_arrival rclk] - [arrival u_clkgen.u_ring_mux.u_cell/X]) }]
+  return [expr { [top_arrival clk_core] - ([top_arrival rclk] - [arrival u_clkgen.u_ring_mux.u_cell/X]
+                                           + [arrival u_clkgen.u_ring_mux.u_cell/A1]
+                                           + [arrival u_clkgen.u_core_mux.u_cell/X]
+                                           - [arrival u_clkgen.u_core_mux.u_cell/A0]) }]
 }
 if { [dict exists $::top_offset clk_core] } {
   if { [divided_late] > 0.02 } {
@@ -786,110 +948,82 @@ puts [format "Top's registers by full count: clk_core %.3f ns, clk_d2 %.3f ns, r
   [top_latency clk_core] [top_latency clk_d2] [top_latency rclk]]
 
 # Generator's registers
-# The generator's own clk_core registers hang on the trunk's end, 2.97 ns
-# ahead of the top's registers, and the path from spill_clear_q into the
-# spill's clk_d2 registers showed 3.46 ns of skew (run chip-f2). They move
-# onto two buffers behind a delay branch of their own, matched to the top's
-# mean clk_core latency. The dividers stay on the trunk, since a delay
-# there would move clk_d2 and clk_d4 as well.
-# A divider is a register whose output reaches a kept clock cell, through
-# repeaters if the placer put any in.
-proc feeds_clock_cell { net depth } {
-  foreach load [$net getITerms] {
-    set inst [$load getInst]
-    if { [$load isOutputSignal] } {
-      continue
-    }
-    if { [lsearch -exact $::kept_clock_cells [$inst getName]] >= 0 } {
-      return 1
-    }
-    if { $depth < 4 && [string match sg13g2_buf_* [[$inst getMaster] getName]] &&
-         [[$inst findITerm X] getNet] ne "NULL" &&
-         [feeds_clock_cell [[$inst findITerm X] getNet] [expr { $depth + 1 }]] } {
-      return 1
-    }
+# The generator's registers (reset_age, spill_clear_q) run on the trunk's
+# end, the dividers' leaf, as the RTL clocks them. Up to run chip-g3 they
+# moved behind a delay branch matched to the top's clk_core registers: the
+# clear from spill_clear_q into the spill unit's clk_d2 registers then saw
+# little skew, but the generator's own skew read 3.133 ns (flat timing,
+# slow: dividers at 1.5 ns, the rest at 4.7 ns) against 0.8. On the
+# dividers' leaf the generator's skew is that leaf's. Their paths to the
+# rest of the die change by the 3.1 ns (slow) and 1.4 ns (fast) of skew:
+# the core reset into reset_age and spill_clear_q gains it as hold and
+# loses it as setup (5.2 ns to spare in run chip-g3); the clear into the
+# spill unit loses it as removal (2.10 ns slow and 0.86 ns fast in run
+# chip-g3), so it passes delay cells below; and the scan chain leaves the
+# generator through a lockup latch on the same leaf (above).
+set clear_inst ""
+foreach inst [$block getInsts] {
+  # The register, not the tie cell that holds its reset pin
+  if { [string match {u_clkgen.spill_clear_q*} [$inst getName]] && [$inst findITerm CLK] ne "NULL" } {
+    set clear_inst $inst
   }
-  return 0
 }
-set generator_pins {}
-set ::generator_clock_pins {}
+if { $clear_inst eq "" } {
+  utl::error FLW 748 "No register u_clkgen.spill_clear_q in the database."
+}
+set ::spill_clear_clk [get_pins [$clear_inst getName]/CLK]
 foreach pin [all_registers -clock_pins -clock clk_core] {
-  set cell [get_cells -of_objects $pin]
-  if { ![string match "u_clkgen*" [get_full_name $cell]] } {
-    continue
+  if { [string match "u_clkgen*" [get_full_name [get_cells -of_objects $pin]]] } {
+    puts [format "Generator register %s on the trunk at %.3f ns." [get_full_name $pin] \
+      [get_property $pin arrival_max_rise]]
   }
-  set inst [sta::sta_to_db_inst $cell]
-  set divider 0
-  foreach iterm [$inst getITerms] {
-    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [feeds_clock_cell [$iterm getNet] 0] } {
-      set divider 1
-    }
-  }
-  if { $divider } {
-    puts "[get_full_name $cell] drives a clock and stays on the trunk."
-    continue
-  }
-  lappend generator_pins [list [lindex [$inst getLocation] 0] [$inst findITerm [get_name $pin]]]
-  lappend ::generator_clock_pins $pin
 }
-proc generator_latency {} {
-  set sum 0.0
-  foreach pin $::generator_clock_pins {
-    set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
+
+# Spill clear delay
+# Timed here at the slow corner alone, where the divided clocks' latency is
+# that corner's own (at the fast corner this session gives clk_d2 the slow
+# latency up to its divider). Delay cells go between spill_clear_q and its
+# loads outside the generator until removal keeps 1.2 ns at the slow
+# corner: a dlygate4sd3_1 adds about 0.57 ns slow and 0.22 ns fast, and the
+# skew it covers is about 3.1 ns slow and 1.4 ns fast, so 1.2 ns slow
+# leaves about 0.3 ns fast. A cell goes in only while recovery keeps 2 ns.
+# The repair after routing times both modes at each corner with sign-off's
+# constraints, and delays any pin left under its margin.
+proc spill_clear_slack { delay } {
+  set paths [find_timing_paths -from $::spill_clear_clk -to [get_clocks clk_d2] -path_delay $delay \
+    -corner slow -group_path_count 1 -endpoint_path_count 1]
+  if { [llength $paths] == 0 } {
+    utl::error FLW 749 "No $delay path from spill_clear_q into clk_d2 at the slow corner."
   }
-  return [expr { $sum / [llength $::generator_clock_pins] }]
+  return [get_property [lindex $paths 0] slack]
 }
-# The top's latency is taken once, since the branch hardly loads the
-# trunk, and a full count for every trial cell took minutes.
-proc gap_generator {} {
-  return [expr { $::top_core_latency - [generator_latency] }]
+set clear_loads {}
+foreach iterm [[[$clear_inst findITerm Q] getNet] getITerms] {
+  if { ![$iterm isOutputSignal] && ![string match u_clkgen.* [[$iterm getInst] getName]] } {
+    lappend clear_loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
 }
-if { [llength $generator_pins] > 0 } {
-  set ::top_core_latency [top_latency clk_core]
-  puts [format "Generator registers: %d at %.3f ns, the top's clk_core registers at %.3f ns." \
-    [llength $generator_pins] [generator_latency] $::top_core_latency]
-  # Two halves by x, within the kit's fanout limit of 8
-  set sorted [lsort -integer -index 0 $generator_pins]
-  set half [expr { ([llength $sorted] + 1) / 2 }]
-  set inputs {}
-  set sum_x 0
-  set sum_y 0
-  foreach group [list [lrange $sorted 0 [expr { $half - 1 }]] [lrange $sorted $half end]] name {west east} {
-    if { [llength $group] == 0 } {
-      continue
-    }
-    set loads {}
-    set group_x 0
-    set group_y 0
-    foreach entry $group {
-      set iterm [lindex $entry 1]
-      lappend loads $iterm
-      lassign [[$iterm getInst] getLocation] x y
-      incr group_x $x
-      incr group_y $y
-    }
-    set input [[lindex $loads 0] getNet]
-    set x [expr { $group_x / [llength $loads] }]
-    set y [expr { $group_y / [llength $loads] }]
-    set buffer [clock_buffer clk_generator_$name sg13g2_buf_4 $input $loads $x $y]
-    lappend inputs [$buffer getName]/A
-    incr sum_x $x
-    incr sum_y $y
+if { [llength $clear_loads] == 0 } {
+  utl::error FLW 750 "spill_clear_q drives nothing outside the generator."
+}
+set clear_location [um_location {*}[$clear_inst getLocation]]
+set removal [spill_clear_slack min]
+set recovery [spill_clear_slack max]
+puts [format "Spill clear: removal %.3f ns, recovery %.3f ns (slow), loads %s." $removal $recovery $clear_loads]
+set count 0
+while { $removal < 1.2 && $count < 10 } {
+  if { $recovery < 2.0 } {
+    puts [format "Spill clear: stopped at %d cells, recovery %.3f ns." $count $recovery]
+    break
   }
-  # Both buffers onto one net, so the delay cells go ahead of the pair
-  set shared [[[$block findInst [lindex [split [lindex $inputs 0] /] 0]] findITerm A] getNet]
-  foreach pin [lrange $inputs 1 end] {
-    set iterm [[$block findInst [lindex [split $pin /] 0]] findITerm A]
-    $iterm disconnect
-    $iterm connect $shared
-  }
-  global_connect
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $clear_loads] \
+    -location $clear_location -buffer_name spill_clear_delay_$count -net_name spill_clear_delay_net_$count
   estimate_parasitics -placement
-  delay_branch clk_generator [list -load_pins $inputs] gap_generator \
-    [um_location [expr { $sum_x / [llength $inputs] }] [expr { $sum_y / [llength $inputs] }]]
-  puts [format "Generator registers at %.3f ns, the top's clk_core registers at %.3f ns." \
-    [generator_latency] [top_latency clk_core]]
+  set removal [spill_clear_slack min]
+  set recovery [spill_clear_slack max]
+  incr count
 }
+puts [format "Spill clear: %d delay cells, removal %.3f ns, recovery %.3f ns (slow)." $count $removal $recovery]
 foreach clock {clk_core clk_d2 clk_d4 rclk} {
   puts [format "%s mean latency %.3f ns" $clock [mean_latency $clock]]
 }
