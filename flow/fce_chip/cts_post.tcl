@@ -862,11 +862,22 @@ proc top_spread { port } {
   }
   return [format "%.3f to %.3f ns, %.3f ns of skew" $first $last [expr { $last - $first }]]
 }
+# The balance is off unless TOP_CLOCK_BALANCE is 1. On run chip-g3's
+# placement (run chip-x2) it delayed the register tree by one cell (0.338
+# ns ahead of its target, then 0.032 ns), and global route's repair then
+# left setup at -0.115 ns at u_chan3/rsp_data[21] (run chip-g3: +0.029 ns):
+# the pool registers on that tree that launch the responses into the
+# partitions (second_bank, +0.179 ns in run chip-g3's flat timing) lost the
+# early clock that their paths had used.
 puts "clk_core: the top's registers at [top_spread clk_core] before the balance."
-balance_top_tree clk_core
-global_connect
-estimate_parasitics -placement
-puts "clk_core: the top's registers at [top_spread clk_core] after the balance."
+if { [info exists ::env(TOP_CLOCK_BALANCE)] && $::env(TOP_CLOCK_BALANCE) == 1 } {
+  balance_top_tree clk_core
+  global_connect
+  estimate_parasitics -placement
+  puts "clk_core: the top's registers at [top_spread clk_core] after the balance."
+} else {
+  puts "clk_core: the top's trees are not balanced (TOP_CLOCK_BALANCE is not 1)."
+}
 
 # The top's trees
 # Each top branch is matched at its buffer: the mean latency of its
