@@ -156,9 +156,13 @@ chan-cells: chan-synth
 # 0.15 ns run chan-f5 signed off at +0.006 ns on u_bank0's write data
 # (fast), and in flat timing, where the top's clock pins replace the ideal
 # ports, the same pins read -0.021 ns inside u_chan0 and u_chan2 (run
-# chip-g3): 0.25 ns leaves about 0.1 ns there.
+# chip-g3). A margin of 0.25 ns (run chan-f6) put hold buffers on 5,556
+# endpoints against 1,400 (3,754 cells against 1,385), two of them on
+# u_lookup/read_phase's output, and sign-off read setup at -0.021 ns into
+# u_bank1's A_DIN[57] (slow): the SRAM's data pins have little room on
+# either side, and the margin stays at 0.15 ns.
 CHAN_CTS_SETTINGS = CTS_CLUSTER_SIZE=8 CTS_BUF_DISTANCE=200 SKIP_CTS_REPAIR_TIMING=1 \
-                    HOLD_SLACK_MARGIN=0.25
+                    HOLD_SLACK_MARGIN=0.15
 CHAN_CTS = $(CHAN_CTS_SETTINGS) PRE_CTS_TCL=$(FLOW_DIR)/lib/cts_pre.tcl \
            POST_CTS_TCL=$(FLOW_DIR)/fce_chan/cts_post.tcl
 CHAN_GRT = PRE_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/fce_chan/grt.tcl
