@@ -548,11 +548,27 @@ foreach { port mux } {clk_core u_clkgen.u_core_mux.u_cell clk_d4 u_clkgen.u_d4_m
       continue
     }
     set step [expr { $side eq "north" ? 15 * $units : -15 * $units }]
-    clock_buffer ${port}_partitions_$side sg13g2_buf_16 $mux_net $loads \
-      [expr { $sum_x / [llength $loads] }] [expr { $mux_y + $step }]
+    set side_buffer [clock_buffer ${port}_partitions_$side sg13g2_buf_16 $mux_net $loads \
+      [expr { $sum_x / [llength $loads] }] [expr { $mux_y + $step }]]
     foreach net [lsort -unique $old_nets] {
       drop_idle_buffers $net
     }
+    # A second buf_16 at the pins
+    # The side's buffer beside the mux drove the pins over 500 um of the
+    # vertical channel (0.35 pF), and the slow edge at the pin moved the
+    # partition's two clk_core roots apart: in run chip-g3's flat timing
+    # the path from u_lookup's write data register (macro tree) into
+    # u_bank0's A_DIN (register tree) saw 0.301 ns of clock skew inside
+    # u_chan0 and 0.270 ns inside u_chan1, whose pins lie near the
+    # generator, and fast hold read -0.021 ns against +0.011 ns. Each side
+    # now ends in a buf_16 between its two pins, the same for clk_core and
+    # clk_d4, so that the matching below still sees equal branches.
+    set pin_y 0
+    foreach iterm $loads {
+      incr pin_y [lindex [pin_centre $iterm] 1]
+    }
+    clock_buffer ${port}_pins_$side sg13g2_buf_16 [[$side_buffer findITerm X] getNet] $loads \
+      [expr { $sum_x / [llength $loads] }] [expr { $pin_y / [llength $loads] }]
     dict lappend partition_branches $side $port
   }
 }
