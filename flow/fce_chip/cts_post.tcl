@@ -205,10 +205,10 @@ estimate_parasitics -placement
 # placement's repair buffer (wire4712) on clk_core_in, the trunk's end that
 # the generator's registers share, since its chain comes from them; there
 # the tree builder does not see it. A latch on a leaf moves as an SRAM
-# pin does. A latch on clk_core_in, through any such buffers, holds a
-# generator register, which runs on that leaf (below), and stays there, so
-# that it opens half a cycle after that register. (Up to run chip-g3 the
-# generator's registers and such a latch moved to the top's latency.)
+# pin does. A latch on clk_core_in, through any such buffers, moves to the
+# nearest leaf of the top's clk_core register tree, whose latency the
+# generator's registers are matched to below, so that it opens half a
+# cycle after the generator register that it holds.
 foreach inst [$block getInsts] {
   if { ![string match "sg13g2_dll*" [[$inst getMaster] getName]] } {
     continue
@@ -236,7 +236,7 @@ foreach inst [$block getInsts] {
   if { [$source getName] ne "clk_core_in" } {
     utl::error FLW 742 "$label is on [$net getName], neither a tree's leaf nor behind clk_core_in."
   }
-  puts "$label stays on [$net getName], behind clk_core_in with the generator's registers."
+  move_to_leaf $iterm "clknet_*clk_core_tree_regs" "" $label
 }
 estimate_parasitics -placement
 
@@ -975,19 +975,118 @@ puts [format "Top's registers by full count: clk_core %.3f ns, clk_d2 %.3f ns, r
   [top_latency clk_core] [top_latency clk_d2] [top_latency rclk]]
 
 # Generator's registers
-# The generator's registers (reset_age, spill_clear_q) run on the trunk's
-# end, the dividers' leaf, as the RTL clocks them. Up to run chip-g3 they
-# moved behind a delay branch matched to the top's clk_core registers: the
-# clear from spill_clear_q into the spill unit's clk_d2 registers then saw
-# little skew, but the generator's own skew read 3.133 ns (flat timing,
-# slow: dividers at 1.5 ns, the rest at 4.7 ns) against 0.8. On the
-# dividers' leaf the generator's skew is that leaf's. Their paths to the
-# rest of the die change by the 3.1 ns (slow) and 1.4 ns (fast) of skew:
-# the core reset into reset_age and spill_clear_q gains it as hold and
-# loses it as setup (5.2 ns to spare in run chip-g3); the clear into the
-# spill unit loses it as removal (2.10 ns slow and 0.86 ns fast in run
-# chip-g3), so it passes delay cells below; and the scan chain leaves the
-# generator through a lockup latch on the same leaf (above).
+# The generator's own clk_core registers hang on the trunk's end, 2.97 ns
+# ahead of the top's registers, and the path from spill_clear_q into the
+# spill's clk_d2 registers showed 3.46 ns of skew (run chip-f2). They move
+# onto two buffers behind a delay branch of their own, matched to the top's
+# mean clk_core latency. The dividers stay on the trunk, since a delay
+# there would move clk_d2 and clk_d4 as well.
+# The generator's skew, dividers against the rest, is then about 3.1 ns
+# (slow). Runs chip-x2 and chip-g4 kept every generator register on the
+# dividers' leaf instead: the generator's skew fell to 0.125 ns, but
+# spill_clear_q, which clears the spill unit's clk_d2 registers, then
+# formed a clk_core to clk_d2 crossing pair with 2.846 ns of skew against
+# 0.5 (flat timing of run chip-x2). A register that clears clk_d2 registers
+# beside the dividers cannot meet both figures: the crossing is the
+# specification's, and the generator's registers stay matched to the top.
+# A divider is a register whose output reaches a kept clock cell, through
+# repeaters if the placer put any in.
+proc feeds_clock_cell { net depth } {
+  foreach load [$net getITerms] {
+    set inst [$load getInst]
+    if { [$load isOutputSignal] } {
+      continue
+    }
+    if { [lsearch -exact $::kept_clock_cells [$inst getName]] >= 0 } {
+      return 1
+    }
+    if { $depth < 4 && [string match sg13g2_buf_* [[$inst getMaster] getName]] &&
+         [[$inst findITerm X] getNet] ne "NULL" &&
+         [feeds_clock_cell [[$inst findITerm X] getNet] [expr { $depth + 1 }]] } {
+      return 1
+    }
+  }
+  return 0
+}
+set generator_pins {}
+set ::generator_clock_pins {}
+foreach pin [all_registers -clock_pins -clock clk_core] {
+  set cell [get_cells -of_objects $pin]
+  if { ![string match "u_clkgen*" [get_full_name $cell]] } {
+    continue
+  }
+  set inst [sta::sta_to_db_inst $cell]
+  set divider 0
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [feeds_clock_cell [$iterm getNet] 0] } {
+      set divider 1
+    }
+  }
+  if { $divider } {
+    puts "[get_full_name $cell] drives a clock and stays on the trunk."
+    continue
+  }
+  lappend generator_pins [list [lindex [$inst getLocation] 0] [$inst findITerm [get_name $pin]]]
+  lappend ::generator_clock_pins $pin
+}
+proc generator_latency {} {
+  set sum 0.0
+  foreach pin $::generator_clock_pins {
+    set sum [expr { $sum + [get_property $pin arrival_max_rise] }]
+  }
+  return [expr { $sum / [llength $::generator_clock_pins] }]
+}
+# The top's latency is taken once, since the branch hardly loads the
+# trunk, and a full count for every trial cell took minutes.
+proc gap_generator {} {
+  return [expr { $::top_core_latency - [generator_latency] }]
+}
+if { [llength $generator_pins] > 0 } {
+  set ::top_core_latency [top_latency clk_core]
+  puts [format "Generator registers: %d at %.3f ns, the top's clk_core registers at %.3f ns." \
+    [llength $generator_pins] [generator_latency] $::top_core_latency]
+  # Two halves by x, within the kit's fanout limit of 8
+  set sorted [lsort -integer -index 0 $generator_pins]
+  set half [expr { ([llength $sorted] + 1) / 2 }]
+  set inputs {}
+  set sum_x 0
+  set sum_y 0
+  foreach group [list [lrange $sorted 0 [expr { $half - 1 }]] [lrange $sorted $half end]] name {west east} {
+    if { [llength $group] == 0 } {
+      continue
+    }
+    set loads {}
+    set group_x 0
+    set group_y 0
+    foreach entry $group {
+      set iterm [lindex $entry 1]
+      lappend loads $iterm
+      lassign [[$iterm getInst] getLocation] x y
+      incr group_x $x
+      incr group_y $y
+    }
+    set input [[lindex $loads 0] getNet]
+    set x [expr { $group_x / [llength $loads] }]
+    set y [expr { $group_y / [llength $loads] }]
+    set buffer [clock_buffer clk_generator_$name sg13g2_buf_4 $input $loads $x $y]
+    lappend inputs [$buffer getName]/A
+    incr sum_x $x
+    incr sum_y $y
+  }
+  # Both buffers onto one net, so the delay cells go ahead of the pair
+  set shared [[[$block findInst [lindex [split [lindex $inputs 0] /] 0]] findITerm A] getNet]
+  foreach pin [lrange $inputs 1 end] {
+    set iterm [[$block findInst [lindex [split $pin /] 0]] findITerm A]
+    $iterm disconnect
+    $iterm connect $shared
+  }
+  global_connect
+  estimate_parasitics -placement
+  delay_branch clk_generator [list -load_pins $inputs] gap_generator \
+    [um_location [expr { $sum_x / [llength $inputs] }] [expr { $sum_y / [llength $inputs] }]]
+  puts [format "Generator registers at %.3f ns, the top's clk_core registers at %.3f ns." \
+    [generator_latency] [top_latency clk_core]]
+}
 set clear_inst ""
 foreach inst [$block getInsts] {
   # The register, not the tie cell that holds its reset pin
@@ -999,22 +1098,18 @@ if { $clear_inst eq "" } {
   utl::error FLW 748 "No register u_clkgen.spill_clear_q in the database."
 }
 set ::spill_clear_clk [get_pins [$clear_inst getName]/CLK]
-foreach pin [all_registers -clock_pins -clock clk_core] {
-  if { [string match "u_clkgen*" [get_full_name [get_cells -of_objects $pin]]] } {
-    puts [format "Generator register %s on the trunk at %.3f ns." [get_full_name $pin] \
-      [get_property $pin arrival_max_rise]]
-  }
-}
 
 # Spill clear delay
 # Timed here at the slow corner alone, where the divided clocks' latency is
 # that corner's own (at the fast corner this session gives clk_d2 the slow
-# latency up to its divider). Delay cells go between spill_clear_q and its
-# loads outside the generator until removal keeps 1.2 ns at the slow
-# corner: a dlygate4sd3_1 adds about 0.57 ns slow and 0.22 ns fast, and the
-# skew it covers is about 3.1 ns slow and 1.4 ns fast, so 1.2 ns slow
-# leaves about 0.3 ns fast. A cell goes in only while recovery keeps 2 ns.
-# The repair after routing times both modes at each corner with sign-off's
+# latency up to its divider). Should removal from spill_clear_q into the
+# spill unit keep less than 1.2 ns at the slow corner, delay cells go
+# between spill_clear_q and its loads outside the generator: a
+# dlygate4sd3_1 adds about 0.57 ns slow and 0.22 ns fast. A cell goes in
+# only while recovery keeps 2 ns. On the dividers' leaf (run chip-x2)
+# removal read -0.449 ns and three cells brought it to +1.229 ns; matched
+# to the top (run chip-g3) it reads about 2.1 ns and none goes in. The
+# repair after routing times both modes at each corner with sign-off's
 # constraints, and delays any pin left under its margin.
 proc spill_clear_slack { delay } {
   set paths [find_timing_paths -from $::spill_clear_clk -to [get_clocks clk_d2] -path_delay $delay \
