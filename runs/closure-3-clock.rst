@@ -41,3 +41,46 @@ top crossing clk_d2 to clk_core (limit 0.5)      -0.430       -0.116
 sign-off clock slew, typical (limit 150 ps)      157 ps       939 ps
 sign-off setup into the dividers                 met          -0.084
 ===============================================  ===========  ===========
+
+Runs chip-g3 to chip-g5
+-----------------------
+
+- Run chip-g3: the pool's registers kept in the top strip; the top's
+  clk_core skew fell to 0.877 ns and the clock slew miss went.
+- Run chip-x2 (a probe on run chip-g3's placement, ``runs/chip-x2.rst``):
+  the generator's registers on the dividers' leaf brought the generator's
+  skew to 0.125 ns, but ``spill_clear_q``, which clears the spill unit's
+  clk_d2 registers, then formed a clk_core to clk_d2 crossing pair 2.846
+  ns apart (limit 0.5). Run chip-g4 (the ``make signoff`` run) carried the
+  same step, and with the generator's registers on the trunk's last
+  buffer sign-off read a fanout of 9 there and 190 ps of clock slew at
+  ``u_clkgen.reset_age[7]`` (typical). The generator's registers went back
+  to the top's latency (commit ab702d0). A register that clears clk_d2
+  registers beside the dividers cannot meet both figures: closing the
+  generator's skew needs ``spill_clear_q`` out of the generator (into the
+  spill unit, or clocked by clk_d2), an RTL change that this record is
+  the reason for and that was not made here.
+- Run chip-x2: a balance below ``clk_core_top`` delayed the register tree
+  (273 sinks) by one cell; the top's skew stayed at 0.873 ns, its early
+  end now ``u_spill.u_fifo_hi``'s A_CLK on a gated-tree leaf 307 um from
+  it, its late end the spill write gate's clone. The step stays in the
+  flow, off unless ``TOP_CLOCK_BALANCE=1``.
+- Run chip-g5: buffers at the partitions' pins (closure 4);
+  the top's skew read 0.934 ns (``u_pool/second_result[10]`` to
+  ``u_ring_head.snapshot[1]``).
+
+=====================================  ========  ========  ========
+figure (flat timing, func slow)        chip-g3   chip-x2   chip-g5
+=====================================  ========  ========  ========
+generator skew (limit 0.8)             3.133     0.125     3.323
+top clk_core skew (limit 0.8)          0.877     0.873     0.934
+crossing clk_core to clk_d2 (0.5)      0.459     2.846     -0.453
+crossing clk_d2 to clk_core (0.5)      -0.348    0.058     -0.402
+=====================================  ========  ========  ========
+
+Open: the generator's skew (its cause above) and the top's clk_core skew,
+whose ends are the deepest gated subtrees and registers or an SRAM clock
+pin on early leaves; a tree for the top built per
+clock-gate depth, or the SRAM pins moved by the tree's own leaf
+placement, is the next attempt.
+

@@ -44,3 +44,11 @@ chan-f5,fce_chan,6_final,func,40,17650,22203,,0.544,,,,,17,chan-f5.rst
 chan-f5,fce_chan,6_final,shift,40,17650,22203,,7.746,,,,,17,chan-f5.rst
 chip-g1,fce_chip,5_2_route,func,,,,,-0.101,,,,,,chip-g1.rst
 chip-g2,fce_chip,6_final,func,,10210,15389,,-0.084,,,-0.100,,,chip-g2.rst
+chip-x2,fce_chip,6_final,func,,,,,,,,,,,chip-x2.rst
+chan-f6,fce_chan,6_final,func,40,17650,24647,,-0.021,,,,,,chan-f6.rst
+chan-f7,fce_chan,6_final,func,40,17650,22225,,0.476,,,,,,chan-f7.rst
+chan-f7,fce_chan,6_final,shift,40,17650,22225,,7.753,,,,,,chan-f7.rst
+chip-g4,fce_chip,6_final,func,,10210,15544,,0.015,,,,,,chip-g4.rst
+chip-g5,fce_chip,6_final,func,,10210,15566,,-0.188,,,,,,chip-g5.rst
+chip-g6,fce_chip,5_2_route,func,,,,,,,,,,,chip-g6.rst
+chip-g3,fce_chip,6_final,func,,10210,,,0.002,,,,,,chip-g3.rst

@@ -10,38 +10,28 @@ tester asks for a drain. Four hardened channel partitions (`fce_chan`) sit in a
 2x2 array under the top (`fce_chip`), which holds the overflow pool, the spill
 unit, the clock generator and the pad ring.
 
-![fce_chip, finished GDS of run chip-g2](runs/chip-g2.png)
+![fce_chip, finished GDS of run chip-g5](runs/chip-g5.png)
 
-The partition `fce_chan` is signed off: run chan-f5 passes every check in
-both modes (`SIGNOFF PASS`, 29 passed) and its release run passes too (31
-passed, its fault caught). The top `fce_chip` is **not signed off**. Its
-full sign-off of run chip-g2 (`runs/chip-g2.rst`) ends SIGNOFF FAIL with 26 items passed; LVS, DRC (0 markers),
-electrical, IR drop, crossings, the gate-level bench, coverage and mutants
-pass, and it left open: setup -0.084 ns into the clock generator's dividers and -0.100 ns at
-the `spill_data[8]` output (slow), clock slew at one pool register in the
-array's channel (939 ps at the typical corner), the top's and the
-generator's skew in the flat clock figures, -0.007 ns of flat fast hold at
-an SRAM input inside two partitions, and sign-off's count of the bond
-pads' own TopMetal2 shapes, which the row names a tool matter.
-Its DRC and electrical items failed only on pending rows that nothing
-failed under any more, and its clocks item on one pin; with `signoff/pending`
-brought up to date, those items rerun (`--only electrical,clocks,slack,routing`)
-end with electrical passing and routing, slack and clocks open, nothing
-failed. Release 1.0 is recorded in `runs/release-1.0.rst`: the partition's
-release run passes, the top's fails on the open items above. Release 1.0
-is the commit that adds that record.
-The flow at this commit adds one step to run chip-g2's: placement keeps
-the pool's registers in the top strip (run chip-g3, `runs/chip-g3.rst`).
-On that build sign-off's slack, clocks and electrical items pass (setup
-+0.002 ns, hold +0.084 ns, no clock pin over its slew), judged with
-`--only`; its full sign-off had not ended at landing, so the full figures
-below are run chip-g2's unless a row names run chip-g3. Run chip-g2 was
-built by the flow at commit 4520cb4. What stands open now is in
-`signoff/pending` with its figure and cause: the top's clk_core skew
-(0.877 ns) and the generator's (3.133 ns) in the flat clock figures, flat
-fast hold inside u_chan0 and u_chan2 (-0.021 ns func, -0.053 ns shift),
-and sign-off's count of the bond pads' own TopMetal2 shapes (a 'tool:'
-row).
+The partition `fce_chan` is signed off: run chan-f7 passes every check in
+both modes (`SIGNOFF PASS`, 30 passed), built by `make signoff` in a clean
+checkout with an empty build folder (run chip-g4, `runs/chip-g4.rst`).
+The top `fce_chip` is **not signed off**. The flow at this commit built
+run chip-g5 (`runs/chip-g5.rst`) on that partition: its full sign-off ends
+SIGNOFF FAIL with 29 items passed; DRC (0 markers), LVS (25 of 25), IR
+drop, electrical, clocks, crossings, the gate-level bench, coverage and
+mutants pass; one endpoint misses setup by 0.188 ns at the slow corner
+(u_pool/u_bank3's read line into u_bank0's SRAM data, behind a nand4_1 on
+130 fF of routed wire that the repair's second round judged by its
+placement estimate), and routing stays open on sign-off's count of the
+bond pads' own TopMetal2 shapes, a 'tool:' row. The project's flat timing
+of run chip-g5 meets setup and hold in every region, both modes, both
+corners; the top's clk_core skew (0.934 ns) and the generator's (3.323 ns)
+stay open in `signoff/pending` with their causes. Runs chip-g3 (sign-off
+setup +0.002 ns) and chip-g4 (+0.015 ns) met setup with other open items:
+chip-g3 missed flat hold inside two partitions, chip-g4 carried the
+generator's registers on the dividers' leaf, where sign-off read a fanout
+of 9 and 190 ps of clock slew and flat timing a 2.9 ns crossing. Release
+1.0 is recorded in `runs/release-1.0.rst` (runs chan-f5 and chip-g2).
 
 ## Targets and results
 
@@ -57,39 +47,39 @@ final netlists and SPEFs.
 | channel throughput | at most 16 cycles per record | 11.50 (worst channel) | chan-f5 | met |
 | line and branch coverage | 90% | fce_chan 99.2%, 98.9%; fce_chip 99.4%, 99.2% | chan-f4, chip-f8 (passed again in chan-f5, chip-g2) | met |
 | mutants | 85% of 30, 70% of 20 in control | passed at both levels | chan-f5, chip-g2 | met |
-| partition size | about 16,000 cells | 15,982 synthesized without buffers and ties (17,650 with them), 22,203 placed after routing | chan-f5 | met |
-| chip size | about 73,000 placed cells | 72,961 synthesized without buffers and ties (80,810 with them), 104,201 placed (see Size) | chan-f5, chip-g2 | met in logic, placed count explained |
+| partition size | about 16,000 cells | 15,982 synthesized without buffers and ties (17,650 with them), 22,225 placed after routing | chan-f7 | met |
+| chip size | about 73,000 placed cells | 72,961 synthesized without buffers and ties (80,810 with them), 104,580 placed (see Size) | chan-f7, chip-g5 | met in logic, placed count explained |
 | partition outline | 1,026,007 um2 | 1,012.80 x 1,013.04 um | chan-f5 | met |
 | die | 9,841,776 um2 | 2,856 x 3,446 um | chip-g2 | met |
-| setup, fce_chan | 0 | func +0.544 slow, +2.111 typ, +2.303 fast; shift +7.746 slow | chan-f5 | met |
-| hold, fce_chan | 0 | func +0.217 slow, +0.075 typ, +0.006 fast; shift the same | chan-f5 | met |
-| DRC, LVS, IR, fce_chan | clean, 1.5% | 0 markers, LVS clean, 0.054% (0.65 mV) | chan-f5 | met |
-| setup, fce_chip | 0 | func +0.002 ns slow, +0.556 typ, +0.794 fast; shift +4.590 slow (run chip-g2: -0.100 ns slow) | chip-g3 | met |
-| hold, recovery, removal, fce_chip | 0 | func +0.291 slow, +0.220 typ, +0.084 fast, shift the same; recovery and removal met | chip-g3 | met |
-| spill output budget | 5.7 ns | met (run chip-g2: -0.100 ns at spill_data[8]) | chip-g3 | met |
-| pins over slew or capacitance, fce_chip | 0 | 0 at every corner (run chip-f9: 10 and 6) | chip-g2 | met |
-| clock-pin slew, typical | 150 ps | every pin within (run chip-g2: 939 ps at u_pool/rsp_valid[3]/CLK) | chip-g3 | met |
-| DRC, fce_chip | clean | 0 markers (run chip-f9: 2 M5.b, 2 M5.e at the partitions' edges); 0 router violations | chip-g2 | met |
-| LVS, fce_chip | clean | 25 of 25 items | chip-g2 | met |
-| static IR drop, fce_chip | 1.5% per rail | 0.42% (5.06 mV) from the pads | chip-g2 | met |
-| routing layers | Metal5 in the partition, TopMetal1 at the top | no signal wire or via above TopMetal1 (own check); sign-off counts the 86 bond pads' TopMetal2 pins | chip-g2 | met by the own check; sign-off row 'tool:' |
-| clock insertion, pad to any register | 6.0 ns | partitions 4.04 to 4.12 ns (clk_core), top 4.91 ns, generator 4.34 ns | chip-g2, flat | met |
-| skew per domain and instance, both modes | 0.8 ns | partitions 0.22 ns func, 0.38 ns shift; top clk_d2 0.32 ns; top clk_core 0.877 ns (run chip-g2: 1.306); generator 3.133 ns | chip-g3, flat | open in the top |
-| crossing skew clk_core to clk_d2 or clk_d4 | 0.5 ns | partitions clk_d4 to clk_core up to 0.29 ns; top clk_core to clk_d2 0.459 ns, clk_d2 to clk_core -0.348 ns | chip-g3, flat | met |
-| flat setup and hold across the hierarchy | 0 | setup met in both modes (top +0.130 ns, boundary +0.102 ns); fast hold -0.021 ns (func) and -0.053 ns (shift) inside u_chan0 and u_chan2, top +0.095 ns | chip-g3, flat | open inside the partitions |
-| partition clock pin budget | 0.15 ns between clk_core and clk_d4 | north pair 0.051 ns slow, 0.048 ns fast after repair | chip-g2 | met |
+| setup, fce_chan | 0 | func +0.476 slow, +2.111 typ, +2.304 fast; shift +7.753 slow | chan-f7 | met |
+| hold, fce_chan | 0 | func +0.216 slow, +0.075 typ, +0.007 fast; shift the same | chan-f7 | met |
+| DRC, LVS, IR, fce_chan | clean, 1.5% | 0 markers, LVS clean, 0.054% (0.64 mV) | chan-f7 | met |
+| setup, fce_chip | 0 | func -0.188 ns slow (one endpoint, u_pool/u_bank0's A_DIN[26]), +0.520 typ, +0.776 fast; shift +4.568 slow (runs chip-g3 and chip-g4: +0.002 and +0.015 ns slow) | chip-g5 | **open** |
+| hold, recovery, removal, fce_chip | 0 | func +0.342 slow, +0.231 typ, +0.140 fast, shift the same; recovery and removal met | chip-g5 | met |
+| spill output budget | 5.7 ns | met (run chip-g2: -0.100 ns at spill_data[8]) | chip-g5 | met |
+| pins over slew or capacitance, fce_chip | 0 | 0 at every corner (run chip-f9: 10 and 6; run chip-g4: a fanout of 9 on the trunk's last buffer) | chip-g5 | met |
+| clock-pin slew, typical | 150 ps | every pin within (run chip-g2: 939 ps at u_pool/rsp_valid[3]/CLK) | chip-g5 | met |
+| DRC, fce_chip | clean | 0 markers (run chip-f9: 2 M5.b, 2 M5.e at the partitions' edges); 0 router violations | chip-g5 | met |
+| LVS, fce_chip | clean | 25 of 25 items | chip-g5 | met |
+| static IR drop, fce_chip | 1.5% per rail | 0.41% (4.91 mV) from the pads | chip-g5 | met |
+| routing layers | Metal5 in the partition, TopMetal1 at the top | no signal wire or via above TopMetal1 (own check, run chip-g2); sign-off counts the 86 bond pads' TopMetal2 pins (tried again in runs chip-g4 and chip-g5: the same) | chip-g5 | met by the own check; sign-off row 'tool:' |
+| clock insertion, pad to any register | 6.0 ns | partitions 4.15 to 4.20 ns (clk_core), 4.27 ns in shift; top 4.65 ns; generator 4.57 ns | chip-g5, flat | met |
+| skew per domain and instance, both modes | 0.8 ns | partitions 0.22 ns func, 0.33 ns shift; top clk_d2 0.32 ns; top clk_core 0.934 ns (run chip-g3: 0.877); generator 3.323 ns (0.125 ns on the dividers' leaf in run chip-x2, where a crossing then failed) | chip-g5, flat | **open** in the top |
+| crossing skew clk_core to clk_d2 or clk_d4 | 0.5 ns | partitions clk_d4 to clk_core up to 0.21 ns; top clk_core to clk_d2 -0.453 ns, clk_d2 to clk_core -0.402 ns | chip-g5, flat | met |
+| flat setup and hold across the hierarchy | 0 | met in every region, both modes, slow and fast: setup top +0.078 ns, boundary +0.222 ns, partitions +0.446 ns; fast hold partitions +0.010 ns, top +0.117 ns, boundary +0.130 ns (run chip-g3: -0.021 and -0.053 ns inside two partitions) | chip-g5, flat | met |
+| partition clock pin budget | 0.15 ns between clk_core and clk_d4 | north pair 0.095 ns slow, 0.077 ns fast (flat timing) | chip-g5 | met |
 | scan chains | one per partition, two in the top, shifted through | six chains of the final netlist shift as traced; described for test link by link | chip-g2 | met |
 
-Worst slack of the top by mode and corner (sign-off, run chip-g2, ns):
+Worst slack of the top by mode and corner (sign-off, run chip-g5, ns):
 
 | mode | corner | setup | hold |
 |---|---|---|---|
-| func | slow | -0.100 (spill_data[8] output; registers -0.084 at u_clkgen.div4_q) | +0.261 |
-| func | typical | +0.449 | +0.184 |
-| func | fast | +0.741 | +0.127 |
-| shift | slow | +4.631 | +0.149 |
-| shift | typical | +5.450 | +0.184 |
-| shift | fast | +5.960 | +0.127 |
+| func | slow | -0.188 (u_pool/u_bank3.read_line[4] to u_pool/u_bank0's A_DIN[26], one endpoint) | +0.342 |
+| func | typical | +0.520 | +0.231 |
+| func | fast | +0.776 | +0.140 |
+| shift | slow | +4.568 | +0.342 |
+| shift | typical | +5.400 | +0.231 |
+| shift | fast | +5.919 | +0.140 |
 
 Recovery and removal pass at every corner.
 
@@ -98,13 +88,14 @@ Recovery and removal pass at every corner.
 The plan estimates about 73,000 placed cells, 16,000 per partition and
 9,000 in the top. Synthesis gives 15,982 and 9,033 cells without buffers
 and ties (72,961 in the chip), as planned. Placed after routing there are
-22,203 per partition and 15,389 in the top, 104,201 in the chip (`make
-cells`, run chip-g2):
+22,225 per partition and 15,680 in the top, 104,580 in the chip (`make
+cells`, runs chan-f7 and chip-g5; sign-off counts 15,566 in the top,
+without the pad ring's cells):
 
 | level | synthesized | ties | clock tree | hold | repair | antenna | placed |
 |---|---|---|---|---|---|---|---|
-| fce_chan | 16,649 | 685 | 362 | 1,475 | 2,902 | 130 | 22,203 |
-| fce_chip (top) | 9,603 | 581 | 382 | 1,422 | 2,611 | 790 | 15,389 |
+| fce_chan | 16,649 | 685 | 362 | 1,498 | 2,902 | 129 | 22,225 |
+| fce_chip (top) | 9,603 | 581 | 366 | 1,797 | 2,608 | 725 | 15,680 |
 
 The placed count adds the tie cells that every flop without a reset and
 every constant pin needs, the clock trees, the hold delay cells (most at
@@ -144,7 +135,11 @@ clock structure (`closure-3-clock.rst`), the partition's clock pin budget
 (`closure-5-hold.rst`), resets (`closure-6-reset.rst`), electrical
 (`closure-7-electrical.rst`), the Metal5 markers (`closure-8-drc.rst`),
 the shapes above TopMetal1 (`closure-9-toplayer.rst`) and the flat figures
-(`closure-10-flat.rst`). Runs chip-g1 and chip-g2 carry the changes.
+(`closure-10-flat.rst`). Runs chip-g1 and chip-g2 carry the changes, runs
+chip-g3 to chip-g6 and chan-f6 to chan-f7 the later ones (`runs/chip-x2.rst`
+is a probe of the clock steps on run chip-g3's placement; run chip-g6, a
+third round of the repair after routing, stopped on EST-0104 and was
+reverted).
 
 ## Own checks
 
@@ -152,11 +147,11 @@ Each is seen to fail on a spoiled input, which the same target runs.
 
 | check | target | state |
 |---|---|---|
-| floorplan and scan targets | `make check-floorplan`; in CI on the CI placement | passes on both levels (chip-g2), ten spoiled scan cases, a flipped bank and swapped fail pads rejected |
-| scan shift simulation through every chain | `make scan-shift` | both levels pass (chip-g2), spoiled netlists rejected |
+| floorplan and scan targets | `make check-floorplan`; in CI on the CI placement | passes on both levels (chip-g4, by `make signoff`; chip-g2), ten spoiled scan cases, a flipped bank and swapped fail pads rejected |
+| scan shift simulation through every chain | `make scan-shift` | both levels pass (chip-g4, by `make signoff`; chip-g2), spoiled netlists rejected |
 | scan chain description for test | `make scan-description` | six chains, every link found in the final netlist (chip-g2); a skipped flop and a garbled record rejected |
 | four-state reset simulation | `make four-state` | passes; uncleared dividers rejected |
-| flat timing across the hierarchy, both modes, slow and fast, and capture | `make flat-timing`, `make flat-negative`, `make flat-capture` | run on chip-g2, misses in the table above; spoiled cases fail |
+| flat timing across the hierarchy, both modes, slow and fast, and capture | `make flat-timing`, `make flat-negative`, `make flat-capture` | flat timing on chip-g5 (its figures in the table above); on chip-g4 by `make signoff`, with `make flat-negative`'s four spoiled cases failing as they must; capture last run on chip-g2 |
 | insertion, skew and crossing per instance | part of `make flat-timing` | as above |
 | hand-off views read back | `make handoff-check` | both levels pass (chip-g2); a renamed LEF pin and a dropped SPEF net rejected |
 | no signal wiring above TopMetal1 outside the bond pads | `make top-layer-check` | passes (chip-g2); a DEF with one TopMetal2 wire rejected |
@@ -199,7 +194,7 @@ both levels. Other targets:
 |---|---|
 | `make chan-gds`, `make chip-gds` | a level from RTL through synthesis, floorplan, scan stitching, placement, clock tree, global and detailed routing, fill, extraction and GDS; at the top, detailed routing is followed in the router's session by extraction, repair of slew, capacitance and setup against the extracted parasitics, and routing of the changes (`flow/fce_chip/route_post.tcl`) |
 | `make chan-abstract` | the partition's LEF and one Liberty view per corner, each in a session of its own, from the final database and its SPEF |
-| `make signoff` | both levels to GDS, `signoff run` on each, then the own checks below (outside CI) |
+| `make signoff` | both levels to GDS, `signoff run` on each, then the own checks below (outside CI); `SIGNOFF_FLAGS=--record` keeps the figures in `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make handoff` | the hand-off views of both levels under `build/handoff` (GDS, LEF, Liberty and SPEF per corner, netlists, SDC per mode, scan description) |
 | `make final-reports` | timing reports per level, mode and corner with port budgets and per-instance clock figures |
 | `make cells`, `make chip-picture` | cell counts against the estimate; the picture of the finished chip |
