@@ -9,9 +9,10 @@ import subprocess
 import sys
 from pathlib import Path
 
+from tables import INSTANCES, limit_verdict, number, read_table
+
 ROOT = Path(__file__).resolve().parents[2]
 TOOLS = ROOT / 'flow' / 'tools'
-INSTANCES = ['u_chan0', 'u_chan1', 'u_chan2', 'u_chan3']
 COLUMNS = ['level', 'mode', 'corner', 'section', 'item', 'check', 'worst_ns', 'limit_ns', 'endpoints',
            'verdict', 'detail']
 
@@ -37,13 +38,6 @@ PORTS = {
 CHECKS = ['setup', 'hold', 'recovery', 'removal']
 
 
-def number(text):
-    try:
-        return float(text)
-    except (TypeError, ValueError):
-        return None
-
-
 def row(level, mode, corner, section, item, check, verdict, detail, worst='-', limit='-', endpoints='-'):
     return dict(zip(COLUMNS, [level, mode, corner, section, item, check, worst, limit, str(endpoints), verdict,
                               detail]))
@@ -54,11 +48,6 @@ def write_table(path, rows):
         writer = csv.DictWriter(handle, COLUMNS, delimiter='\t', lineterminator='\n')
         writer.writeheader()
         writer.writerows(rows)
-
-
-def read_table(path):
-    with open(path, newline='') as handle:
-        return list(csv.DictReader(handle, delimiter='\t'))
 
 
 def missing_inputs(paths):
@@ -278,11 +267,8 @@ def clocks(args):
     if not clock_rows:
         fails.append(f'{table.name} was not written')
     for entry in clock_rows:
-        value, limit_value = number(entry['value_ns']), number(entry['limit_ns'])
-        if limit_value is None:
-            expected = 'INFO' if entry['limit_ns'] == '-' else None
-        else:
-            expected = 'PASS' if value is not None and abs(value) <= limit_value else 'FAIL'
+        value = number(entry['value_ns'])
+        expected = limit_verdict(value, entry['limit_ns'])
         if value is None or entry['verdict'] != expected:
             fails.append(f'unparsed row of {table.name}: {"/".join(entry.values())[:120]}')
             continue

@@ -40,28 +40,12 @@ set port_groups [setting REPORT_PORTS]
 file mkdir $out
 
 # Liberty of the corner
+source [file join [file dirname [info script]] corner_views.tcl]
 set kit [setting PDK_ROOT]/ihp-sg13g2/libs.ref
-set views {
-  slow {sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-        sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
-        sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
-        sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib}
-  typ  {sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-        sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
-        sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
-        sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib}
-  fast {sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-        sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
-        sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
-        sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib}
-}
-if { ![dict exists $views $corner] } {
+if { ![dict exists $::corner_views $corner] } {
   stop input "corner $corner is not slow, typ or fast"
 }
-set libraries {}
-foreach view [dict get $views $corner] {
-  lappend libraries [readable Liberty $kit/$view]
-}
+set libraries [corner_libraries $kit $corner]
 # The top also reads the partition's timing view of this corner.
 if { [info exists ::env(REPORT_EXTRA_LIBS)] } {
   foreach library $::env(REPORT_EXTRA_LIBS) {

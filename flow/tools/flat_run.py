@@ -2,12 +2,13 @@
 """Flat timing and per-instance clock figures of fce_chip in OpenSTA."""
 import argparse
 import concurrent.futures
-import csv
 import os
 import re
 import subprocess
 import sys
 from pathlib import Path
+
+from tables import INSTANCES, limit_verdict, number, read_table
 
 ROOT = Path(__file__).resolve().parents[2]
 TOOLS = ROOT / 'flow' / 'tools'
@@ -15,7 +16,6 @@ CASES = ROOT / 'tests' / 'cases'
 BUILD = Path(os.environ.get('BUILD', ROOT / 'build'))
 CHAN_RESULTS = BUILD / 'fce_chan/results/ihp-sg13g2/fce_chan/base'
 CHIP_RESULTS = BUILD / 'fce_chip/results/ihp-sg13g2/fce_chip/base'
-INSTANCES = ['u_chan0', 'u_chan1', 'u_chan2', 'u_chan3']
 
 KINDS = {
     'timing': {'script': 'flat_timing.tcl', 'done': 'flat timing done', 'table': 'flat_timing'},
@@ -87,18 +87,6 @@ def run_session(kind, mode, corner, folder, settings, timeout, case=None):
     return result
 
 
-def read_table(path):
-    with open(path, newline='') as handle:
-        return list(csv.DictReader(handle, delimiter='\t'))
-
-
-def number(text):
-    try:
-        return float(text)
-    except ValueError:
-        return None
-
-
 def check_summary(kind, mode, corner, path):
     """The summary must hold every row the mode needs, each parsed and consistent."""
     if not path.is_file() or not path.read_text().strip():
@@ -120,11 +108,8 @@ def check_summary(kind, mode, corner, path):
                     fails.append(f'FAIL summary: no {check} row for {scope}')
     else:
         for row in rows:
-            value, limit = number(row['value_ns']), number(row['limit_ns'])
-            if limit is None:
-                expected = 'INFO' if row['limit_ns'] == '-' else None
-            else:
-                expected = 'PASS' if value is not None and abs(value) <= limit else 'FAIL'
+            value = number(row['value_ns'])
+            expected = limit_verdict(value, row['limit_ns'])
             if value is None or row['verdict'] != expected:
                 fails.append(f"FAIL summary: unparsed row {'/'.join(row.values())}")
         found = {(row['instance'], row['figure'], row['clock']) for row in rows}

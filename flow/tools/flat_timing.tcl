@@ -66,23 +66,14 @@ if { $mode ni {func shift capture} } {
 }
 
 # Liberty of the corner
+source [file join [file dirname [info script]] corner_views.tcl]
 set kit [setting PDK_ROOT]/ihp-sg13g2/libs.ref
-set views {
-  slow {sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-        sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
-        sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
-        sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib}
-  fast {sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-        sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
-        sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
-        sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib}
-}
-if { ![dict exists $views $corner] } {
+if { $corner ni {slow fast} } {
   stop input "corner $corner is neither slow nor fast"
 }
-foreach view [dict get $views $corner] {
-  if { [catch { read_liberty [readable Liberty $kit/$view] } message] } {
-    stop liberty "$view: $message"
+foreach library [corner_libraries $kit $corner] {
+  if { [catch { read_liberty $library } message] } {
+    stop liberty "$library: $message"
   }
 }
 
