@@ -69,16 +69,6 @@ proc eco_extract { stem } {
     >& $::env(LOG_DIR)/5_2_route_$stem.log
   mode_corner_check $stem $odb
   file delete $odb $script
-  # The resizer refuses to work on while nets changed since the last
-  # estimate are marked invalid (EST-0104): after a round's detailed route
-  # and antenna repair every later repair stopped on it (runs chip-g1 and
-  # chip-g6), or, where caught, went on with the placement estimate for
-  # every net (run chip-g5: the second round read +0.187 ns where its
-  # extraction read -0.337 ns). A placement estimate of every net clears
-  # that state and makes the placement estimate the source for the nets a
-  # repair changes; the extracted parasitics read next replace it on every
-  # routed net.
-  estimate_parasitics -placement
   foreach { scene corner } $::eco_scenes {
     read_spef -corner $scene $::env(RESULTS_DIR)/${stem}_$corner.spef
   }
@@ -435,23 +425,13 @@ report_check_types -max_slew -max_capacitance -violators -digits 3
 # -0.316 ns at u_ring_head.capture_pending, and a second round of slew and
 # capacitance alone left it at -0.209 ns. The second round therefore
 # repairs setup, hold and the per-mode hold report as the first does.
-# A third round
-# The repair judges the nets it changes by their placement estimate. In
-# run chip-g5 the second round's repair ended at +0.187 ns, and its
-# extraction read -0.337 ns at u_pool/u_bank0's A_DIN[26] behind a
-# nand4_1 whose routed net carried 130 fF (sign-off: -0.188 ns). While the
-# extraction after a round still misses, one more round runs, three at
-# most.
-foreach { label stem } {"second round" 5_2_route_eco_out2 "third round" 5_2_route_eco_out3} {
-  sta::redirect_string_begin
-  report_worst_slack -max -digits 3
-  regexp {worst slack max (\S+)} [sta::redirect_string_end] -> worst_setup
-  if { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] == 0
-       && [llength [hold_report_pins]] == 0 && $worst_setup >= 0 } {
-    break
-  }
-  eco_round $label {drivers design setup hold corners}
-  eco_extract $stem
+sta::redirect_string_begin
+report_worst_slack -max -digits 3
+regexp {worst slack max (\S+)} [sta::redirect_string_end] -> worst_setup
+if { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0
+     || [llength [hold_report_pins]] > 0 || $worst_setup < 0 } {
+  eco_round "second round" {drivers design setup hold corners}
+  eco_extract 5_2_route_eco_out2
 }
 eco_summary "after repair and routing"
 report_checks -path_delay max -format end -group_path_count 5
