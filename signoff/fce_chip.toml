@@ -2,13 +2,16 @@ include = "signoff/fce_chip.limits.toml"
 design = "design.json"
 patience = 8
 
+# chip_results moves sign-off to another variant of the top's flow
+# (-D chip_results=...), with the same partition.
 [vars]
 chan_views = "build/fce_chan/views"
+chip_results = "build/fce_chip/results/ihp-sg13g2/fce_chip/base"
 
 [files]
-synth = "build/fce_chip/results/ihp-sg13g2/fce_chip/base/1_2_yosys.v"
-odb = "build/fce_chip/results/ihp-sg13g2/fce_chip/base/6_final.odb"
-gds = "build/fce_chip/results/ihp-sg13g2/fce_chip/base/fce_chip_finished.gds"
+synth = "$chip_results/1_2_yosys.v"
+odb = "$chip_results/6_final.odb"
+gds = "$chip_results/fce_chip_finished.gds"
 
 [[mode]]
 name = "func"
