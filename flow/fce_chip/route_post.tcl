@@ -69,8 +69,12 @@ proc eco_extract { stem } {
     >& $::env(LOG_DIR)/5_2_route_$stem.log
   mode_corner_check $stem $odb
   file delete $odb $script
+  set ::eco_stem $stem
+  eco_read_spef
+}
+proc eco_read_spef {} {
   foreach { scene corner } $::eco_scenes {
-    read_spef -corner $scene $::env(RESULTS_DIR)/${stem}_$corner.spef
+    read_spef -corner $scene $::env(RESULTS_DIR)/${::eco_stem}_$corner.spef
   }
 }
 set ::eco_scenes {slow slow fast fast}
@@ -356,6 +360,18 @@ proc eco_round { label repairs } {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
   }
   global_route -start_incremental -allow_congestion
+  # The resizer refuses to work on while nets changed since the last
+  # estimate are marked invalid (EST-0104): after a round's detailed route
+  # and antenna repair every later repair stopped on it (runs chip-g1 and
+  # chip-g6), or, where caught, went on with the placement estimate for
+  # every net (run chip-g5: the second round read +0.187 ns where its
+  # extraction read -0.337 ns). A placement estimate of every net clears
+  # that state and makes the placement estimate the source for the nets a
+  # repair changes; the last extraction, read again, replaces it on every
+  # routed net.
+  estimate_parasitics -placement
+  eco_read_spef
+  eco_summary "$label, before repair, on the extracted parasitics"
   if { [lsearch $repairs drivers] >= 0 } {
     buffer_overloaded_drivers
   }
@@ -363,7 +379,12 @@ proc eco_round { label repairs } {
     repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin -verbose
   }
   if { [lsearch $repairs setup] >= 0 } {
-    repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -verbose
+    # No buffer is removed on the routed database: with changed nets
+    # estimated, setup repair removed 4 buffers among its edits, and in all
+    # three tries of run chip-g7 the session then stopped on signal 11 right
+    # after detailed_placement; run chip-g5's first round, which resized
+    # only, passed it.
+    repair_timing -setup -setup_margin $::eco_setup_margin -repair_tns 100 -skip_buffer_removal -verbose
   }
   if { [lsearch $repairs hold] >= 0 } {
     repair_timing -hold -hold_margin $::eco_hold_margin -verbose
@@ -372,6 +393,12 @@ proc eco_round { label repairs } {
     repair_hold_report
   }
   eco_summary "$label, after repair, with placement estimates for changed nets"
+
+  # Legalization and incremental routing run on the placement estimate
+  # alone, the state in which run chip-g5's rounds passed them, since its
+  # per-mode hold repair estimates every net after each delay cell. The
+  # next extraction replaces the estimate.
+  estimate_parasitics -placement
 
   # Only new and resized cells move: every other cell is held while they
   # are legalized, and placed again afterwards.
@@ -425,13 +452,23 @@ report_check_types -max_slew -max_capacitance -violators -digits 3
 # -0.316 ns at u_ring_head.capture_pending, and a second round of slew and
 # capacitance alone left it at -0.209 ns. The second round therefore
 # repairs setup, hold and the per-mode hold report as the first does.
-sta::redirect_string_begin
-report_worst_slack -max -digits 3
-regexp {worst slack max (\S+)} [sta::redirect_string_end] -> worst_setup
-if { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0
-     || [llength [hold_report_pins]] > 0 || $worst_setup < 0 } {
-  eco_round "second round" {drivers design setup hold corners}
-  eco_extract 5_2_route_eco_out2
+# A third round
+# The repair judges the nets it changes by their placement estimate. In
+# run chip-g5 the second round's repair ended at +0.187 ns, and its
+# extraction read -0.337 ns at u_pool/u_bank0's A_DIN[26] behind a
+# nand4_1 whose routed net carried 130 fF (sign-off: -0.188 ns). While the
+# extraction after a round still misses, one more round runs, three at
+# most.
+foreach { label stem } {"second round" 5_2_route_eco_out2 "third round" 5_2_route_eco_out3} {
+  sta::redirect_string_begin
+  report_worst_slack -max -digits 3
+  regexp {worst slack max (\S+)} [sta::redirect_string_end] -> worst_setup
+  if { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] == 0
+       && [llength [hold_report_pins]] == 0 && $worst_setup >= 0 } {
+    break
+  }
+  eco_round $label {drivers design setup hold corners}
+  eco_extract $stem
 }
 eco_summary "after repair and routing"
 report_checks -path_delay max -format end -group_path_count 5
