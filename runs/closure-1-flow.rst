@@ -67,3 +67,51 @@ and report, and the generator's paths into the dividers, where the two
 differ most, are not examined yet. What is left at sign-off: the func
 slow miss in the clock generator (``reset_age[6]`` into ``div4_q``,
 -0.084 ns, closure 3) and the spill output (-0.100 ns).
+
+Run chip-g7: every round on the extracted parasitics
+----------------------------------------------------
+
+Cause of the -0.188 ns left in runs chip-g5 and chip-g8. After the first
+round the resizer refused the parasitics read from the SPEF (EST-0104:
+its set of nets changed since the last estimate was not empty, since with
+SPEF nets it keeps its database callbacks on through the round's
+legalization and routing), the flow caught it with a placement estimate
+of every net, and the second round judged every net by that estimate
+(+0.187 ns where its extraction read -0.337 ns).
+
+Fix (``flow/fce_chip/route_post.tcl``, commit e093e90, four tries in
+``runs/chip-g7.rst``): at each round's start, once the incremental route
+has begun, a placement estimate of every net empties that set, the last
+extraction is read again per corner and replaces the estimate on every
+routed net, and setup repair keeps every buffer (three tries in which it
+removed 4 buffers stopped on signal 11 after legalization). A third round
+runs while the extraction after a round still misses.
+
+Flow's last figures against sign-off (run chip-g7, ns)::
+
+    ECO 5_2_route_eco_out3 func slow: worst slack max 0.021, worst slack min 0.269
+    ECO 5_2_route_eco_out3 func fast: worst slack max 0.785, worst slack min 0.050
+    ECO 5_2_route_eco_out3 shift slow: worst slack max 4.575, worst slack min 0.269
+    ECO 5_2_route_eco_out3 shift fast: worst slack max 5.901, worst slack min 0.050
+
+=====  ======  ==========  ==============  ==========  ==============
+mode   corner  flow setup  sign-off setup  flow hold   sign-off hold
+=====  ======  ==========  ==============  ==========  ==============
+func   slow    +0.021      +0.026          +0.269      +0.283
+func   fast    +0.785      +0.773          +0.050      +0.074
+shift  slow    +4.575      +4.580          +0.269      +0.283
+shift  fast    +5.901      +5.848          +0.050      +0.074
+=====  ======  ==========  ==============  ==========  ==============
+
+Seven of the eight points lie within 50 ps of sign-off's; shift fast
+setup lies 53 ps above it, with 5.8 ns of slack. At func slow setup, the
+point that decides, the two differ by 5 ps (run chip-g5: 149 ps).
+
+====================================  ==============  ==============
+item                                  run chip-g5     run chip-g7
+====================================  ==============  ==============
+flow's last setup against sign-off    -0.337 / -0.188 +0.021 / +0.026
+sign-off func setup, slow             -0.188          +0.026
+sign-off hold, fast                   +0.140          +0.074
+rounds on extracted parasitics        1 of 2          3 of 3
+====================================  ==============  ==============

@@ -52,3 +52,7 @@ chip-g4,fce_chip,6_final,func,,10210,15544,,0.015,,,,,,chip-g4.rst
 chip-g5,fce_chip,6_final,func,,10210,15566,,-0.188,,,,,,chip-g5.rst
 chip-g6,fce_chip,5_2_route,func,,,,,,,,,,,chip-g6.rst
 chip-g3,fce_chip,6_final,func,,10210,,,0.002,,,,,,chip-g3.rst
+chan-f8,fce_chan,6_final,func,40,17650,22225,,0.476,,,,,50,chan-f8.rst
+chan-f8,fce_chan,6_final,shift,40,17650,22225,,9.191,,,,,50,chan-f8.rst
+chip-g7,fce_chip,5_2_route,func,,,,,,,,,,,chip-g7.rst
+chip-g8,fce_chip,6_final,func,,10210,15566,,-0.188,,,,,,chip-g8.rst
