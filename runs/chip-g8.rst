@@ -8,7 +8,8 @@ folder, then the detailed route, fill, final report and GDS as a flow
 variant of its own (``FLOW_VARIANT=g5``, the same ORFS steps and settings,
 8 threads), the seal ring and fill by ``flow/fce_chip/finish.sh``, and
 ``signoff run signoff/fce_chip.toml -D chip_results=...`` with
-``--record`` and, beside it, with ``--release``. It stands as the top of
+``--record`` and, beside it, with ``--release``; neither run was let
+finish, and no figure of this run is in the sign-off record. It stands as the top of
 the release while run chip-g7 tried the repair on extracted parasitics.
 
 The layout repeats run chip-g5's: the repair's figures equal to the
@@ -18,7 +19,9 @@ picosecond, and the picture of the finished GDS is the same file
     ECO 5_2_route_eco_out func slow: worst slack max -0.331, worst slack min 0.328
     ECO 5_2_route_eco_out2 func slow: worst slack max -0.337, worst slack min 0.328
 
-Sign-off (``--record``)::
+Sign-off (``--record``), stopped in its DRC item once run chip-g7's
+fourth try passed setup (the DRC and release runs had run for 2 hours in
+the density deck); 29 items had ended, all passing but these two::
 
     FAIL  slack        38 of 39 items passed, 118 s
             fail setup/func/slow_1p08V_125C: -0.18839 ns (at least 0), u_pool/u_bank3.read_line[4]$_DFF_P_/Q to u_pool/u_bank0.u_sram/u_macro/A_DIN[26]; 1 of 5082 endpoints miss, by 0.1884 ns in all
