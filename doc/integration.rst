@@ -197,8 +197,8 @@ IOVSS   7    sg13g2_IOPadIOVss   I/O ground
 The I/O cells join their supply rails by abutment around the ring. The
 core supply pads feed a TopMetal1 and TopMetal2 ring between the pads and
 the core, from which TopMetal2 straps cross the core to the partitions'
-TopMetal1 straps. Sign-off of run chip-f8 found a static IR drop of 0.33%
-(3.94 mV) in the top, against its share of 1.5%. Every supply pad should
+TopMetal1 straps. Sign-off of run chip-g7 found a static IR drop of 0.41%
+(4.91 mV on VDD) in the top, against its share of 1.5%. Every supply pad should
 be bonded.
 
 Site board
@@ -293,9 +293,10 @@ them. Once the clock tree is built the clocks are propagated, so the
 forwarded edge includes the real generator, tree and pad delays. Before
 the tree, 3.4 ns (the 16 mA pad into 5 pF at the slow corner) stands in
 for the pad. In ``shift`` the pads forward ``clk_core`` and the fail pins
-keep the same budget against it. Run chip-f8's sign-off lists no fail
-input among its open slack items, and its records do not give the
-margin left.
+keep the same budget against it. The final reports of run chip-g7
+(``make final-reports``, one corner a session) give the margin left at
+the chip's fail pins: setup +10.35 ns (slow) and hold +3.88 ns (fast) on
+the west pair, +10.22 ns and +3.99 ns on the east pair.
 
 Power-up and reset
 ------------------
@@ -319,8 +320,8 @@ The chip needs both resets at power-up, with its clocks running:
    0xFFFF, enable 1, chain limit 4 lines), so no ring access is needed
    before traffic.
 
-The four-state reset check (``make four-state``, which passed in run
-chip-f8) holds both resets low for eight ``rclk`` cycles (about 56
+The four-state reset check (``make four-state``, which passed again with
+run chip-g7) holds both resets low for eight ``rclk`` cycles (about 56
 ``clk_core`` cycles), releases ``ring_rst_n``, and releases ``rst_n`` two
 ``rclk`` cycles later. It then finds no control output unknown. Each reset
 also works alone and in mid-traffic, as the interface describes. A later
@@ -402,7 +403,7 @@ chain ``scan_in``   ``scan_out``   through      registers
 ===== ============= ============== ============ =========
 
 Each partition chain holds two lockup latches, and the two top chains
-hold four between them. These figures are those of run chip-f8's final
+hold four between them. These figures are those of run chip-g7's final
 netlists, whose six chains the scan shift simulation (``make
 scan-shift``) shifted as traced. A full load of the longest chain takes
 3,350 cycles, 134 us at 25 MHz. Every ``scan_out`` pad is gated by
@@ -435,22 +436,25 @@ resets stay inactive. Capture is not one of the specification's two modes
 (``func`` and ``shift``), so no sign-off run times it.
 
 Scan capture is timed by the project's own flat timing at the slow and
-fast corners (``make flat-capture``, ``flow/fce_chip/capture.sdc``). In run
-chip-g2 setup holds with +4.701 ns at the shift clock and hold with
-+0.045 ns in the top, while fast-corner hold misses by -0.007 ns at
-``u_bank0``'s write data inside ``u_chan0`` and ``u_chan2``, the same
-paths that func and shift read there. The kit's scan flops check D and
-SCD alike, so capture reads the same figures as shift.
+fast corners (``make flat-capture``, ``flow/fce_chip/capture.sdc``). On run
+chip-g7's final netlists setup holds with +4.667 ns at the shift clock
+(slow, in the top) and hold with +0.010 ns inside the partitions, +0.077
+ns in the top and +0.113 ns at the boundary (fast): capture is met at
+both corners. The kit's scan flops check D and SCD alike, so capture
+reads the same hold figures as shift.
 
 Open items and unchecked checks
 -------------------------------
 
-The design is not signed off. Run chip-g2's sign-off of the top ends
-SIGNOFF FAIL with 26 items passed (DRC, LVS, IR drop and electrical
-among them once its pending list is current), and the partition is signed off (run chan-f5, with its
-release run). The items below stand open in the project's list of
-pending items, or are not checked at all, and the last column says what
-each means for integration.
+The design is not signed off. The partition is (runs chan-f7 and chan-f8,
+SIGNOFF PASS, also with the release bars). Run chip-g7's sign-off of the
+top passes every item that had ended when this was written but routing,
+which stays open on sign-off's count of the bond pads' own TopMetal2
+shapes (a 'tool:' row): setup, hold, LVS, IR drop, electrical, clocks
+and crossings pass; its DRC item was still running. The items
+below stand open in the project's list of pending items, or are not
+checked at all, and the last column says what each means for
+integration.
 
 .. list-table::
    :header-rows: 1
@@ -459,43 +463,35 @@ each means for integration.
    * - item
      - state
      - for integration
-   * - slack
-     - Run chip-g2: func setup -0.084 ns (slow) at the generator's
-       ``div4_q`` from ``reset_age[6]``, ``spill_data[8]`` output setup
-       -0.100 ns (slow). Hold, recovery and removal pass in both modes.
-     - The spill port's budget is 0.1 ns short at the slow corner.
-   * - clock slew
-     - Run chip-g2: 939 ps at the typical corner at one register's clock
-       pin (``u_pool/rsp_valid[3]``) against 150 ps.
-     - Inside the chip.
    * - routing
      - Shapes on TopMetal2 at the 86 signal pads' bond pads, which sign-off
        counts; no signal wire or via lies on TopMetal2 (own check).
      - At the pads alone.
    * - DRC
-     - Run chip-g2: no marker. The 1,322 Pad.fR markers where a bond pad meets its I/O
-       cell are not counted by sign-off.
+     - Run chip-g5: no marker (run chip-g7's DRC item had not ended when
+       this was written). The Pad.fR markers where a bond pad meets its
+       I/O cell (1,322 in run chip-g2) are not counted by sign-off.
      - The Pad.fR markers concern every bond pad.
    * - clock skew
-     - Flat timing on run chip-g2: the top's ``clk_core`` skew 1.306 ns
-       (slow) against 0.8, from the pool's ``rsp_valid`` registers, and
-       3.102 ns among the generator's registers. The partitions' skew and
-       every crossing pass.
+     - Flat timing on run chip-g7: the top's ``clk_core`` skew 0.943 ns
+       (slow) against 0.8, and 3.280 ns among the generator's registers.
+       The partitions' skew and every crossing pass.
      - Inside the chip.
    * - flat timing
-     - Run chip-g2: func slow setup -0.046 ns in the top (``spill_data[8]``
-       output), fast hold -0.007 ns inside ``u_chan0`` and ``u_chan2``
-       (SRAM write data). The boundary passes in both modes.
-     - The ``spill_data`` output as above.
+     - Run chip-g7: met in every region, both modes, slow and fast (func
+       slow setup +0.067 ns in the top, fast hold +0.010 ns inside the
+       partitions).
+     - None.
    * - scan capture
-     - Timed by the flat timing only, see Scan capture; fast hold -0.007 ns.
-     - Capture patterns may fail where shift passes.
+     - Timed by the flat timing only, see Scan capture; met.
+     - None beyond the shift settings.
    * - scan description
-     - ``make scan-description`` passes on run chip-g2's final netlists.
-     - The files under Chains are those of run chip-g2.
+     - ``make scan-description`` passes on run chip-g7's final netlists.
+     - The files under Chains are those of run chip-g7.
    * - fail input hold
-     - The fast column of the fail input budget is an estimate, and no
-       run records the margin at the fail pins.
+     - The board's 2 ns minimum is an assumption of the budget; the final
+       reports of run chip-g7 give +3.88 ns of hold at the fail pins
+       (fast), against that minimum.
      - The board must keep the 2 ns minimum.
    * - supply order
      - The order in which VDD and IOVDD come up is not examined.

@@ -1318,3 +1318,92 @@ set to 1 (a Tcl variable, or ``HAND_OFF_VIEWS`` in the environment), which
 leaves out the driving cells, because write_timing_model would otherwise
 count the driver into every arc. Each view is written in a session with
 one corner loaded.
+
+As built
+--------
+
+This section gives the design as the flow builds it and the measured
+figures against the plan above. The partition's figures are those of run
+chan-f8 and the top's those of run chip-g7, each with the run that made
+it; sign-off figures come from
+``signoff run``, flat figures from the project's flat timing of both final
+netlists and SPEFs.
+
+Floorplan
+^^^^^^^^^
+
+The floorplan is the one planned above: the partition's outline of
+1,012.80 x 1,013.04 um with bank 0 flush in the south-west corner (MX) and
+bank 1 in the north-west corner, the 2x2 array with 50 um channels, the
+top strip of 630 um with the pool banks, the pool band, the spill buffers
+and the spill band, and a die of 2,856 x 3,446 um with the pads in the
+order given under Pads. The partition places 22,225 cells after routing
+and the top 15,694, 104,594 in
+the chip with the pad ring's cells (``make cells``, runs chan-f8 and
+chip-g7).
+
+Clock structure
+^^^^^^^^^^^^^^^
+
+- The ``clk_core`` pad in the south-west corner drives a trunk along the
+  west and south core margins to the generator's fence at the crossing of
+  the channels. The generator's dividers sit on the trunk's end; their
+  registers and the generator's other registers (``reset_age``,
+  ``spill_clear_q``) are matched to the top's ``clk_core`` registers.
+- Behind the bypass muxes, one branch a side runs up the vertical channel
+  and ends in a buf_16 between the side's two partitions, which drives
+  their ``clk_core`` pins; ``clk_d4`` has the same structure, so that each
+  partition's two clock pins arrive within its pin budget.
+- The top's own ``clk_core`` and ``clk_d2`` trees are built by the tree
+  builder from the mux outputs, with the SRAMs' clock pins joined to the
+  register tree after it is built.
+- Inside the partition the tree builder builds ``clk_core`` with the banks
+  on the register tree, and ``clk_d4`` is delayed to ``clk_core``'s
+  latency.
+
+==============================================  ===========  ===========  ================
+figure (flat timing, func)                      slow (ns)    fast (ns)    limit
+==============================================  ===========  ===========  ================
+partition ``clk_core`` insertion, u_chan0..3    4.159-4.204  1.890-1.930  6.0 (slow)
+partition ``clk_core`` skew                     0.223        0.107        0.8
+partition ``clk_d4`` insertion / skew           3.979 / 0.044  - / 0.028  6.0 / 0.8
+partition crossing ``clk_d4`` to ``clk_core``   0.181-0.232  0.114-0.157  0.5
+top ``clk_core`` insertion / skew               4.633 / 0.943  - / 0.473  6.0 / 0.8
+top ``clk_d2`` insertion / skew                 4.447 / 0.324  - / 0.143  6.0 / 0.8
+generator insertion / skew                      4.530 / 3.280  - / 1.434  6.0 / 0.8
+top crossings ``clk_core``-``clk_d2``           +0.455, -0.438 -          0.5
+north partition pins, ``clk_core`` behind       0.121        -            0.15
+``clk_d4``
+==============================================  ===========  ===========  ================
+
+Two of these figures miss the plan: the top's ``clk_core`` skew, between
+the deepest gated subtrees and registers on the tree builder's register
+tree, and the generator's skew, between its dividers on the trunk's end
+and its other registers at the top's latency. Both stand open in the
+project's list of pending items with their causes.
+
+Budgets against the measured timing
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+================================  ==============  =============================  =========
+budget                            planned         measured (slack, ns)           run
+================================  ==============  =============================  =========
+fail inputs at the chip pins      12.0 / 2.0 ns   setup +10.22 slow, hold        chip-g7
+                                                  +3.88 fast
+fail inputs at the partition      20.0 / 2.0 ns   setup +7.71 slow, hold +2.00   chan-f8
+                                                  fast
+spill outputs                     5.7 / -2.0 ns   setup +0.067 slow (flat and    chip-g7
+                                                  final reports), hold +4.79
+                                                  fast
+ring in at the chip pins          20.0 / 0.0 ns   setup +21.90 slow, hold        chip-g7
+                                                  +0.756 fast
+ring out at the chip pin          20.0 / 0.0 ns   setup +18.81 slow, hold        chip-g7
+                                                  +3.68 fast
+partition pool port, responses    3.6 / 0.0 ns    boundary setup +0.147 slow     chip-g7
+                                                  (flat), hold +0.113 fast
+================================  ==============  =============================  =========
+
+The slack of the chip's ports comes from the final reports (``make
+final-reports``), one corner a session; the partition's from its own
+final reports. The spill outputs keep the least room, as the budget above
+foresaw: 0.067 ns at the slow corner.

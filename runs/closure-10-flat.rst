@@ -71,3 +71,28 @@ chan-f7's, whose flow gives the ring paths their hold margin
 every region, both modes, both corners; its open figures are the top's
 clk_core skew (0.934 ns) and the generator's (3.323 ns), closure 3.
 
+
+Run chip-g7
+-----------
+
+The repair after routing on the extracted parasitics (closure 1) keeps
+every region met:
+
+=========================  ==========  ==========
+check                      chip-g5     chip-g7
+=========================  ==========  ==========
+func slow setup, top       +0.078      +0.067
+func slow setup, bound.    +0.222      +0.147
+func fast hold, u_chan0    +0.010      +0.010
+func fast hold, top        +0.117      +0.077
+func fast hold, boundary   +0.130      +0.113
+shift fast hold, chan0     +0.010      +0.010
+capture slow setup, top    +4.644      +4.667
+capture fast hold, chan0   +0.010      +0.010
+=========================  ==========  ==========
+
+Clock figures per instance (func, slow): partitions' clk_core insertion
+4.159 to 4.204 ns and skew 0.223 ns, clk_d4 to clk_core crossings 0.181 to
+0.232 ns; the top's clk_core skew 0.943 ns and the generator's 3.280 ns
+(both open, closure 3); the top's clk_core to clk_d2 crossing +0.455 ns
+and clk_d2 to clk_core -0.438 ns.

@@ -84,3 +84,8 @@ pin on early leaves; a tree for the top built per
 clock-gate depth, or the SRAM pins moved by the tree's own leaf
 placement, is the next attempt.
 
+
+Run chip-g7 left the clock steps as they are: the top's clk_core skew
+read 0.943 ns and the generator's 3.280 ns (func, slow, flat timing),
+within 0.05 ns of run chip-g5's, since only the repair after routing
+changed.
