@@ -59,8 +59,8 @@ final netlists and SPEFs.
 | LVS, fce_chip | clean | 25 of 25 items | chip-g7 | met |
 | static IR drop, fce_chip | 1.5% per rail | 0.41% (4.91 mV on VDD) from the pads | chip-g7 | met |
 | routing layers | Metal5 in the partition, TopMetal1 at the top | no signal wire or via above TopMetal1 (own check, run chip-g7); sign-off counts the 86 bond pads' TopMetal2 pins (tried again in runs chip-g4, chip-g5 and chip-g7: the same) | chip-g7 | met by the own check; sign-off row 'tool:' |
-| clock insertion, pad to any register | 6.0 ns | partitions 4.16 to 4.20 ns (clk_core), 4.27 ns in shift; top 4.63 ns; generator 4.53 ns | chip-g7, flat | met |
-| skew per domain and instance, both modes | 0.8 ns | partitions 0.22 ns func, 0.33 ns shift; top clk_d2 0.32 ns; top clk_core 0.943 ns (run chip-g3: 0.877); generator 3.280 ns (0.125 ns on the dividers' leaf in run chip-x2, where a crossing then failed) | chip-g7, flat | **open** in the top |
+| clock insertion, pad to any register | 6.0 ns | partitions 4.16 to 4.20 ns (clk_core), 4.28 ns in shift; top 4.63 ns; generator 4.53 ns | chip-g7, flat | met |
+| skew per domain and instance, both modes | 0.8 ns | partitions 0.22 ns func, 0.34 ns shift; top clk_d2 0.32 ns; top clk_core 0.943 ns (run chip-g3: 0.877); generator 3.280 ns (0.125 ns on the dividers' leaf in run chip-x2, where a crossing then failed) | chip-g7, flat | **open** in the top |
 | crossing skew clk_core to clk_d2 or clk_d4 | 0.5 ns | partitions clk_d4 to clk_core up to 0.23 ns; top clk_core to clk_d2 +0.455 ns, clk_d2 to clk_core -0.438 ns | chip-g7, flat | met |
 | flat setup and hold across the hierarchy | 0 | met in every region, both modes, slow and fast: setup top +0.067 ns, boundary +0.147 ns, partitions +0.446 ns; fast hold partitions +0.010 ns, top +0.077 ns, boundary +0.113 ns (run chip-g3: -0.021 and -0.053 ns inside two partitions) | chip-g7, flat | met |
 | partition clock pin budget | 0.15 ns between clk_core and clk_d4 | north pair 0.121 ns slow (flat timing) | chip-g7 | met |
