@@ -1,102 +1,109 @@
 Release 1.0
 ===========
 
-Release 1.0 of Dezful-FCE is the flow at commit 4520cb4 built as runs
-chan-f5 and chip-g2 (both levels from synthesis in an empty build folder,
-8 threads a stage), with the records and documents of the commit that
-adds this file. It is released with the top not signed off: the rows
-named below stand open.
+Release 1.0 of Dezful-FCE is the flow at commit e093e90 built as runs
+chan-f8 and chip-g7 (8 threads a stage), with the records and documents
+of the commit that adds this file. It replaces the record of the first
+release try (runs chan-f5 and chip-g2, commit 4520cb4), whose top missed
+setup and clock slew.
 
 What was run
 ------------
 
-- ``signoff run signoff/fce_chan.toml --record`` and ``--release``.
-- ``signoff run signoff/fce_chip.toml --record`` and ``--release``, on the
-  partition's GDS signed off above.
-- ``signoff run signoff/fce_chip.toml --only electrical,clocks,slack,routing``
-  with the pending list brought up to date.
-- The own checks: ``make own-checks`` (flat timing and its spoiled cases,
-  scan shift, four-state, floorplan and scan targets), ``make
-  flat-capture``, ``make top-layer-check``, ``make scan-description``,
-  ``make handoff`` and ``make handoff-check``, ``make final-reports``,
-  ``make cells`` and ``make chip-picture``.
-- CI (``.ci/run``) from a clean clone: passed.
+- ``make chan-gds chan-abstract`` in a new checkout with an empty build
+  folder, then ``signoff run signoff/fce_chan.toml --record`` and
+  ``--release`` (run chan-f8).
+- ``make chip-signoff-gds`` for the top on that partition: synthesis to
+  global route once, and the stages from detailed routing four times as
+  the repair after routing changed (run chip-g7, fourth try), then
+  ``signoff run signoff/fce_chip.toml --record`` and, beside it,
+  ``--release``, on the partition's GDS signed off above.
+- The own checks on those results, by make: ``make flat-timing``,
+  ``make flat-negative``, ``make scan-shift``, ``make four-state``,
+  ``make check-floorplan`` (on the shared placement, run by hand with the
+  same target), ``make final-reports``, ``make flat-capture``, ``make
+  handoff`` with ``make handoff-check`` (the partition's views written
+  before the top's last route, from the same partition), ``make
+  top-layer-check``, ``make chip-picture`` and ``make cells``.
+- CI (``.ci/run``) from a clean clone of the commit before this record's.
 
 Verdicts
 --------
 
 ::
 
-    SIGNOFF PASS fce_chan: 29 passed                        (--record)
-    SIGNOFF PASS fce_chan: 31 passed (faults 1 of 1)        (--release)
-    SIGNOFF FAIL fce_chip: 26 passed; failed: drc, clocks, electrical;
-      open: routing, slack                                  (--record)
-    SIGNOFF FAIL fce_chip: 26 passed; failed: routing, drc, slack, clocks,
-      electrical, record (faults 2 of 2)                    (--release)
-    SIGNOFF PARTIAL fce_chip: open routing, slack, clocks;
-      electrical passes                                     (pending list current)
+    SIGNOFF PASS fce_chan: 30 passed; not applicable: frozen, rebuilt, levels, record   (--record)
+    SIGNOFF PASS fce_chan: 31 passed; not applicable: frozen, rebuilt, levels           (--release)
 
-The top's DRC and electrical items fail in the full runs only on their
-stale pending rows (no marker, no pin over); the rows are removed. The
-release run's record item compared against run chip-f8's record, since
-it ran beside the run that wrote the new one.
+The top's two runs (``--record`` and ``--release``, side by side) had not
+ended when this record was written: both were in the DRC item's density
+deck after 90 minutes. Every other item had ended::
+
+    PASS  slack        39 of 39 items passed, 148 s
+    PASS  electrical   19 of 19 items passed, 145 s
+    PASS  clocks       19 of 19 items passed, 203 s
+    OPEN  routing      5 of 6 items passed, 451 s   (--record; the 'tool:' row)
+    FAIL  routing      5 of 6 items passed, 430 s   (--release: an open item fails)
+    PASS  ir           2 of 2 items passed, 1062 s
+    PASS  mutants      2 of 2 items passed, 1324 s
+    PASS  lvs          25 of 25 items passed, 1722 s
+
+The release run therefore cannot pass while the routing row stands.
 
 Figures
 -------
 
-=====================  =======================  =======================
-figure                 fce_chan (chan-f5)       fce_chip (chip-g2)
-=====================  =======================  =======================
-setup func s/t/f (ns)  +0.544 / +2.111 / +2.303  -0.100 / +0.449 / +0.741
-hold func s/t/f (ns)   +0.217 / +0.075 / +0.006  +0.261 / +0.184 / +0.127
-setup shift slow (ns)  +7.746                   +4.631
-hold shift fast (ns)   +0.006                   +0.127
-DRC markers            0                        0
-LVS                    clean                    25 of 25
-IR drop                0.054% (0.65 mV)         0.42% (5.06 mV)
-power                  8.87 mW                  65.0 mW
-placed cells           22,203                   15,389 (104,201 chip)
-=====================  =======================  =======================
+=====================  =========================  =========================
+figure                 fce_chan (chan-f8)         fce_chip (chip-g7)
+=====================  =========================  =========================
+setup func s/t/f (ns)  +0.476 / +2.138 / +2.529   +0.026 / +0.513 / +0.773
+hold func s/t/f (ns)   +0.216 / +0.075 / +0.007   +0.283 / +0.179 / +0.074
+setup shift slow (ns)  +9.191                     +4.580
+hold shift fast (ns)   +0.007                     +0.074
+DRC markers            0                          not read (running)
+LVS                    clean                      25 of 25
+IR drop                0.054% (0.64 mV)           0.41% (4.91 mV)
+power                  8.87 mW                    not read
+placed cells           22,225                     15,694 (104,594 chip)
+=====================  =========================  =========================
 
 Excerpts of the final timing reports (``make final-reports``, run
-chip-g2, func, slow corner; the reports read the flow's nominal SPEF, so
-they differ from sign-off's figures by a few tens of ps)::
+chip-g7, one corner a session; the reports read the flow's nominal SPEF,
+so they differ from sign-off's figures by a few tens of ps)::
 
-    PASS fce_chip ports fail_west setup  10.704  input delay 12.000 ns against fmt_clk_w
-    PASS fce_chip ports fail_west hold    5.855  input delay 2.000 ns against fmt_clk_w
-    FAIL fce_chip ports spill     setup  -0.046  output delay 5.700 ns against spill_clk
-    PASS fce_chip ports ring_in   setup  22.129  input delay 20.000 ns against rclk
-    PASS fce_chan ports fail      setup   7.711  input delay 20.000 ns against clk_d4
-    PASS fce_chan ports ring_out  setup  17.820  output delay 31.000 ns against rclk
+    PASS fce_chip func slow  ports fail_west setup  10.348  input delay 12.000 ns against fmt_clk_w
+    PASS fce_chip func fast  ports fail_west hold    3.878  input delay 2.000 ns against fmt_clk_w
+    PASS fce_chip func slow  ports spill     setup   0.067  output delay 5.700 ns against spill_clk
+    PASS fce_chip func slow  slack all       recovery 2.841 u_rstgen.u_core_reset.rst_sync_n
+    PASS fce_chan func slow  ports fail      setup   7.710  input delay 20.000 ns against clk_d4
+    PASS fce_chan func slow  ports ring_out  setup  17.819  output delay 31.000 ns against rclk
 
-Insertion, skew and crossing skew per partition instance are in
-``closure-10-flat.rst``.
+Their summary fails where flat timing fails: the top's clk_core skew
+(0.943 ns slow) and the generator's (3.280 ns slow, 1.434 ns fast), both
+in ``signoff/pending``. Flat timing meets setup and hold in every region
+in func, shift and capture at both corners.
 
 Open at the release
 -------------------
 
 Each stands in ``signoff/pending`` with its figure, cause and attempts:
 
-- ``fce_chip:slack``: setup -0.084 ns into the generator's dividers and
-  -0.100 ns at the ``spill_data[8]`` output (slow).
-- ``fce_chip:clocks``: 939 ps of clock slew at ``u_pool/rsp_valid[3]``
-  (typical).
-- ``fce_chip:routing``: a 'tool:' row; the bond pads' own TopMetal2 shapes,
-  with the own check ``make top-layer-check`` standing in.
-- ``clock_skew`` and ``flat_timing`` (own): the top's clk_core skew 1.306
-  ns and the generator's 3.102 ns; -0.007 ns of flat fast hold at an SRAM
-  input inside u_chan0 and u_chan2, and -0.046 ns of flat setup at the
-  spill output.
+- ``fce_chip:routing``: a 'tool:' row; sign-off counts the bond pads' own
+  TopMetal2 shapes at the 86 signal pads, with the own check ``make
+  top-layer-check`` standing in (no signal wire or via above TopMetal1).
+- ``clock_skew`` (own): the top's clk_core skew 0.943 ns and the
+  generator's 3.280 ns, against 0.8.
 
 Not run or unchecked
 --------------------
 
 - ``make signoff`` as one command from a clean checkout with an empty
-  build folder was not run for this release. The build of runs chan-f5
-  and chip-g2 started from an empty folder and used the same make targets
-  (``make chip-final``, ``make chan-gds``, ``make chip-signoff-gds``), but
-  the detailed route of the top ran twice (its second round changed in
-  between), so the figures above come from the second run of that stage.
+  build folder was not run for this release: the partition and the top
+  up to global routing were built by their make targets in an empty
+  folder, and the top's detailed routing stage ran four times in that
+  folder as its repair changed; the figures come from the fourth.
+  ``make signoff`` from a clean checkout last ran at commit be39a94 (runs
+  chan-f7 and chip-g4).
 - The hand-off SPEFs are sign-off's RC scaling of one nominal extraction;
   no independent corner extraction exists for this kit.
 - The supply ramp order of VDD and IOVDD is not examined.

@@ -26,8 +26,10 @@ sign-off's count of the bond pads' own TopMetal2 shapes, a 'tool:' row
 (its DRC item had not ended at this commit; see `runs/chip-g7.rst`). The project's flat timing of run chip-g7 meets setup and hold
 in every region, both modes, both corners; the top's clk_core skew (0.943
 ns) and the generator's (3.280 ns) stay open in `signoff/pending` with
-their causes. Release 1.0 is recorded in `runs/release-1.0.rst` (runs
-chan-f8 and chip-g7).
+their causes. Release 1.0 is recorded in `runs/release-1.0.rst`: the
+flow of commit e093e90, built as runs chan-f8 and chip-g7; its release
+run of the top fails on the open routing row, as any run must while that
+row stands.
 
 ## Targets and results
 
