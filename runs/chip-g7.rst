@@ -93,3 +93,44 @@ same tree: the top's clk_core skew 0.943 ns (slow), the generator's
 crossing +0.455 ns and clk_d2 to clk_core -0.438 ns (limit 0.5), the
 north partitions' clk_core pin 0.121 ns behind their clk_d4 pin (slow,
 budget 0.15).
+
+Sign-off of try 4 (``signoff run signoff/fce_chip.toml --record``, and
+``--release`` beside it)::
+
+    PASS  electrical   19 of 19 items passed, 145 s
+    PASS  slack        39 of 39 items passed, 148 s
+    PASS  clocks       19 of 19 items passed, 203 s
+    OPEN  routing      5 of 6 items passed, 451 s
+            fail top_layer: 86 nets above TopMetal1: clk_core on TopMetal2 at 105.000 367.000 um, ...
+    PASS  ir           2 of 2 items passed, 1062 s
+    PASS  lvs          25 of 25 items passed, 1722 s
+
+Worst slack (ns), from its timing reports:
+
+=====  ======  ==========  ==========
+mode   corner  setup       hold
+=====  ======  ==========  ==========
+func   slow    +0.026      +0.283
+func   typ     +0.513      +0.179
+func   fast    +0.773      +0.074
+shift  slow    +4.580      +0.283
+shift  typ     +5.347      +0.179
+shift  fast    +5.848      +0.074
+=====  ======  ==========  ==========
+
+Static IR drop 0.41% (4.91 mV on VDD). The DRC item had not ended when
+this record was written (its density deck ran for over 90 minutes in
+both runs), so neither run had given its verdict; DRC markers of this
+layout are not read here.
+
+=====================================  ==========  ==========
+figure                                 chip-g5     chip-g7
+=====================================  ==========  ==========
+sign-off func setup, slow              -0.188      +0.026
+sign-off func setup, fast              +0.776      +0.773
+sign-off hold, fast                    +0.140      +0.074
+flow's last func setup, slow           -0.337      +0.021
+flat func slow setup, top              +0.078      +0.067
+flat fast hold, partitions             +0.010      +0.010
+placed cells, top (make cells)         15,680      15,694
+=====================================  ==========  ==========
