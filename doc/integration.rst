@@ -448,10 +448,10 @@ Open items and unchecked checks
 
 The design is not signed off. The partition is (runs chan-f7 and chan-f8,
 SIGNOFF PASS, also with the release bars). Run chip-g7's sign-off of the
-top passes every item that had ended when this was written but routing,
-which stays open on sign-off's count of the bond pads' own TopMetal2
-shapes (a 'tool:' row): setup, hold, LVS, IR drop, electrical, clocks
-and crossings pass; its DRC item was still running. The items
+top passes every item but routing (SIGNOFF OPEN, 30 passed), which stays
+open on sign-off's count of the bond pads' own TopMetal2 shapes (a
+'tool:' row): setup, hold, DRC, LVS, IR drop, electrical, clocks and
+crossings pass. The items
 below stand open in the project's list of pending items, or are not
 checked at all, and the last column says what each means for
 integration.
@@ -468,8 +468,7 @@ integration.
        counts; no signal wire or via lies on TopMetal2 (own check).
      - At the pads alone.
    * - DRC
-     - Run chip-g5: no marker (run chip-g7's DRC item had not ended when
-       this was written). The Pad.fR markers where a bond pad meets its
+     - Run chip-g7: no marker. The Pad.fR markers where a bond pad meets its
        I/O cell (1,322 in run chip-g2) are not counted by sign-off.
      - The Pad.fR markers concern every bond pad.
    * - clock skew

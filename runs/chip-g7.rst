@@ -118,10 +118,13 @@ shift  typ     +5.347      +0.179
 shift  fast    +5.848      +0.074
 =====  ======  ==========  ==========
 
-Static IR drop 0.41% (4.91 mV on VDD). The DRC item had not ended when
-this record was written (its density deck ran for over 90 minutes in
-both runs), so neither run had given its verdict; DRC markers of this
-layout are not read here.
+Static IR drop 0.41% (4.91 mV on VDD), DRC 0 markers (8,137 s, most of
+it in the density deck), power 64.5 mW, 15,580 placed cells by sign-off's
+count::
+
+    PASS  drc          3 of 3 items passed, 8137 s
+    SIGNOFF OPEN fce_chip (not signed off): 30 passed; open: routing; not applicable: frozen, rebuilt, record
+    SIGNOFF FAIL fce_chip (not signed off): 31 passed; failed: routing; not applicable: frozen, rebuilt   (--release)
 
 =====================================  ==========  ==========
 figure                                 chip-g5     chip-g7

@@ -34,21 +34,14 @@ Verdicts
 
     SIGNOFF PASS fce_chan: 30 passed; not applicable: frozen, rebuilt, levels, record   (--record)
     SIGNOFF PASS fce_chan: 31 passed; not applicable: frozen, rebuilt, levels           (--release)
+    SIGNOFF OPEN fce_chip (not signed off): 30 passed; open: routing; not applicable: frozen, rebuilt, record   (--record)
+    SIGNOFF FAIL fce_chip (not signed off): 31 passed; failed: routing; not applicable: frozen, rebuilt         (--release)
 
-The top's two runs (``--record`` and ``--release``, side by side) had not
-ended when this record was written: both were in the DRC item's density
-deck after 90 minutes. Every other item had ended::
-
-    PASS  slack        39 of 39 items passed, 148 s
-    PASS  electrical   19 of 19 items passed, 145 s
-    PASS  clocks       19 of 19 items passed, 203 s
-    OPEN  routing      5 of 6 items passed, 451 s   (--record; the 'tool:' row)
-    FAIL  routing      5 of 6 items passed, 430 s   (--release: an open item fails)
-    PASS  ir           2 of 2 items passed, 1062 s
-    PASS  mutants      2 of 2 items passed, 1324 s
-    PASS  lvs          25 of 25 items passed, 1722 s
-
-The release run therefore cannot pass while the routing row stands.
+The top's two runs ran side by side; each spent 8,137 to 8,179 s in its
+DRC item (0 markers). The release run fails only on the open routing
+row ('tool:'), as any release run must while that row stands; its record
+item compared against the record as it was before the ``--record`` run
+beside it wrote run chip-g7's figures.
 
 Figures
 -------
@@ -60,10 +53,10 @@ setup func s/t/f (ns)  +0.476 / +2.138 / +2.529   +0.026 / +0.513 / +0.773
 hold func s/t/f (ns)   +0.216 / +0.075 / +0.007   +0.283 / +0.179 / +0.074
 setup shift slow (ns)  +9.191                     +4.580
 hold shift fast (ns)   +0.007                     +0.074
-DRC markers            0                          not read (running)
+DRC markers            0                          0
 LVS                    clean                      25 of 25
 IR drop                0.054% (0.64 mV)           0.41% (4.91 mV)
-power                  8.87 mW                    not read
+power                  8.87 mW                    64.5 mW
 placed cells           22,225                     15,694 (104,594 chip)
 =====================  =========================  =========================
 

@@ -23,7 +23,7 @@ routing works on the extracted parasitics, and its full sign-off
 (`--record`) passes slack, electrical, clocks, crossings, IR drop, the
 gate-level bench, coverage and mutants; the routing item stays open on
 sign-off's count of the bond pads' own TopMetal2 shapes, a 'tool:' row
-(its DRC item had not ended at this commit; see `runs/chip-g7.rst`). The project's flat timing of run chip-g7 meets setup and hold
+(`SIGNOFF OPEN fce_chip: 30 passed; open: routing`, DRC 0 markers). The project's flat timing of run chip-g7 meets setup and hold
 in every region, both modes, both corners; the top's clk_core skew (0.943
 ns) and the generator's (3.280 ns) stay open in `signoff/pending` with
 their causes. Release 1.0 is recorded in `runs/release-1.0.rst`: the
@@ -57,7 +57,7 @@ final netlists and SPEFs.
 | spill output budget | 5.7 ns | met (run chip-g2: -0.100 ns at spill_data[8]) | chip-g7 | met |
 | pins over slew or capacitance, fce_chip | 0 | 0 at every corner (run chip-f9: 10 and 6; run chip-g4: a fanout of 9 on the trunk's last buffer) | chip-g7 | met |
 | clock-pin slew, typical | 150 ps | every pin within (run chip-g2: 939 ps at u_pool/rsp_valid[3]/CLK) | chip-g7 | met |
-| DRC, fce_chip | clean | not yet read for run chip-g7 (its DRC item was running); run chip-g5: 0 markers (run chip-f9: 2 M5.b, 2 M5.e at the partitions' edges); 0 router violations in run chip-g7 | chip-g5, chip-g7 | **not read** for chip-g7 |
+| DRC, fce_chip | clean | 0 markers (run chip-f9: 2 M5.b, 2 M5.e at the partitions' edges); 0 router violations | chip-g7 | met |
 | LVS, fce_chip | clean | 25 of 25 items | chip-g7 | met |
 | static IR drop, fce_chip | 1.5% per rail | 0.41% (4.91 mV on VDD) from the pads | chip-g7 | met |
 | routing layers | Metal5 in the partition, TopMetal1 at the top | no signal wire or via above TopMetal1 (own check, run chip-g7); sign-off counts the 86 bond pads' TopMetal2 pins (tried again in runs chip-g4, chip-g5 and chip-g7: the same) | chip-g7 | met by the own check; sign-off row 'tool:' |
@@ -87,7 +87,7 @@ The plan estimates about 73,000 placed cells, 16,000 per partition and
 9,000 in the top. Synthesis gives 15,982 and 9,033 cells without buffers
 and ties (72,961 in the chip), as planned. Placed after routing there are
 22,225 per partition and 15,694 in the top, 104,594 in the chip (`make
-cells`, runs chan-f8 and chip-g7; sign-off counted 15,566 in run chip-g5's top,
+cells`, runs chan-f8 and chip-g7; sign-off counts 15,580 in the top,
 without the pad ring's cells):
 
 | level | synthesized | ties | clock tree | hold | repair | antenna | placed |
