@@ -1,11 +1,14 @@
 Release 1.0
 ===========
 
-Release 1.0 of Dezful-FCE is the flow at commit e093e90 built as runs
-chan-f8 and chip-g7 (8 threads a stage), with the records and documents
-of the commit that adds this file. It replaces the record of the first
-release try (runs chan-f5 and chip-g2, commit 4520cb4), whose top missed
-setup and clock slew.
+Release 1.0 of Dezful-FCE is the design and flow of commit a73d528 (the
+flow of commit e093e90), built as runs chan-f8 and chip-g7 (8 threads a
+stage), with the records and documents of that commit. ``make signoff``
+from a clean checkout of a73d528 with an empty build folder (runs chan-f9
+and chip-g9, ``runs/chip-g9.rst``) rebuilt both levels byte for byte and
+left every recorded figure as it was. The release replaces the record of
+the first release try (runs chan-f5 and chip-g2, commit 4520cb4), whose
+top missed setup and clock slew.
 
 What was run
 ------------
@@ -25,10 +28,18 @@ What was run
   handoff`` with ``make handoff-check`` (the partition's views written
   before the top's last route, from the same partition), ``make
   top-layer-check``, ``make chip-picture`` and ``make cells``.
-- CI (``.ci/run``) from a clean clone of the commit before this record's.
+- CI (``.ci/run``) from a clean clone of commit a73d528.
+- ``make signoff SIGNOFF_FLAGS=--record NUM_CORES=8`` in a clean checkout
+  of commit a73d528 with an empty build folder (runs chan-f9 and chip-g9),
+  and beside it ``signoff run signoff/fce_chan.toml --release`` on that
+  build's partition.
 
 Verdicts
 --------
+
+Runs chan-f8 and chip-g7, and ``make signoff`` from a clean checkout
+(runs chan-f9 and chip-g9), give the same lines; the partition's
+``--release`` run passes on both builds.
 
 ::
 
@@ -90,13 +101,15 @@ Each stands in ``signoff/pending`` with its figure, cause and attempts:
 Not run or unchecked
 --------------------
 
-- ``make signoff`` as one command from a clean checkout with an empty
-  build folder was not run for this release: the partition and the top
-  up to global routing were built by their make targets in an empty
-  folder, and the top's detailed routing stage ran four times in that
-  folder as its repair changed; the figures come from the fourth.
-  ``make signoff`` from a clean checkout last ran at commit be39a94 (runs
-  chan-f7 and chip-g4).
+- The top's ``--release`` run was not repeated on the clean build of
+  run chip-g9, whose layout is run chip-g7's byte for byte (the same DEF;
+  ``strmcmp`` finds the finished GDS equal); its verdict is run chip-g7's
+  above.
+- The own checks of run chip-g9 other than those that ``make signoff``
+  runs (final reports, hand-off views and their read-back, scan
+  description, top-layer check, flat capture, picture, cell count) were
+  not run again on that build; they ran on run chip-g7's databases, which
+  it equals.
 - The hand-off SPEFs are sign-off's RC scaling of one nominal extraction;
   no independent corner extraction exists for this kit.
 - The supply ramp order of VDD and IOVDD is not examined.

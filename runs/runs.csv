@@ -56,3 +56,5 @@ chan-f8,fce_chan,6_final,func,40,17650,22225,,0.476,,,,,50,chan-f8.rst
 chan-f8,fce_chan,6_final,shift,40,17650,22225,,9.191,,,,,50,chan-f8.rst
 chip-g7,fce_chip,5_2_route,func,,,,,,,,,,,chip-g7.rst
 chip-g8,fce_chip,6_final,func,,10210,15566,,-0.188,,,,,,chip-g8.rst
+chan-f9,fce_chan,6_final,func,40,17650,22225,,0.476,,,,,39,chip-g9.rst
+chip-g9,fce_chip,6_final,func,,10296,15580,,0.026,,,,,87,chip-g9.rst

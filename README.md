@@ -26,10 +26,13 @@ sign-off's count of the bond pads' own TopMetal2 shapes, a 'tool:' row
 (`SIGNOFF OPEN fce_chip: 30 passed; open: routing`, DRC 0 markers). The project's flat timing of run chip-g7 meets setup and hold
 in every region, both modes, both corners; the top's clk_core skew (0.943
 ns) and the generator's (3.280 ns) stay open in `signoff/pending` with
-their causes. Release 1.0 is recorded in `runs/release-1.0.rst`: the
-flow of commit e093e90, built as runs chan-f8 and chip-g7; its release
-run of the top fails on the open routing row, as any run must while that
-row stands.
+their causes. Release 1.0 is commit a73d528, recorded in
+`runs/release-1.0.rst`: the flow of commit e093e90, built as runs chan-f8
+and chip-g7; its release run of the top fails on the open routing row, as
+any run must while that row stands. `make signoff` from a clean checkout
+of a73d528 with an empty build folder (runs chan-f9 and chip-g9,
+`runs/chip-g9.rst`) rebuilt both levels byte for byte: the same verdicts,
+and every recorded figure equal to the record's.
 
 ## Targets and results
 
@@ -138,7 +141,8 @@ chip-g3 to chip-g8 and chan-f6 to chan-f8 the later ones (`runs/chip-x2.rst`
 is a probe of the clock steps on run chip-g3's placement; run chip-g6, a
 third round of the repair after routing, stopped on EST-0104 and was
 reverted; run chip-g7 made every round repair on the extracted
-parasitics, and run chip-g8 rebuilt run chip-g5 beside it).
+parasitics, and run chip-g8 rebuilt run chip-g5 beside it). Runs chan-f9 and chip-g9
+are `make signoff` from a clean checkout of release 1.0.
 
 ## Own checks
 
