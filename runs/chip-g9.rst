@@ -55,3 +55,11 @@ The own checks that ``make signoff`` runs after the two sign-offs:
 
 ``make signoff`` therefore ended with exit 2, on the flat timing's two
 skew rows, both in ``signoff/pending``.
+
+After it, on the same build: ``make top-layer-check`` and ``make
+scan-description`` pass; ``make final-reports`` ends with exit 2 on the
+same ten flat clock lines as run chip-g7 (the top's clk_core skew 0.943
+ns, the generator's 3.280 ns slow and 1.434 ns fast, with and without the
+top's registers) and passes every port budget; ``make handoff`` and
+``make handoff-check`` pass. ``make flat-capture``, ``make chip-picture``
+and ``make cells`` were not run on this build.

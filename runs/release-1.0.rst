@@ -105,11 +105,12 @@ Not run or unchecked
   run chip-g9, whose layout is run chip-g7's byte for byte (the same DEF;
   ``strmcmp`` finds the finished GDS equal); its verdict is run chip-g7's
   above.
-- The own checks of run chip-g9 other than those that ``make signoff``
-  runs (final reports, hand-off views and their read-back, scan
-  description, top-layer check, flat capture, picture, cell count) were
-  not run again on that build; they ran on run chip-g7's databases, which
-  it equals.
+- On the clean build of run chip-g9, ``make final-reports`` (exit 2 on
+  the same ten flat clock-skew lines), ``make handoff``, ``make
+  handoff-check``, ``make scan-description`` and ``make top-layer-check``
+  ran again after ``make signoff``; ``make flat-capture``, ``make
+  chip-picture`` and ``make cells`` did not. Those ran on run chip-g7's
+  databases, which that build equals.
 - The hand-off SPEFs are sign-off's RC scaling of one nominal extraction;
   no independent corner extraction exists for this kit.
 - The supply ramp order of VDD and IOVDD is not examined.
