@@ -1,8 +1,10 @@
 # fce_chan sources
-CHAN_RTL = $(sort $(wildcard $(PROJECT_DIR)/rtl/*_pkg.sv)) \
-           $(PROJECT_DIR)/rtl/fce_chan.sv \
+# Only the modules that the partition instantiates, so that a change to a
+# top unit (the clock generator, the spill unit) leaves the partition's
+# stages up to date.
+CHAN_RTL = $(PROJECT_DIR)/rtl/fce_chan.sv \
            $(sort $(wildcard $(PROJECT_DIR)/rtl/chan_*.sv)) \
-           $(sort $(wildcard $(PROJECT_DIR)/rtl/clk_*.sv)) \
-           $(sort $(wildcard $(PROJECT_DIR)/rtl/sram_*.sv)) \
-           $(sort $(wildcard $(PROJECT_DIR)/rtl/sync_*.sv))
+           $(PROJECT_DIR)/rtl/clk_gate.sv \
+           $(PROJECT_DIR)/rtl/sram_1p_256x64.sv \
+           $(PROJECT_DIR)/rtl/sync_bit.sv
 CHAN_SDC = $(FLOW_DIR)/fce_chan/fce_chan.sdc
