@@ -1,16 +1,21 @@
 // Clock generator: the clk_core branch, the divide-by-2 and divide-by-4
 // registers and the test_mode bypass muxes. The dividers run on the pad
 // clock, and clk_core's own branch passes a delay cell that stands for their
-// clock-to-output, so every branch leaves with the same delay. When
-// core_sync_rst_n falls the dividers run on for at least four cycles, so
-// that clk_d2 clocks the spill outputs to zero, and then stop low at the end
-// of a whole clk_d4 period.
+// clock-to-output, so every branch leaves with the same delay.
+//
+// The generator's registers form an island at the root of the clk_core
+// tree: the dividers, the reset age and the synchronizer of rst_n that
+// stops and restarts them. No functional path joins them to a register on
+// another tree; their only inputs are the rst_n and test_mode pins. When
+// the island's rst_n falls the dividers run on for at least four cycles, so
+// that clk_d2 clocks the spill outputs to zero, and then stop low at the
+// end of a whole clk_d4 period. The spill outputs' asynchronous clear is
+// formed in the reset generator, on the top's clk_core tree.
 module clk_gen (
     input  logic clk_core_in,
     input  logic rclk_in,
     input  logic test_mode,
-    input  logic core_sync_rst_n,
-    output logic spill_clear_n,
+    input  logic rst_n_in,
     output logic clk_core_out,
     output logic clk_d2_out,
     output logic clk_d4_out,
@@ -21,9 +26,10 @@ module clk_gen (
     logic       core_buffered;
     logic       d2_buffered;
     logic       d4_buffered;
-    logic [11:0] reset_age;
+    logic       island_sync;
+    logic       island_rst_n;
+    logic [6:0] reset_age;
     logic       stopping;
-    logic       spill_clear_q;
     logic       stopped;
     logic       div2_q;
     logic       div4_q;
@@ -46,12 +52,23 @@ module clk_gen (
         .clk_out(clk_core_out)
     );
 
+    // rst_n, both edges through two flops on the island's clock. The reset
+    // generator's core_sync_rst_n samples the same pin on the top's tree, so
+    // the two may see an edge of rst_n one cycle apart.
+    sync_bit u_island_sync (
+        .clk(clk_core_in),
+        .d  (rst_n_in),
+        .q  (island_sync)
+    );
+
+    assign island_rst_n = island_sync | test_mode;
+
     // Cycles with the reset low, as a thermometer code
     always_ff @(posedge clk_core_in) begin
-        if (core_sync_rst_n) begin
+        if (island_rst_n) begin
             reset_age <= '0;
         end else begin
-            reset_age <= {reset_age[10:0], 1'b1};
+            reset_age <= {reset_age[5:0], 1'b1};
         end
     end
 
@@ -59,23 +76,10 @@ module clk_gen (
     // registers are low. Three cycles later they have certainly stopped, and
     // the outright clear then changes nothing in silicon but gives a
     // four-state simulation a known divider state after power-up.
-    // reset_age clears one cycle after core_sync_rst_n rises, so the
-    // dividers restart a cycle after the release.
+    // reset_age clears one cycle after island_rst_n rises, so the dividers
+    // restart a cycle after the release.
     assign stopping = reset_age[3];
     assign stopped  = reset_age[6];
-
-    // Spill output clear
-    // After power-up the dividers may stop before clk_d2 has risen, so the
-    // spill outputs would never see their synchronous reset. Twelve cycles
-    // into the reset, when clk_d2 has long been held low, this register
-    // clears them asynchronously. It releases on the edge after
-    // core_sync_rst_n rises, a clk_core cycle before the dividers' first
-    // clk_d2 edge, and test_mode holds it inactive for scan.
-    always_ff @(posedge clk_core_in) begin
-        spill_clear_q <= ~(reset_age[11] & ~core_sync_rst_n);
-    end
-
-    assign spill_clear_n = spill_clear_q | test_mode;
 
     // Dividers
     always_ff @(posedge clk_core_in) begin

@@ -264,8 +264,7 @@ module fce_chip (
         .clk_core_in    (clk_core_in),
         .rclk_in        (rclk_in),
         .test_mode      (test_mode_in),
-        .core_sync_rst_n(core_sync_rst_n),
-        .spill_clear_n  (spill_clear_n),
+        .rst_n_in       (rst_n_in),
         .clk_core_out   (clk_core_tree),
         .clk_d2_out     (clk_d2_tree),
         .clk_d4_out     (clk_d4_tree),
@@ -286,7 +285,8 @@ module fce_chip (
         .d2_rst_n       (d2_rst_n),
         .d4_rst_n       (d4_rst_n),
         .ring_rst_n_rclk(ring_rst_n_rclk),
-        .ring_core_rst_n(ring_core_rst_n)
+        .ring_core_rst_n(ring_core_rst_n),
+        .spill_clear_n  (spill_clear_n)
     );
 
     // Overflow pool

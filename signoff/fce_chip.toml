@@ -82,7 +82,7 @@ reason = "the board's 5 pF load lies above the pads' Liberty limit of 0.66 or 2.
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "reset pins, each synchronized once per domain in rst_gen"
+reason = "reset pins, each synchronized once per domain in rst_gen, and rst_n once more in clk_gen for the dividers' island"
 
 # ring_rst_n has no crossing left for this entry once the one above has
 # taken its synchronizers (run chip-f2), and a name that matches nothing
