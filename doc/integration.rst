@@ -309,16 +309,16 @@ The chip needs both resets at power-up, with its clocks running:
 #. Keep ``ring_rst_n`` low for at least four ``rclk`` cycles and ``rst_n``
    low for at least 16 ``clk_core`` cycles. At power-up the dividers start
    in an unknown state, and the spill outputs are cleared asynchronously
-   twelve cycles into the reset as the generator counts it, which is
+   twelve cycles into the reset as the reset generator counts it, which is
    about 15 cycles after ``rst_n`` falls because of the two-flop
    synchronizer in front.
 #. Release ``ring_rst_n``, then ``rst_n``.
-#. The forwarded clocks start on the first ``clk_core`` edge after the
-   chip leaves reset. The channels accept records whose fourth beat is
-   registered on ``fmt_clk`` edge 64 or later (*Dezful-FCE interface*,
-   Resets). The working configuration takes its reset values (seed
-   0xFFFF, enable 1, chain limit 4 lines), so no ring access is needed
-   before traffic.
+#. The forwarded clocks start on the second ``clk_core`` edge after the
+   chip leaves reset, or a cycle earlier or later (see below). The
+   channels accept records whose fourth beat is registered on ``fmt_clk``
+   edge 64 or later (*Dezful-FCE interface*, Resets). The working
+   configuration takes its reset values (seed 0xFFFF, enable 1, chain
+   limit 4 lines), so no ring access is needed before traffic.
 
 The four-state reset check (``make four-state``, which passed again with
 run chip-g7) holds both resets low for eight ``rclk`` cycles (about 56
@@ -329,6 +329,19 @@ also works alone and in mid-traffic, as the interface describes. A later
 stays low for at least eight ``clk_core`` cycles, and a shorter pulse may
 leave them running. ``test_mode`` is static, and after a scan session
 the tester applies both resets again before functional use.
+
+Inside the chip the reset generator synchronizes ``rst_n`` for each
+domain on the top's trees and forms the spill outputs' clear, and the
+clock generator synchronizes it once more for the dividers, on a leaf of
+its own at the clock trunk's end. In silicon the clock
+generator's synchronizer and the reset generator's can see an edge of
+``rst_n`` one cycle apart, in either order. At the release the
+``clk_core`` domain leaves reset first, the dividers restart about two
+cycles later, and the ``clk_d2`` and ``clk_d4`` domains leave reset two
+of their own cycles after that. The one-cycle difference moves the first
+``fmt_clk`` edge by a cycle but leaves the acceptance rule, the spill port
+and the stop of the forwarded clocks as the interface gives them
+(Resets).
 
 Register ring
 -------------

@@ -332,8 +332,9 @@ What the tester sees:
 * Lines still stored in the chip, and lines waiting in the spill FIFO, are
   lost without being sent. A drain before ``rst_n`` keeps them.
 * ``spill_valid`` falls on the first ``clk_d2`` launch edge after the reset
-  has passed its synchronizer, within four ``clk_core`` cycles of the fall
-  of ``rst_n``, and a line in progress is cut after a whole beat.
+  has passed the reset generator's synchronizer, within four ``clk_core``
+  cycles of the fall of ``rst_n``, and a line in progress is cut after a
+  whole beat.
 * ``fmt_clk_w``, ``fmt_clk_e`` and ``spill_clk`` run on for up to ten
   ``clk_core`` cycles, then stop at the end of a whole ``fmt_clk`` period,
   ``fmt_clk`` low and ``spill_clk`` high, until the chip leaves reset.
@@ -349,15 +350,16 @@ What the tester sees:
   repeats its update. No update fires by itself.
 
 Let E0 be the ``clk_core`` edge on which the chip leaves reset, the second
-rising edge at which ``rst_n`` is sampled high. The bucket clear ends on the
-256th edge after E0. A record is accepted when the chip registers its
-fourth beat on a ``clk_d4`` edge at least 252 ``clk_core`` cycles after
-E0, and it then reaches the queue one ``clk_d4`` period later, after the
-clear. A record whose fourth beat is registered earlier is refused.
+rising edge at which the reset generator samples ``rst_n`` high. The
+bucket clear ends on the 256th edge after E0. A record is accepted when
+the chip registers its fourth beat on a ``clk_d4`` edge at least 252
+``clk_core`` cycles after E0, and it then reaches the queue one
+``clk_d4`` period later, after the clear. A record whose fourth beat is
+registered earlier is refused.
 
-When the dividers have stopped, they restart on the first edge after E0,
+When the dividers have stopped, they restart on the second edge after E0,
 where ``fmt_clk`` rises for the first time. Counting that rising edge as
-``fmt_clk`` edge 1, edge n comes 4n - 3 ``clk_core`` cycles after E0, and
+``fmt_clk`` edge 1, edge n comes 4n - 2 ``clk_core`` cycles after E0, and
 the chip registers on edge n the beat launched on edge n - 1.
 
 ========================================== ================================
@@ -368,6 +370,18 @@ beat 3 on edges 6 to 63                    refused and counted
 beat 3 on edge 64 or later                 accepted, or dropped when the
                                            queue is full
 ========================================== ================================
+
+The clock generator samples ``rst_n`` for the dividers with a synchronizer
+of its own, on a different clock leaf from the reset generator's, so in
+silicon the two can see an edge of ``rst_n`` one ``clk_core`` cycle apart,
+in either order. At the release ``fmt_clk`` edge n then comes 4n - 3 or
+4n - 1 cycles after E0. The table holds in every case, because edge 64
+comes at least 253 cycles after E0 and edge 63 at most 251. At the fall
+the dividers still run for at least three cycles after the reset
+generator's synchronizer has fallen, so ``spill_valid`` falls and the
+forwarded clocks stop as described above. Nothing else changes at the
+pins, since the spill outputs are zero and the spill FIFO is empty when
+the dividers restart.
 
 Bench run ``test=reset`` sends a record on every fourth edge and checks
 that records completed up to edge 63 are refused and records from edge 64
@@ -396,7 +410,13 @@ At power-up the tester applies both resets. The ring's contents are
 undefined until ``ring_rst_n`` has been applied with ``rclk`` running.
 ``rst_n`` acts as above, and because the working configuration takes its
 reset values, records are accepted after the bucket clear without any
-ring access, by the rule above. After a session in ``shift`` the tester
+ring access, by the rule above. The dividers and the spill outputs start
+in an unknown state, and the dividers may stop before ``clk_d2`` has
+clocked the spill outputs. The chip therefore clears ``spill_valid`` and
+``spill_data`` asynchronously twelve cycles into the reset as the reset
+generator's synchronizer counts it, about 15 ``clk_core`` cycles after
+``rst_n`` falls, so at power-up the tester holds ``rst_n`` low for at
+least 16 ``clk_core`` cycles. After a session in ``shift`` the tester
 applies both resets again before functional use.
 
 Partition ports

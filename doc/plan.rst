@@ -661,28 +661,54 @@ taken after that delay, so every branch leaves the generator with the same
 delay in both modes. The ring's clock also passes a mux, which selects
 ``clk_core`` in ``shift``.
 
-The dividers stop and restart with ``core_sync_rst_n``. Once it has been
-low for four cycles, they hold at the next cycle in which both registers
-are low, which ends a whole ``clk_d4`` period, and they restart on the
-second ``clk_core`` edge after it releases, where both divided clocks rise.
-``rst_n`` low for eight cycles or more therefore always stops them, and a
-shorter pulse may leave them running with their phase unchanged. The extra
-four cycles let ``clk_d2`` clock the spill output registers to zero first.
-After seven cycles with the reset low they are also cleared outright,
-which changes nothing in silicon but gives a four-state simulation a known
-state after power-up.
+The generator's registers form an island at the root of the ``clk_core``
+tree. The dividers, their reset age (a seven-stage thermometer) and a
+two-flop synchronizer of ``rst_n`` of their own all take ``clk_core`` on
+the pad side, from the generator's leaf at the trunk's end. No functional
+timed path joins a register of the island to a register on another tree,
+in either direction. The island's only inputs are the ``rst_n`` pin,
+synchronized in the island, and the static ``test_mode``, and in
+``shift`` the scan chain enters and leaves it through lockup latches.
+
+The dividers stop and restart with the island's synchronized ``rst_n``.
+Once it has been low for four cycles, they hold at the next cycle in
+which both registers are low, which ends a whole ``clk_d4`` period, and
+they restart on the second ``clk_core`` edge after it releases, where
+both divided clocks rise. ``rst_n`` low for eight cycles or more
+therefore always stops them, and a shorter pulse may leave them running
+with their phase unchanged. The extra four cycles let ``clk_d2`` clock
+the spill output registers to zero first. After seven cycles with the
+reset low they are also cleared outright, which changes nothing in
+silicon but gives a four-state simulation a known state after power-up.
+
+The island's synchronizer and the reset generator's sit on different
+leaves of ``clk_core``, so in silicon they can see an edge of ``rst_n``
+one cycle apart, in either order. At the fall the dividers then keep
+running for at least three cycles after ``core_sync_rst_n`` has fallen,
+which still gives the spill output registers a ``clk_d2`` edge to take
+their synchronous reset. At the release they restart two cycles after
+the edge on which ``core_rst_n`` and ``core_sync_rst_n`` release when the
+two synchronizers agree, and one or three cycles after it when they
+differ.
 
 After power-up the dividers start from an unknown state and may stop
 before ``clk_d2`` ever rose, so the spill output registers would never
 see their synchronous reset and could send a line of garbage after the
 release. The four-state reset simulation showed this as ``spill_valid``
-unknown until the next ``rst_n``. Twelve cycles into a reset, when
-``clk_d2`` has been held low for at least five cycles, a register of the
-generator therefore clears the serializer and the spill output registers
-asynchronously (``spill_clear_n``). It releases on the edge after
-``core_sync_rst_n`` rises, a ``clk_core`` cycle before the first
-``clk_d2`` edge, and ``test_mode`` holds it inactive. In a normal reset
-those registers are already zero when it acts.
+unknown until the next ``rst_n``. The reset generator therefore clears
+the serializer and the spill output registers asynchronously
+(``spill_clear_n``) from a register on the top's ``clk_core`` tree. A
+twelve-stage thermometer counts the cycles with ``core_sync_rst_n`` low,
+and the clear asserts twelve cycles into the reset. The dividers have
+then certainly stopped for at least four cycles, even when the island saw
+the fall of ``rst_n`` a cycle later. The clear releases on the edge after
+``core_sync_rst_n`` rises, one cycle before the first ``clk_d2`` edge when
+the synchronizers agree and otherwise on that edge or two cycles before
+it, and ``test_mode`` holds it inactive. Its release is timed against
+``clk_d2`` as recovery and removal, like any ``clk_core`` to ``clk_d2``
+path. In a normal reset those registers are already zero when it acts. At
+the release they are zero in every case, and nothing loads them before
+the FIFO's read side leaves reset with ``d2_rst_n``.
 
 Paths among ``clk_core``, ``clk_d2`` and ``clk_d4`` are timed in the
 default one-edge relationship, with no synchronizer, no false path and no
@@ -713,6 +739,24 @@ pins and the forwarding inverter of ``spill_clk`` join the register tree
 after it is built, the inverter on the leaf whose arrival matches the
 spill output registers'. The scan inputs get delay chains against the
 insertion delay, since a tester may change them at its clock edge.
+
+``clk_core`` is balanced in six skew groups: the tree of each partition
+instance (``u_chan0`` to ``u_chan3``), the top's ``clk_core`` tree, and
+the generator's island. The island is a group of its own because the
+divided clocks start at the dividers, so the dividers must take
+``clk_core`` at the trunk's end. Any delay ahead of them adds to every
+``clk_d2`` and ``clk_d4`` sink, and the specification's three clock
+targets together (skew within a domain, skew between ``clk_core`` and
+``clk_d2`` or ``clk_d4`` at each crossing register pair, and insertion
+delay from the ``clk_core`` pad to any flip-flop or SRAM, under Timing
+budgets) leave no later place for them. The island's registers therefore
+cannot be matched to the top's other ``clk_core`` registers. A group that
+shares no timed path with the rest of its domain can be balanced on its
+own, since skew matters only between registers that a timed path joins.
+The project's clock check in the flat timing measures each group per
+instance against the skew budget, and it fails when a timed path joins a
+register of the island and a register outside it, other than the shift
+path through a lockup latch.
 
 Modes
 -----
@@ -773,8 +817,14 @@ reset                   domain   synchronizer
 core_rst_n              clk_core rst_n, asynchronous assert, two-flop
                                  synchronous release
 core_sync_rst_n         clk_core rst_n, both edges through two flops;
-                                 drives the dividers and the spill output
-                                 registers as a synchronous reset
+                                 drives the spill output registers as a
+                                 synchronous reset
+spill_clear_n           clk_core core_sync_rst_n low for twelve cycles;
+                                 clears the serializer and the spill output
+                                 registers asynchronously
+island_rst_n            clk_core rst_n, both edges through two flops in the
+                        (island) clock generator's island; stops and
+                                 restarts the dividers
 d2_rst_n, d4_rst_n      clk_d2,  rst_n, asynchronous assert, two-flop
                         clk_d4   release in their own domain
 ring_rst_n (rclk)       rclk     ring_rst_n, both edges through two flops,
@@ -784,9 +834,11 @@ ring_core_rst_n         clk_core ring_rst_n, both edges through two flops,
 ======================= ======== =========================================
 
 The reset generator holds one synchronizer per domain next to the clock
-generator, and each output is distributed as a timed reset.
+generator, and each output is distributed as a timed reset. The clock
+generator's island synchronizes ``rst_n`` once more for the dividers.
 ``core_rst_n`` and ``core_sync_rst_n`` release on the same ``clk_core``
-edge, the second at which ``rst_n`` is sampled high.
+edge, the second at which the reset generator samples ``rst_n`` high (E0
+in *Dezful-FCE interface*, Resets).
 
 ``rst_n`` resets the ``clk_core``, ``clk_d2`` and ``clk_d4`` domains and
 the dividers. When ``core_sync_rst_n`` falls the dividers keep running
@@ -794,21 +846,22 @@ until ``clk_d2`` has clocked the spill output registers to zero, and then
 stop low at the end of a full ``clk_d4`` period, so no divided or forwarded
 clock phase is cut short and ``spill_valid`` falls on a launch edge. A line
 that was leaving at that moment is cut off after a whole beat, and the
-tester discards a line of fewer than four beats. The dividers restart when
-``core_sync_rst_n`` releases, so the ``clk_d2`` and ``clk_d4`` domains
-leave reset two of their own cycles after ``clk_core``. A reset of
+tester discards a line of fewer than four beats. At the release the
+``clk_core`` domain leaves reset on E0, the dividers restart about two
+cycles later (see Clocks), and the ``clk_d2`` and ``clk_d4`` domains
+leave reset two of their own cycles after that. A reset of
 ``rst_n`` alone clears the queues, the pool, the spill FIFO and the
 working configuration to its reset values, and starts the bucket clear.
 The ring keeps its held configuration, and the configuration is not loaded
 again until the next update.
 
 ``rst_n`` must stay low for at least four ``clk_core`` cycles with
-``clk_core`` running, so that ``core_sync_rst_n`` sees it. In the spill unit
-the write side is reset by ``core_rst_n``, the FIFO read side by
-``d2_rst_n``, and the serializer and the output registers synchronously by
-``core_sync_rst_n``, so a line in flight is either sent whole or cut after
-a whole beat, and a line granted before the reset never lowers a count
-made after it.
+``clk_core`` running, so that ``core_sync_rst_n`` and the island's
+synchronizer see it. In the spill unit the write side is reset by
+``core_rst_n``, the FIFO read side by ``d2_rst_n``, and the serializer and
+the output registers synchronously by ``core_sync_rst_n``, so a line in
+flight is either sent whole or cut after a whole beat, and a line granted
+before the reset never lowers a count made after it.
 
 ``ring_rst_n`` resets the ring alone. Its assertion reaches ``clk_core``
 after two cycles, blocks the configuration load, and keeps every edge

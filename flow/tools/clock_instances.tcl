@@ -17,13 +17,14 @@ note "limits         insertion $insertion_limit ns at the slow corner, skew $ske
 set summary [open $summary_file w]
 puts $summary [join {mode corner instance figure clock value_ns limit_ns verdict detail} "\t"]
 
-proc figure { region name clock value limit detail } {
+proc figure { region name clock value limit detail {unit ns} } {
   if { $limit eq "" } {
     set verdict INFO
   } else {
     set verdict [expr { abs($value) <= $limit ? "PASS" : "FAIL" }]
   }
-  note [format "%-4s %-8s %-13s %-18s %8.3f ns  %s" $verdict $region $name $clock $value $detail]
+  set shown [expr { $unit eq "ns" ? [format "%8.3f ns" $value] : [format "%8d %s" $value $unit] }]
+  note [format "%-4s %-8s %-13s %-18s %s  %s" $verdict $region $name $clock $shown $detail]
   if { $verdict eq "FAIL" } {
     incr ::failures
   }
@@ -119,10 +120,10 @@ if { [llength $unclocked] } {
 note "sinks          [dict size $late] of [join $domains {, }], $other of other clocks"
 
 # Insertion delay and skew within each domain
-# The clock generator's own registers (dividers, reset age) take clk_core
-# ahead of every tree, since the divided clocks start from them. They are
-# reported as a region of their own, and their skew against the rest of the
-# top's clk_core registers as a figure of its own, under the same limit.
+# The clock generator's registers form an island at the trunk's end, ahead
+# of every tree, since the divided clocks start from them. They are a
+# region of their own under the same skew limit; against the other trees
+# they are held apart by the island check below, not by skew.
 note ""
 foreach region [concat $instances top generator] {
   if { ![dict exists $sinks "$region clk_core"] } {
@@ -148,15 +149,6 @@ foreach region [concat $instances top generator] {
     figure $region insertion_min $clock $earliest "" "early arrival"
     figure $region skew $clock [expr { $last_late - $first_late }] $skew_limit "$first_pin to $last_pin"
   }
-}
-if { [dict exists $sinks "top clk_core"] && [dict exists $sinks "generator clk_core"] } {
-  set lates {}
-  foreach entry [concat [dict get $sinks "top clk_core"] [dict get $sinks "generator clk_core"]] {
-    lappend lates [lindex $entry 0]
-  }
-  figure generator skew_with_top clk_core \
-    [expr { [tcl::mathfunc::max {*}$lates] - [tcl::mathfunc::min {*}$lates] }] $skew_limit \
-    "generator and top registers together"
 }
 
 # Arrival at each partition's clock ports
@@ -311,6 +303,169 @@ if { [llength $domains] < 2 } {
     }
   }
 }
+
+# Generator's island
+# The registers of u_clkgen take clk_core some 3 ns ahead of every other
+# tree, so no path that OpenSTA times (setup, hold, recovery, removal,
+# latch, data check or path delay) may join one of them to a register
+# elsewhere, either way. A port is no register: rst_n is the island's input.
+# The scan path through a lockup latch is left out, in func as well, where
+# the scan data pins are timed too (their checks carry no condition on
+# scan_en). OpenSTA starts a path anew at a latch, but its pins still name
+# the register before it.
+note ""
+set lockup_cell [setting FLAT_LOCKUP_CELL sg13g2_dllrq_1]
+if { ![sta::recovery_removal_checks_enabled] } {
+  fail island "recovery and removal checks are off"
+}
+
+proc scan_lockup { pin } {
+  if { [get_property $pin is_port] } {
+    return 0
+  }
+  set cell [get_cells -of_objects $pin]
+  return [expr { [get_property $cell ref_name] eq $::lockup_cell
+                 && [regexp {(^|/)scan_lockup_\d+$} [get_full_name $cell]] }]
+}
+
+# A path as {start end role through_lockup}, or {} when an end is missing.
+# OpenSTA frees the paths of a search at the next one.
+proc island_record { path } {
+  set ends {}
+  foreach property {startpoint endpoint} {
+    set pin [get_property $path $property]
+    if { $pin in {"" NULL} } {
+      return {}
+    }
+    lappend ends [expr { [get_property $pin is_port] ? "port [get_full_name $pin]" \
+                           : [get_full_name [get_cells -of_objects $pin]] }]
+  }
+  set through 0
+  foreach pin [[$path path] pins] {
+    if { [scan_lockup $pin] } { set through 1 }
+  }
+  return [list {*}$ends [$path check_role] $through]
+}
+
+# Island registers
+set island_clocks [dict create]
+set island_registers {}
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  if { [region_of_name $name] eq "top" && [string match u_clkgen* $name] } {
+    set cell [get_cells -of_objects $pin]
+    if { ![dict exists $island_clocks [get_full_name $cell]] } {
+      lappend island_registers $cell
+    }
+    dict lappend island_clocks [get_full_name $cell] $pin
+  }
+}
+set island_cells 0
+foreach cell [all_registers -cells] {
+  set name [get_full_name $cell]
+  if { [region_of_name $name] eq "top" && [string match u_clkgen* $name] } {
+    incr island_cells
+    if { ![dict exists $island_clocks $name] } {
+      fail island "$name has no clock pin"
+    }
+  }
+}
+
+# Paths out of the island and into it
+# Out of it, each register's worst path to every endpoint; into it, up to
+# the path limit to each of its endpoints, so that every startpoint shows.
+set records {}
+set unread 0
+set island_limit 1000
+if { [llength $island_registers] == 0 } {
+  fail island "no register of u_clkgen: the generator's island is missing"
+} else {
+  dict for {name clocks} $island_clocks {
+    foreach path [find_timing_paths -path_delay min_max -from $clocks -group_path_count 10000000 \
+                    -endpoint_path_count 1] {
+      set record [island_record $path]
+      if { $record eq "" } { incr unread } else { lappend records [list out {*}$record] }
+    }
+  }
+  set per_endpoint [dict create]
+  foreach path [find_timing_paths -path_delay min_max -to $island_registers -group_path_count 10000000 \
+                  -endpoint_path_count $island_limit -unique_paths_to_endpoint] {
+    dict incr per_endpoint "[get_full_name [get_property $path endpoint]] [$path min_max]"
+    set record [island_record $path]
+    if { $record eq "" } { incr unread } else { lappend records [list in {*}$record] }
+  }
+  dict for {key count} $per_endpoint {
+    if { $count >= $island_limit } {
+      fail island "$count or more paths into the island at $key, not all read"
+    }
+  }
+}
+
+# Register pairs
+set joins [dict create]
+set outward [dict create]
+set within 0
+set lockup_paths 0
+set ports {}
+foreach record $records {
+  lassign $record direction start end role through
+  if { $through } {
+    incr lockup_paths
+    continue
+  }
+  if { [string match "port *" $start] } {
+    lappend ports "from [lindex $start 1]"
+    continue
+  }
+  if { [string match "port *" $end] } {
+    lappend ports "to [lindex $end 1]"
+    continue
+  }
+  if { [dict exists $island_clocks $start] && [dict exists $island_clocks $end] } {
+    if { $direction eq "out" } { incr within }
+    continue
+  }
+  dict lappend joins "$start -> $end" $role
+  dict set outward "$start -> $end" [dict exists $island_clocks $start]
+}
+set ports [lsort -unique $ports]
+if { [llength $island_registers] && $within == 0 } {
+  fail island "no timed path within the island's [llength $island_registers] registers: the queries read nothing"
+}
+if { $unread } {
+  fail island "$unread island paths without a startpoint or endpoint"
+}
+
+# Pairs by direction
+# The report lists forty of each, the summary two.
+set pairs [lsort [dict keys $joins]]
+set shown [dict create]
+set first {}
+foreach direction {1 0} label {out into} {
+  set listed {}
+  foreach pair $pairs {
+    if { [dict get $outward $pair] == $direction } {
+      lappend listed "$pair ([join [lsort -unique [dict get $joins $pair]] {, }])"
+    }
+  }
+  foreach text [lrange $listed 0 39] {
+    note "     generator island $label  $text"
+  }
+  if { [llength $listed] > 40 } {
+    note "     generator island $label  [expr { [llength $listed] - 40 }] more"
+  }
+  dict set shown $label [llength $listed]
+  lappend first {*}[lrange $listed 0 1]
+}
+if { [llength $island_registers] && $within && !$unread } {
+  figure generator island_paths clk_core [llength $pairs] 0 \
+    [format "%d register pairs (%d out of the island, %d into it); %d island registers, %d paths within;\
+      %d scan paths through lockup latches left out; ports %s%s" [llength $pairs] [dict get $shown out] \
+      [dict get $shown into] $island_cells $within $lockup_paths \
+      [expr { [llength $ports] ? [join $ports {, }] : "none" }] \
+      [expr { [llength $first] ? "; first [join $first {; }]" : "" }]] pairs
+}
+
 close $summary
 
 if { $failures } {

@@ -113,10 +113,18 @@ def check_summary(kind, mode, corner, path):
             if value is None or row['verdict'] != expected:
                 fails.append(f"FAIL summary: unparsed row {'/'.join(row.values())}")
         found = {(row['instance'], row['figure'], row['clock']) for row in rows}
-        for region in INSTANCES + ['top']:
+        for region in INSTANCES + ['top', 'generator']:
             for figure in ('insertion_max', 'insertion_min', 'skew'):
                 if (region, figure, 'clk_core') not in found:
                     fails.append(f'FAIL summary: no clk_core {figure} row for {region}')
+        # The island row counts register pairs, and none is allowed.
+        island = [row for row in rows if (row['instance'], row['figure']) == ('generator', 'island_paths')]
+        if len(island) != 1:
+            fails.append(f'FAIL summary: {len(island)} island_paths rows for the generator, not one')
+        else:
+            pairs = number(island[0]['value_ns'])
+            if number(island[0]['limit_ns']) != 0 or pairs is None or pairs < 0 or pairs != int(pairs):
+                fails.append(f"FAIL summary: unparsed island row {'/'.join(island[0].values())}")
         if mode == 'func' and not any(row['figure'] == 'crossing' for row in rows):
             fails.append('FAIL summary: no crossing row in func')
     return fails
@@ -137,10 +145,10 @@ def show(result):
                   f"worst {row['worst_ns']:>8} ns  violating {row['violating']:>5}  paths {row['paths']}")
     elif kind == 'clocks':
         for line in result['lines']:
-            if not line.startswith('FAIL ') or re.match(r'FAIL (u_chan\d|top) ', line):
+            if not line.startswith('FAIL ') or re.match(r'FAIL (u_chan\d|top|generator) ', line):
                 print(f'{line[:4]} {mode:5} {corner:4} {line[5:]}')
     for line in result['fails']:
-        if not (kind == 'clocks' and re.match(r'FAIL (u_chan\d|top) ', line)) \
+        if not (kind == 'clocks' and re.match(r'FAIL (u_chan\d|top|generator) ', line)) \
                 and not re.match(r'FAIL (setup|hold) \w+/\w+ ', line):
             print(f'FAIL {mode:5} {corner:4} {line[5:]}')
 
@@ -195,6 +203,8 @@ def negative(args):
          r'^FAIL link u_chan0 is a black box'),
         ('clock_late_leaf', 'clocks', session_inputs(args), CASES / 'clock_late_leaf.tcl',
          r'^FAIL u_chan2 +skew +clk_core '),
+        ('clock_island_join', 'clocks', session_inputs(args), CASES / 'clock_island_join.tcl',
+         r'^FAIL generator +island_paths +clk_core '),
     ]
     skipped = []
     if args.no_spef:
