@@ -606,6 +606,29 @@ module fce_chip_tb;
         monitors_on = 1;
     endtask
 
+    // A reset that core_sync_rst_n sees ends the spill port's line on the
+    // first clk_d2 edge after it falls, so four clk_core cycles after rst_n
+    // falls the spill outputs are zero, and they stay zero until the release.
+    localparam int SPILL_CUT_CYCLES = 4;
+    realtime reset_fall = -1.0e9;
+
+    function automatic realtime spill_cut_ns();
+        return real'(SPILL_CUT_CYCLES) * period_ns + 1.0;
+    endfunction
+
+    task automatic check_spill_cut();
+        if (monitors_on && (spill_valid !== 1'b0 || spill_data !== 16'd0))
+            fail($sformatf("spill port still sends %0d clk_core cycles into rst_n (spill_valid %b, spill_data %04h)",
+                           SPILL_CUT_CYCLES, spill_valid, spill_data));
+    endtask
+
+    always @(spill_valid or spill_data) begin
+        #0.001;
+        if (monitors_on && !rst_n && $realtime - reset_fall > spill_cut_ns() &&
+            (spill_valid !== 1'b0 || spill_data !== 16'd0))
+            fail("spill outputs change to non-zero during rst_n");
+    end
+
     task automatic op_reset(input logic [23:0] flags, input int low_ns);
         logic [63:0] param;
         fetch(param);
@@ -624,8 +647,15 @@ module fce_chip_tb;
             #(real'(param[63:32]) / 1000.0);
         end
         rst_n = 1'b0;
+        reset_fall = $realtime;
         flush_beats();
-        #(real'(low_ns));
+        if (real'(low_ns) > spill_cut_ns()) begin
+            #(spill_cut_ns());
+            check_spill_cut();
+            #(real'(low_ns) - spill_cut_ns());
+        end else begin
+            #(real'(low_ns));
+        end
         check_clocks_stopped(real'(low_ns));
         rst_n = 1'b1;
         release_time = $realtime;

@@ -13,6 +13,10 @@ module fce_chip_x_tb;
     localparam int  RUN_CYCLES    = 400;
     localparam int  MID_LOW       = 12;
     localparam int  MIN_FMT_RISES = 50;
+    // The spill outputs' asynchronous clear acts twelve cycles into the reset
+    // as the reset generator's synchronizer counts it, about 15 cycles after
+    // rst_n falls, so the dividers' unknown start cannot leave them unknown.
+    localparam int  SPILL_CLEAR_CYCLES = 16;
 
     // Inputs, all known from time 0
     logic        clk_core    = 1'b0;
@@ -124,6 +128,8 @@ module fce_chip_x_tb;
     logic     fmt_w_sampled = 1'bx;
     int       fmt_rises_window[2];
     realtime  release_time[2];
+    logic     spill_valid_cleared = 1'bx;
+    logic     spill_data_cleared = 1'bx;
 
     initial begin
         for (int i = 0; i < N_OUT; i++) begin
@@ -181,6 +187,13 @@ module fce_chip_x_tb;
         #20.0;
         rst_n = 1'b0;
         ring_rst_n = 1'b0;
+        fork
+            begin
+                #(SPILL_CLEAR_CYCLES * 2.0 * CORE_HALF_NS);
+                spill_valid_cleared = spill_valid;
+                spill_data_cleared = (spill_data === 16'd0);
+            end
+        join_none
         repeat (POWERUP_RCLK) @(posedge rclk);
         #7.3;
         ring_rst_n = 1'b1;
@@ -234,6 +247,14 @@ module fce_chip_x_tb;
                          out_name[i], bad_samples[i], first_bad[i], first_bad_phase[i],
                          last_unknown[i], tail);
             end
+        end
+        if (spill_valid_cleared === 1'b0 && spill_data_cleared === 1'b1) begin
+            $display("PASS spill_cleared: spill_valid and spill_data zero %0d clk_core cycles into the power-up reset",
+                     SPILL_CLEAR_CYCLES);
+        end else begin
+            failed++;
+            $display("FAIL spill_cleared: %0d clk_core cycles into the power-up reset spill_valid is %b, spill_data %s",
+                     SPILL_CLEAR_CYCLES, spill_valid_cleared, spill_data_cleared === 1'b1 ? "zero" : "not zero");
         end
         for (int w = 0; w < 2; w++) begin
             if (fmt_rises_window[w] >= MIN_FMT_RISES) begin

@@ -3,7 +3,7 @@
 set -u
 
 cd "$(dirname "$0")/../.."
-out=build/unit/chan
+out=${BUILD:-build/unit/chan}
 mkdir -p "$out"
 failures=0
 

@@ -43,15 +43,28 @@ run_bench() {
     grep -E "^[a-z_]+: " "$build/$log.log" || true
 }
 
-# Clock generator, from three random register states
-build_bench clk_gen_tb $unit/clk_gen_tb.sv $clock_models $rtl/clk_gen.sv
+# Clock generator with the reset generator, from three random register states
+build_bench clk_gen_tb $unit/clk_gen_tb.sv $clock_models \
+    $rtl/clk_gen.sv $rtl/rst_gen.sv $rtl/sync_bit.sv $rtl/sync_reset.sv
 for seed in 1 2 3; do
     run_bench clk_gen_seed$seed clk_gen_tb +verilator+seed+$seed +verilator+rand+reset+2
 done
 
-# Clock generator in four-state simulation
+# The generator's synchronizer a cycle after (1) or before (-1) the reset
+# generator's, on each edge of rst_n
+for fall in -1 0 1; do
+    for rise in -1 0 1; do
+        if [ $fall -ne 0 ] || [ $rise -ne 0 ]; then
+            run_bench clk_gen_fall${fall}_rise$rise clk_gen_tb +verilator+seed+4 +verilator+rand+reset+2 \
+                +fall_skew=$fall +rise_skew=$rise
+        fi
+    done
+done
+
+# Clock generator and reset generator in four-state simulation
 iverilog -g2012 -o "$build/clk_gen_xstart.vvp" -s clk_gen_xstart_tb \
-    $unit/clk_gen_xstart_tb.sv $clock_models $rtl/clk_gen.sv
+    $unit/clk_gen_xstart_tb.sv $clock_models \
+    $rtl/clk_gen.sv $rtl/rst_gen.sv $rtl/sync_bit.sv $rtl/sync_reset.sv
 vvp -n "$build/clk_gen_xstart.vvp" > "$build/clk_gen_xstart.log" 2>&1 || true
 if grep -q "^BENCH PASS" "$build/clk_gen_xstart.log"; then
     echo "PASS clk_gen_xstart"

@@ -35,15 +35,14 @@ module spill_tb;
     logic        spill_clear_n;
 
     clk_gen u_clkgen (
-        .clk_core_in    (clk_core_pad),
-        .rclk_in        (1'b0),
-        .test_mode      (test_mode),
-        .core_sync_rst_n(core_sync_rst_n),
-        .spill_clear_n  (spill_clear_n),
-        .clk_core_out   (clk_core),
-        .clk_d2_out     (clk_d2),
-        .clk_d4_out     (clk_d4),
-        .rclk_out       (rclk)
+        .clk_core_in (clk_core_pad),
+        .rclk_in     (1'b0),
+        .test_mode   (test_mode),
+        .rst_n_in    (rst_n),
+        .clk_core_out(clk_core),
+        .clk_d2_out  (clk_d2),
+        .clk_d4_out  (clk_d4),
+        .rclk_out    (rclk)
     );
 
     rst_gen u_rstgen (
@@ -59,7 +58,8 @@ module spill_tb;
         .d2_rst_n       (d2_rst_n),
         .d4_rst_n       (d4_rst_n),
         .ring_rst_n_rclk(ring_rst_n_rclk),
-        .ring_core_rst_n(ring_core_rst_n)
+        .ring_core_rst_n(ring_core_rst_n),
+        .spill_clear_n  (spill_clear_n)
     );
 
     spill dut (
