@@ -303,7 +303,8 @@ chip-script:
 .PHONY: chip-cts chip-grt chip-route chip-final chip-gds
 chip-cts: chip-place
 	$(STAGE) --stamp $(CHIP_STAMPS)/cts --stage "clock tree" --after $(CHIP_STAMPS)/place \
-	  --inputs $(CTS_LIB) $(FLOW_DIR)/fce_chip/cts_pre.tcl $(FLOW_DIR)/fce_chip/cts_post.tcl $(CHIP_SDC) \
+	  --inputs $(CTS_LIB) $(FLOW_DIR)/fce_chip/cts_pre.tcl $(FLOW_DIR)/fce_chip/cts_post.tcl \
+	    $(wildcard $(FLOW_DIR)/fce_chip/cts/*.tcl) $(CHIP_SDC) \
 	  --settings $(CHIP_SETTINGS) \
 	  --values "$(CHIP_CTS_SETTINGS)" \
 	  --outputs $(CHIP_RESULTS)/4_cts.odb -- \

@@ -46,16 +46,98 @@ set region [odb::dbRegion_create $block clock_generator]
 $region setRegionType EXCLUSIVE
 odb::dbBox_create $region $x1 $y1 $x2 $y2
 set group [odb::dbGroup_create $region clock_generator]
-set members 0
+set fenced {}
 foreach inst [$block getInsts] {
   if { [string match "u_clkgen*" [$inst getName]] } {
-    $group addInst $inst
-    $inst setLocation [expr { ($x1 + $x2) / 2 }] [expr { ($y1 + $y2) / 2 }]
-    $inst setPlacementStatus PLACED
-    incr members
+    lappend fenced $inst
   }
 }
-puts "Clock generator: $members cells fenced"
+
+# The generator's own logic
+# Flat synthesis names the dividers' next-state and reset-age gates without
+# the generator's prefix, so global placement left them where it had put
+# the registers: in run chip-x3's second try 600 um north of the fence, and
+# the dividers' outputs took 0.8 ns of slew. A gate joins the fence when
+# every load of its output lies in the generator or among such gates, up to
+# four levels ahead of a generator register. So do the lockup latches on the
+# generator's clock, with their tie cells, which the scan stitch put beside
+# the generator's registers before they moved.
+proc generator_logic { fenced } {
+  set inside [dict create]
+  foreach inst $fenced {
+    dict set inside [$inst getName] 1
+  }
+  for { set level 0 } { $level < 4 } { incr level } {
+    set added 0
+    foreach name [dict keys $inside] {
+      set inst [[ord::get_db_block] findInst $name]
+      foreach iterm [$inst getITerms] {
+        if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" ||
+             [[$iterm getMTerm] getName] eq "SCD" || [[$iterm getNet] getSigType] ne "SIGNAL" } {
+          continue
+        }
+        foreach driver [[$iterm getNet] getITerms] {
+          set cell [$driver getInst]
+          if { ![$driver isOutputSignal] || [dict exists $inside [$cell getName]] ||
+               [[$cell getMaster] isSequential] || [[$cell getMaster] getType] ne "CORE" } {
+            continue
+          }
+          set own 1
+          foreach output [$cell getITerms] {
+            if { ![$output isOutputSignal] || [$output getNet] eq "NULL" } {
+              continue
+            }
+            foreach load [[$output getNet] getITerms] {
+              if { ![$load isOutputSignal] && ![dict exists $inside [[$load getInst] getName]] } {
+                set own 0
+              }
+            }
+          }
+          if { $own } {
+            dict set inside [$cell getName] 1
+            incr added
+          }
+        }
+      }
+    }
+    if { $added == 0 } {
+      break
+    }
+  }
+  return [dict keys $inside]
+}
+set logic 0
+foreach name [generator_logic $fenced] {
+  set inst [$block findInst $name]
+  if { [lsearch -exact $fenced $inst] < 0 } {
+    lappend fenced $inst
+    incr logic
+  }
+}
+set latches 0
+foreach inst [$block getInsts] {
+  if { ![string match scan_lockup_* [$inst getName]] || [$inst findITerm GATE_N] eq "NULL" } {
+    continue
+  }
+  set clock [[$inst findITerm GATE_N] getNet]
+  if { $clock eq "NULL" || [$clock getName] ne "clk_core_in" } {
+    continue
+  }
+  lappend fenced $inst
+  set tie [[[$inst findITerm RESET_B] getNet] getITerms]
+  foreach iterm $tie {
+    if { [$iterm isOutputSignal] } {
+      lappend fenced [$iterm getInst]
+    }
+  }
+  incr latches
+}
+foreach inst $fenced {
+  $group addInst $inst
+  $inst setLocation [expr { ($x1 + $x2) / 2 }] [expr { ($y1 + $y2) / 2 }]
+  $inst setPlacementStatus PLACED
+}
+puts "Clock generator: [llength $fenced] cells fenced, $logic of them its own logic, $latches lockup latches."
 
 # Pool registers kept in the top strip
 # Placement pulls the pool's output registers towards the partition pins
