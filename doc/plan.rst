@@ -1400,16 +1400,22 @@ Clock structure
 
 - The ``clk_core`` pad in the south-west corner drives a trunk along the
   west and south core margins to the generator's fence at the crossing of
-  the channels. The generator's dividers sit on the trunk's end; their
-  registers and the generator's other registers (``reset_age``,
-  ``spill_clear_q``) are matched to the top's ``clk_core`` registers.
+  the channels. The generator's registers (the dividers, the reset age and
+  the generator's synchronizer of ``rst_n``) form the island: they hang on
+  two buf_16 twins of the trunk's last buffer, and the generator's own
+  gates and its lockup latch are fenced beside them.
 - Behind the bypass muxes, one branch a side runs up the vertical channel
   and ends in a buf_16 between the side's two partitions, which drives
   their ``clk_core`` pins; ``clk_d4`` has the same structure, so that each
   partition's two clock pins arrive within its pin budget.
 - The top's own ``clk_core`` and ``clk_d2`` trees are built by the tree
   builder from the mux outputs, with the SRAMs' clock pins joined to the
-  register tree after it is built.
+  register tree after it is built. The ``clk_core`` tree is then balanced
+  by the clock step: the gated tree joins the branch one repeater earlier,
+  each clock gate's first buffer stands beside the gate, late gates move
+  to earlier leaves, the register tree is delayed to a floor 0.55 ns
+  before the 98th percentile of the sinks, and early SRAM pins move to
+  register leaves of like arrival.
 - Inside the partition the tree builder builds ``clk_core`` with the banks
   on the register tree, and ``clk_d4`` is delayed to ``clk_core``'s
   latency.

@@ -167,6 +167,64 @@ foreach name $gated_roots {
   }
 }
 
+# Long tree wires
+# The tree builder's upper levels of the gated tree stand in the vertical
+# channel, and a leaf 1,300 um from its driver took 0.6 ns of wire and made
+# u_bank2's read registers the late end (run chip-x3's fifth try, global
+# route). A load of a tree buffer more than 450 um away gets buf_16
+# repeaters at most 450 um apart on the straight line to it.
+set repeaters 0
+set seen {}
+foreach sink $sinks {
+  foreach name [lindex $sink 2] {
+    if { [lsearch -exact $seen $name] >= 0 } {
+      continue
+    }
+    lappend seen $name
+    set inst [$block findInst $name]
+    if { ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+      continue
+    }
+    lassign [$inst getLocation] driver_x driver_y
+    set far {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      lassign [pin_centre $iterm] x y
+      set distance [expr { (abs($x - $driver_x) + abs($y - $driver_y)) / double($units) }]
+      if { $distance > 450 } {
+        lappend far [list $iterm $x $y $distance]
+      }
+    }
+    foreach entry $far {
+      lassign $entry iterm x y distance
+      # Database names keep the escapes that get_pins needs
+      set load $iterm
+      set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      set count [expr { int(ceil($distance / 450.0)) - 1 }]
+      for { set index $count } { $index >= 1 } { incr index -1 } {
+        set fraction [expr { double($index) / ($count + 1) }]
+        set location [um_location [expr { $driver_x + ($x - $driver_x) * $fraction }] \
+                                  [expr { $driver_y + ($y - $driver_y) * $fraction }]]
+        estimate_parasitics -placement
+        insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $pin] \
+          -location $location -buffer_name clk_wire_${repeaters} -net_name clk_wire_net_${repeaters}
+        # The next repeater drives this one, whose name insert_buffer numbers
+        set load [[[net_driver [$load getNet]] getInst] findITerm A]
+        set pin [[$load getInst] getName]/A
+        incr repeaters
+      }
+      puts [format "clk_core balance: %d repeaters from %s to %s, %.0f um." $count $name \
+        [[$iterm getInst] getName] $distance]
+    }
+  }
+}
+global_connect
+estimate_parasitics -placement
+set sinks [top_sinks]
+puts "clk_core balance: $repeaters repeaters on long tree wires; [spread_line $sinks]."
+
 # Gates' first buffers
 # The tree builder puts the buffer behind a clock gate at the centre of the
 # gate's registers, and the gate, the kit's weakest cell, then drives the
