@@ -167,6 +167,89 @@ foreach name $gated_roots {
   }
 }
 
+# Folds in the tree
+# The tree builder's upper levels of the gated tree zigzag in the vertical
+# channel: in run chip-h1's tree clkbuf_2_3_1 stood 340 um south of its
+# parent and drove back north, and u_bank2's read registers arrived 0.8 ns
+# after the top's first sinks at global route. A buffer whose grandparent
+# lies nearer to it than its parent does takes its input from the
+# grandparent, which skips one level, as long as the grandparent keeps
+# room (at most seven loads). Buffers are taken from the root down, so a
+# fold further down sees the new parent.
+proc tree_parent { inst } {
+  set input [clock_input $inst]
+  if { $input eq "" || [$input getNet] eq "NULL" } {
+    return ""
+  }
+  set driver [net_driver [$input getNet]]
+  if { $driver eq "" } {
+    return ""
+  }
+  return [$driver getInst]
+}
+proc tree_distance { first second } {
+  lassign [$first getLocation] x1 y1
+  lassign [$second getLocation] x2 y2
+  return [expr { (abs($x1 - $x2) + abs($y1 - $y2)) / double([[ord::get_db_block] getDbUnitsPerMicron]) }]
+}
+set folds 0
+set order {}
+foreach sink $sinks {
+  lassign $sink - - chain is_gated
+  if { !$is_gated } {
+    continue
+  }
+  set depth 0
+  foreach name $chain {
+    if { [lsearch -exact $shared $name] < 0 } {
+      lappend order [list $depth $name]
+    }
+    incr depth
+  }
+}
+set done {}
+foreach entry [lsort -integer -index 0 $order] {
+  set name [lindex $entry 1]
+  if { [lsearch -exact $done $name] >= 0 } {
+    continue
+  }
+  lappend done $name
+  set inst [$block findInst $name]
+  if { ![string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set parent [tree_parent $inst]
+  if { $parent eq "" || ![string match sg13g2_buf_* [[$parent getMaster] getName]] } {
+    continue
+  }
+  set grandparent [tree_parent $parent]
+  if { $grandparent eq "" || ![string match sg13g2_buf_* [[$grandparent getMaster] getName]] ||
+       [lsearch -exact $shared [$grandparent getName]] >= 0 && [$grandparent getName] ne [lindex $shared end] } {
+    continue
+  }
+  set output [[$grandparent findITerm X] getNet]
+  if { [llength [$output getITerms]] > 8 } {
+    continue
+  }
+  set near [tree_distance $grandparent $inst]
+  set far [tree_distance $parent $inst]
+  if { $near >= $far } {
+    continue
+  }
+  puts [format "clk_core balance: %s from %s (%.0f um) to %s (%.0f um)." $name [$parent getName] $far \
+    [$grandparent getName] $near]
+  set input [clock_input $inst]
+  set old [$input getNet]
+  $input disconnect
+  $input connect $output
+  drop_idle_buffers $old
+  incr folds
+}
+global_connect
+estimate_parasitics -placement
+set sinks [top_sinks]
+puts "clk_core balance: $folds folds taken out; [spread_line $sinks]."
+
 # Long tree wires
 # The tree builder's upper levels of the gated tree stand in the vertical
 # channel, and a leaf 1,300 um from its driver took 0.6 ns of wire and made
