@@ -485,9 +485,12 @@ integration.
        I/O cell (1,322 in run chip-g2) are not counted by sign-off.
      - The Pad.fR markers concern every bond pad.
    * - clock skew
-     - Flat timing on run chip-g7: the top's ``clk_core`` skew 0.943 ns
-       (slow) against 0.8, and 3.280 ns among the generator's registers.
-       The partitions' skew and every crossing pass.
+     - Flat timing on run chip-h1 (the generator's island, not yet signed
+       off): the top's ``clk_core`` skew 0.584 ns in ``func`` (slow) but
+       0.828 ns in ``shift``, and the crossing from ``clk_d2`` into
+       ``clk_core`` 0.530 ns against 0.5. The generator's island reads
+       0.005 ns, the partitions' skew passes. Release 1.0 (run chip-g7):
+       0.943 ns in the top and 3.280 ns among the generator's registers.
      - Inside the chip.
    * - flat timing
      - Run chip-g7: met in every region, both modes, slow and fast (func

@@ -1420,26 +1420,38 @@ Clock structure
   on the register tree, and ``clk_d4`` is delayed to ``clk_core``'s
   latency.
 
-==============================================  ===========  ===========  ================
-figure (flat timing, func)                      slow (ns)    fast (ns)    limit
-==============================================  ===========  ===========  ================
-partition ``clk_core`` insertion, u_chan0..3    4.159-4.204  1.890-1.930  6.0 (slow)
-partition ``clk_core`` skew                     0.223        0.107        0.8
-partition ``clk_d4`` insertion / skew           3.979 / 0.044  - / 0.028  6.0 / 0.8
-partition crossing ``clk_d4`` to ``clk_core``   0.181-0.232  0.114-0.157  0.5
-top ``clk_core`` insertion / skew               4.633 / 0.943  - / 0.473  6.0 / 0.8
-top ``clk_d2`` insertion / skew                 4.447 / 0.324  - / 0.143  6.0 / 0.8
-generator insertion / skew                      4.530 / 3.280  - / 1.434  6.0 / 0.8
-top crossings ``clk_core``-``clk_d2``           +0.455, -0.438 -          0.5
-north partition pins, ``clk_core`` behind       0.121        -            0.15
-``clk_d4``
-==============================================  ===========  ===========  ================
+The clock structure above is that of commit 986f23b, built as run chip-h1
+(routed and extracted, not yet signed off); release 1.0's run chip-g7 is
+given beside it.
 
-Two of these figures miss the plan: the top's ``clk_core`` skew, between
-the deepest gated subtrees and registers on the tree builder's register
-tree, and the generator's skew, between its dividers on the trunk's end
-and its other registers at the top's latency. Both stand open in the
-project's list of pending items with their causes.
+==============================================  ===============  ===============  ==========
+figure (flat timing, func unless named)         chip-h1 slow     chip-h1 fast     limit
+                                                (chip-g7 slow)
+==============================================  ===============  ===============  ==========
+partition ``clk_core`` insertion, u_chan0..3    4.135-4.201      -                6.0 (slow)
+partition ``clk_core`` skew                     0.223            0.107            0.8
+partition ``clk_d4`` insertion / skew           3.966 / 0.044    - / 0.028        6.0 / 0.8
+partition crossing ``clk_d4`` to ``clk_core``   0.176-0.235      -                0.5
+top ``clk_core`` insertion / skew               4.589 / 0.584    - / 0.283        6.0 / 0.8
+                                                (4.633 / 0.943)
+top ``clk_core`` skew in ``shift``              0.828            0.442            0.8
+top ``clk_d2`` insertion / skew                 4.230 / 0.431    - / 0.190        6.0 / 0.8
+generator's island insertion / skew             1.244 / 0.005    - / 0.004        6.0 / 0.8
+                                                (4.530 / 3.280)
+timed paths between the island and other trees  0 pairs          0 pairs          none
+top crossings ``clk_core``-``clk_d2``           -0.485, +0.530   -0.271, +0.272   0.5
+                                                (+0.455, -0.438)
+north partition pins, ``clk_core`` behind       0.124            -                0.15
+``clk_d4``
+==============================================  ===============  ===============  ==========
+
+Two of these figures miss the plan, both from the top's ``clk_d2`` tree:
+in ``shift``, where every clock is ``clk_core``, the top's group spans the
+``clk_d2`` sinks, and the reset generator's ``clk_d2`` synchronizer
+arrives 0.828 ns before u_bank2's read registers; in ``func`` the
+``clk_d2`` tree reaches the spill unit's registers 0.530 ns after the
+``clk_core`` registers they feed. Both stand open in the project's list of
+pending items with their cause.
 
 Budgets against the measured timing
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1462,7 +1474,11 @@ partition pool port, responses    3.6 / 0.0 ns    boundary setup +0.147 slow    
                                                   (flat), hold +0.113 fast
 ================================  ==============  =============================  =========
 
-The slack of the chip's ports comes from the final reports (``make
-final-reports``), one corner a session; the partition's from its own
-final reports. The spill outputs keep the least room, as the budget above
+Each row gives the worst slack of the paths that its budget constrains
+and no others: the chip's ports from the final reports (``make
+final-reports``), one corner a session, the partition's from its own
+final reports, and the pool port from the flat timing's boundary region
+(paths from the top's registers into the partitions' registers). The worst
+slack over all endpoints, per mode and corner, is sign-off's (*Dezful-FCE*,
+Targets and results). The spill outputs keep the least room, as the budget above
 foresaw: 0.067 ns at the slow corner.

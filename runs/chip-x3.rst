@@ -78,7 +78,7 @@ pass in try 5) and hold repaired.
 What it decided: the generator's registers on two buf_16 twins of the
 trunk's last buffer with their own logic fenced beside them (try 2 on),
 and the balance steps of try 5 for the routed run chip-h1, started before
-try 6 was judged. Try 6's folds are committed (commit after 986f23b) but
+try 6 was judged. Try 6's folds are committed (commit 3484656) but
 not yet routed: at global route they give 0.779 ns slow, within the 0.8 ns
 limit by 0.021 ns and short of the 0.7 ns aim, so the tails need a step of
 their own (the register tree's floor taken from the gated sinks alone,

@@ -89,3 +89,32 @@ Run chip-g7 left the clock steps as they are: the top's clk_core skew
 read 0.943 ns and the generator's 3.280 ns (func, slow, flat timing),
 within 0.05 ns of run chip-g5's, since only the repair after routing
 changed.
+
+Release 1.1: the generator's island and the balance
+---------------------------------------------------
+
+The RTL change that this record asked for (commit 56d151f) takes
+spill_clear_q out of the generator into the reset generator and gives the
+generator a synchronizer of rst_n of its own, so that its registers share
+no timed path with another tree. The clock step then hangs them on two
+buf_16 twins of the trunk's last buffer, fences the generator's own gates
+beside them, and balances the top's clk_core tree (run chip-x3: the gated
+tree one repeater up, gates' first buffers beside their gates, late gates
+onto earlier leaves, the register tree to a floor, SRAM pins onto leaves
+of like arrival, repeaters on long tree wires). Run chip-h1, routed:
+
+=====================================  ========  ========
+figure (flat timing, slow)             chip-g7   chip-h1
+=====================================  ========  ========
+generator skew (limit 0.8)             3.280     0.005
+island paths to other trees            33        0
+top clk_core skew, func (limit 0.8)    0.943     0.584
+top clk_core skew, shift (limit 0.8)   0.943     0.828
+crossing clk_d2 to clk_core (0.5)      -0.438    +0.530
+=====================================  ========  ========
+
+Open: the shift skew and the one crossing, both from the clk_d2 tree,
+which the clock step matches to the mean of the top's clk_core registers
+rather than to the spill unit's clk_core registers it exchanges data
+with, and u_bank2's read registers at the late end (run chip-x3's sixth
+try removes the fold that makes them late; not yet routed).

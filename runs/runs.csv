@@ -58,3 +58,6 @@ chip-g7,fce_chip,5_2_route,func,,,,,,,,,,,chip-g7.rst
 chip-g8,fce_chip,6_final,func,,10210,15566,,-0.188,,,,,,chip-g8.rst
 chan-f9,fce_chan,6_final,func,40,17650,22225,,0.476,,,,,39,chip-g9.rst
 chip-g9,fce_chip,6_final,func,,10296,15580,,0.026,,,,,87,chip-g9.rst
+chan-f10,fce_chan,6_final,func,40,17650,22225,,0.476,,,,,,chip-h1.rst
+chip-x3,fce_chip,5_1_grt,func,,,,,0.000,,,,,,chip-x3.rst
+chip-h1,fce_chip,6_final,func,,,,,0.009,,,,,88,chip-h1.rst

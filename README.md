@@ -34,6 +34,20 @@ of a73d528 with an empty build folder (runs chan-f9 and chip-g9,
 `runs/chip-g9.rst`) rebuilt both levels byte for byte: the same verdicts,
 and every recorded figure equal to the record's.
 
+Release 1.1, under way, takes the last open target, the top's clock skew.
+The clock generator became an island at the root of the clk_core tree
+(its own synchronizer of `rst_n`, the spill outputs' clear moved to the
+reset generator; an RTL change after the freeze), and the top's clock
+step was split by purpose and given a balance of the clk_core tree. Run
+chip-h1 (commit 986f23b, routed, flat timing only, `runs/chip-h1.rst`)
+brings the generator's skew from 3.280 to 0.005 ns with no timed path
+to another tree, and the top's clk_core skew in func from 0.943 to 0.584
+ns slow, but misses the limit in shift (0.828 ns) and in one crossing
+(clk_d2 into clk_core, 0.530 ns against 0.5), both from the clk_d2 tree.
+Release 1.1 is not recorded: the top of the island has not been signed
+off, and the figures below stay those of release 1.0 unless a row names
+run chip-h1.
+
 ## Targets and results
 
 Slow corner (1.08 V, 125 C) with 5% derates and 0.2 ns setup uncertainty
@@ -52,11 +66,11 @@ final netlists and SPEFs.
 | chip size | about 73,000 placed cells | 72,961 synthesized without buffers and ties (80,810 with them), 104,594 placed (see Size) | chan-f8, chip-g7 | met in logic, placed count explained |
 | partition outline | 1,026,007 um2 | 1,012.80 x 1,013.04 um | chan-f5 | met |
 | die | 9,841,776 um2 | 2,856 x 3,446 um | chip-g7 | met |
-| setup, fce_chan | 0 | func +0.476 slow, +2.138 typ, +2.529 fast; shift +9.191 slow | chan-f8 | met |
-| hold, fce_chan | 0 | func +0.216 slow, +0.075 typ, +0.007 fast; shift the same | chan-f8 | met |
+| setup, fce_chan, all endpoints | 0 | func +0.476 slow, +2.111 typ, +2.304 fast; shift +7.753 slow (table below) | chan-f8, chan-f10 | met |
+| hold, fce_chan, all endpoints | 0 | func +0.216 slow, +0.075 typ, +0.007 fast; shift the same (table below) | chan-f8, chan-f10 | met |
 | DRC, LVS, IR, fce_chan | clean, 1.5% | 0 markers, LVS clean, 0.054% (0.64 mV) | chan-f8 | met |
-| setup, fce_chip | 0 | func +0.026 slow, +0.513 typ, +0.773 fast; shift +4.580 slow (runs chip-g5 and chip-g8: -0.188 ns slow at u_pool/u_bank0's A_DIN[26]) | chip-g7 | met |
-| hold, recovery, removal, fce_chip | 0 | func +0.283 slow, +0.179 typ, +0.074 fast, shift the same; recovery and removal met | chip-g7 | met |
+| setup, fce_chip, all endpoints | 0 | func +0.026 slow, +0.513 typ, +0.773 fast; shift +4.580 slow (runs chip-g5 and chip-g8: -0.188 ns slow at u_pool/u_bank0's A_DIN[26]) | chip-g7 | met |
+| hold, recovery, removal, fce_chip, all endpoints | 0 | func +0.283 slow, +0.179 typ, +0.074 fast, shift the same; recovery and removal met | chip-g7 | met |
 | spill output budget | 5.7 ns | met (run chip-g2: -0.100 ns at spill_data[8]) | chip-g7 | met |
 | pins over slew or capacitance, fce_chip | 0 | 0 at every corner (run chip-f9: 10 and 6; run chip-g4: a fanout of 9 on the trunk's last buffer) | chip-g7 | met |
 | clock-pin slew, typical | 150 ps | every pin within (run chip-g2: 939 ps at u_pool/rsp_valid[3]/CLK) | chip-g7 | met |
@@ -65,13 +79,32 @@ final netlists and SPEFs.
 | static IR drop, fce_chip | 1.5% per rail | 0.41% (4.91 mV on VDD) from the pads | chip-g7 | met |
 | routing layers | Metal5 in the partition, TopMetal1 at the top | no signal wire or via above TopMetal1 (own check, run chip-g7); sign-off counts the 86 bond pads' TopMetal2 pins (tried again in runs chip-g4, chip-g5 and chip-g7: the same) | chip-g7 | met by the own check; sign-off row 'tool:' |
 | clock insertion, pad to any register | 6.0 ns | partitions 4.16 to 4.20 ns (clk_core), 4.28 ns in shift; top 4.63 ns; generator 4.53 ns | chip-g7, flat | met |
-| skew per domain and instance, both modes | 0.8 ns | partitions 0.22 ns func, 0.34 ns shift; top clk_d2 0.32 ns; top clk_core 0.943 ns (run chip-g3: 0.877); generator 3.280 ns (0.125 ns on the dividers' leaf in run chip-x2, where a crossing then failed) | chip-g7, flat | **open** in the top |
-| crossing skew clk_core to clk_d2 or clk_d4 | 0.5 ns | partitions clk_d4 to clk_core up to 0.23 ns; top clk_core to clk_d2 +0.455 ns, clk_d2 to clk_core -0.438 ns | chip-g7, flat | met |
-| flat setup and hold across the hierarchy | 0 | met in every region, both modes, slow and fast: setup top +0.067 ns, boundary +0.147 ns, partitions +0.446 ns; fast hold partitions +0.010 ns, top +0.077 ns, boundary +0.113 ns (run chip-g3: -0.021 and -0.053 ns inside two partitions) | chip-g7, flat | met |
+| skew per domain and instance, both modes | 0.8 ns | partitions 0.22 ns func, 0.34 ns shift; top clk_d2 0.43 ns; top clk_core 0.584 ns func slow, 0.283 fast, **0.828 ns shift slow**, 0.442 shift fast; generator's island 0.005 ns, with no timed path to another tree (release 1.0, run chip-g7: top clk_core 0.943 ns, generator 3.280 ns) | chip-h1, flat | **open** in the top, shift |
+| crossing skew clk_core to clk_d2 or clk_d4 | 0.5 ns | partitions clk_d4 to clk_core up to 0.24 ns; top clk_core to clk_d2 -0.485 ns, **clk_d2 to clk_core +0.530 ns** slow (run chip-g7: +0.455 and -0.438 ns) | chip-h1, flat | **open** in the top |
+| flat setup and hold across the hierarchy, register to register and at the ports, by region | 0 | met in every region, both modes, slow and fast: setup top +0.067 ns, boundary +0.147 ns, partitions +0.446 ns; fast hold partitions +0.010 ns, top +0.077 ns, boundary +0.113 ns (run chip-g3: -0.021 and -0.053 ns inside two partitions) | chip-g7, flat | met |
 | partition clock pin budget | 0.15 ns between clk_core and clk_d4 | north pair 0.121 ns slow (flat timing) | chip-g7 | met |
 | scan chains | one per partition, two in the top, shifted through | six chains of the final netlist shift as traced; described for test link by link | chip-g7 | met |
 
-Worst slack of the top by mode and corner (sign-off, run chip-g7, ns):
+Worst slack of the partition by mode and corner over all endpoints,
+registers, inputs and outputs alike (sign-off's setup_slack_MODE_CORNER
+and hold_slack_MODE_CORNER figures, run chan-f8 and its rebuild chan-f10,
+ns). The typical and fast corners and shift are set by the output ports
+(u_port's req_data registers into req_data); over register and input
+endpoints alone they read +2.138, +2.529 and +9.191 ns, the figures that
+this table gave up to release 1.0:
+
+| mode | corner | setup | hold |
+|---|---|---|---|
+| func | slow | +0.476 | +0.216 |
+| func | typical | +2.111 | +0.075 |
+| func | fast | +2.304 | +0.007 |
+| shift | slow | +7.753 | +0.216 |
+| shift | typical | +8.174 | +0.075 |
+| shift | fast | +8.415 | +0.007 |
+
+Worst slack of the top by mode and corner over all endpoints (sign-off's
+setup_slack_MODE_CORNER and hold_slack_MODE_CORNER figures, run chip-g7,
+ns):
 
 | mode | corner | setup | hold |
 |---|---|---|---|
@@ -123,8 +156,12 @@ specification, and listed here because no test at the pins can catch them:
 
 ## RTL freeze
 
-The RTL is frozen at commit 9fa4320 (`runs/rtl-freeze.rst`). No RTL
-changed in the closure runs.
+The RTL was frozen at commit 9fa4320 (`runs/rtl-freeze.rst`), and no RTL
+changed in the closure runs of release 1.0. For release 1.1 the clock
+generator and the reset generator changed (commit 56d151f, for the clock
+skew of `runs/closure-3-clock.rst`): the generator synchronizes `rst_n`
+for its dividers itself and the spill outputs' clear is formed in the
+reset generator on the top's clk_core tree. The partition did not change.
 
 ## Closure
 
@@ -136,7 +173,10 @@ clock structure (`closure-3-clock.rst`), the partition's clock pin budget
 (`closure-5-hold.rst`), resets (`closure-6-reset.rst`), electrical
 (`closure-7-electrical.rst`), the Metal5 markers (`closure-8-drc.rst`),
 the shapes above TopMetal1 (`closure-9-toplayer.rst`) and the flat figures
-(`closure-10-flat.rst`). Runs chip-g1 and chip-g2 carry the changes, runs
+(`closure-10-flat.rst`); release 1.1's clock work is in `chip-x3.rst` (the
+generator's island and the balance, judged at global route),
+`chip-g7-island.rst` (the island check on release 1.0's netlist) and
+`chip-h1.rst`. Runs chip-g1 and chip-g2 carry the changes, runs
 chip-g3 to chip-g8 and chan-f6 to chan-f8 the later ones (`runs/chip-x2.rst`
 is a probe of the clock steps on run chip-g3's placement; run chip-g6, a
 third round of the repair after routing, stopped on EST-0104 and was
@@ -153,9 +193,10 @@ Each is seen to fail on a spoiled input, which the same target runs.
 | floorplan and scan targets | `make check-floorplan`; in CI on the CI placement | passes on both levels (chip-g7), ten spoiled scan cases, a flipped bank and swapped fail pads rejected |
 | scan shift simulation through every chain | `make scan-shift` | both levels pass (chip-g7), spoiled netlists rejected |
 | scan chain description for test | `make scan-description` | six chains, every link found in the final netlist (chip-g7); a skipped flop and a garbled record rejected |
-| four-state reset simulation | `make four-state` | passes; uncleared dividers rejected |
+| four-state reset simulation | `make four-state` | passes at commit d00326b, with the spill outputs zero 16 cycles into the power-up reset; uncleared dividers rejected |
+| unit benches | `make units` | every bench passes but one check: clk_gen_tb's bypass hand-back check ("divided clock edge off a clk_core edge" when test_mode falls with rst_n low) fails once in each of its 11 runs, since test_mode now holds the generator's own reset inactive as it held core_sync_rst_n before; the chip's behaviour at the pins is unchanged and the specification has the tester apply both resets after a scan session. A listed miss |
 | flat timing across the hierarchy, both modes, slow and fast, and capture | `make flat-timing`, `make flat-negative`, `make flat-capture` | flat timing on chip-g7 (its figures in the table above), with `make flat-negative`'s four spoiled cases failing as they must; capture on chip-g7: setup +4.67 ns slow, hold +0.010 ns fast, met |
-| insertion, skew and crossing per instance | part of `make flat-timing` | as above |
+| insertion, skew and crossing per instance; the generator's island joined to no other tree | part of `make flat-timing`; the island check fails on run chip-g7's netlist (33 register pairs, `runs/chip-g7-island.rst`) and on a spoiled case in `make flat-negative` | on chip-h1: island 0 pairs, skew and crossing as in the table above (two misses) |
 | hand-off views read back | `make handoff-check` | both levels pass (chip-g7); a renamed LEF pin and a dropped SPEF net rejected |
 | no signal wiring above TopMetal1 outside the bond pads | `make top-layer-check` | passes (chip-g7); a DEF with one TopMetal2 wire rejected |
 
