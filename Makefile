@@ -320,6 +320,7 @@ chip-grt: chip-cts
 chip-route: chip-grt
 	$(STAGE) --stamp $(CHIP_STAMPS)/route --stage routing --after $(CHIP_STAMPS)/grt \
 	  --inputs $(FLOW_DIR)/fce_chip/route_pre.tcl $(FLOW_DIR)/fce_chip/route_post.tcl \
+	    $(FLOW_DIR)/fce_chip/cts/common.tcl \
 	  --settings $(CHIP_SETTINGS) --values "$(CHIP_ROUTE)" \
 	  --outputs $(CHIP_RESULTS)/5_2_route.odb -- \
 	  $(CHIP_ORFS) $(CHIP_ROUTE) do-5_2_route

@@ -352,6 +352,109 @@ proc buffer_overloaded_drivers {} {
   puts "Overloaded drivers buffered: $index"
 }
 
+# clk_d2 matched to its partners on the extracted parasitics
+# The clock step matches the clk_d2 tree to the clk_core registers that it
+# exchanges data with, at the placement estimate (cts/top_match.tcl). The
+# estimate reads the long wires of the gated clk_core tree short: in run
+# chip-h1 the pairs read within 0.2 ns of each other at the clock step and
+# 0.42 to 0.53 ns apart once routed and extracted (clk_d2 early; crossing
+# 0.530 ns against the specification's 0.5, and 0.828 ns of skew in shift
+# from the reset generator's clk_d2 synchronizer). Before the first
+# round's repairs, delay cells go ahead of clk_d2_top while they bring the
+# middle of the pairs' skews nearer to zero by at least 0.02 ns, or, with
+# clk_d2 late, the clock step's delay cells there come out on the same
+# terms, so that the repairs and every later extraction see the matched
+# tree. A trial
+# cell's own short nets carry no parasitics until the next extraction.
+source [file join [file dirname $::env(POST_DETAIL_ROUTE_TCL)] cts common.tcl]
+proc eco_insert { command } {
+  # The resizer may refuse the parasitics read from the SPEF (EST-0104):
+  # the placement estimate of every net and the SPEF read again clear it.
+  if { [catch { {*}$command } message] } {
+    if { [string first EST-0104 $message] < 0 } {
+      error $message
+    }
+    estimate_parasitics -placement
+    eco_read_spef
+    {*}$command
+  }
+}
+# A cell out again: the timer crashed on the next arrival after a cell that
+# this session had inserted was taken out (signal 11 in a probe on run
+# chip-h2's tree), so every net is estimated and the SPEF read again.
+proc eco_drop { name } {
+  drop_cell $name
+  estimate_parasitics -placement
+  eco_read_spef
+}
+proc match_clk_d2 {} {
+  set block [ord::get_db_block]
+  set top [$block findInst clk_d2_top]
+  if { $top eq "NULL" } {
+    utl::error FLW 755 "No clk_d2_top in the routed database."
+  }
+  set ::d2_pairs [partner_pairs]
+  if { [llength $::d2_pairs] == 0 } {
+    utl::error FLW 756 "No timed register pair joins clk_d2 and the top's clk_core registers."
+  }
+  set location [um_location {*}[$top getLocation]]
+  lassign [partner_spread] low high
+  set gap [expr { ($low + $high) / 2 }]
+  puts [format "clk_d2 match: %d pairs, clk_core's arrival minus clk_d2's %.3f to %.3f ns (extracted)." \
+    [llength $::d2_pairs] $low $high]
+  # A late clk_d2 gives back the delay cells ahead of clk_d2_top, nearest
+  # first, while that helps.
+  set removed 0
+  while { $gap < -0.02 } {
+    set net [[$top findITerm A] getNet]
+    set driver [[net_driver $net] getInst]
+    set name [$driver getName]
+    if { ![regexp {^clk_d2_(top_delay|match)_} $name] } {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    eco_drop $name
+    set trial [partner_gap]
+    if { abs($trial) > abs($gap) - 0.02 } {
+      eco_insert [list insert_buffer -buffer_cell $master -load_pins [get_pins clk_d2_top/A] \
+        -location $location -buffer_name $name -net_name ${name}_net]
+      break
+    }
+    puts [format "clk_d2 match: %s (%s) taken out, middle of the pairs %.3f ns." $name $master $trial]
+    set gap $trial
+    incr removed
+  }
+  set count 0
+  while { $gap > 0.02 && $count < 6 } {
+    set best ""
+    foreach cell {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2} {
+      eco_insert [list insert_buffer -buffer_cell $cell -load_pins [get_pins clk_d2_top/A] \
+        -location $location -buffer_name clk_d2_match_trial -net_name clk_d2_match_trial_net]
+      set trial [partner_gap]
+      set cells [get_full_name [get_cells -quiet clk_d2_match_trial*]]
+      if { [llength $cells] != 1 } {
+        utl::error FLW 757 "Trial delay cell for clk_d2 not found: $cells."
+      }
+      eco_drop [lindex $cells 0]
+      if { $best eq "" || abs($trial) < abs($best_gap) } {
+        set best $cell
+        set best_gap $trial
+      }
+    }
+    if { abs($best_gap) > abs($gap) - 0.02 } {
+      break
+    }
+    eco_insert [list insert_buffer -buffer_cell $best -load_pins [get_pins clk_d2_top/A] \
+      -location $location -buffer_name clk_d2_match_$count -net_name clk_d2_match_net_$count]
+    set gap [partner_gap]
+    puts [format "clk_d2 match: %s ahead of clk_d2_top, middle of the pairs %.3f ns." $best $gap]
+    incr count
+  }
+  lassign [partner_spread] low high
+  puts [format "clk_d2 match: %d delay cells in, %d out, clk_core's arrival minus clk_d2's %.3f to %.3f ns." \
+    $count $removed $low $high]
+}
+
 proc eco_round { label repairs } {
   set block [ord::get_db_block]
   # Each cell's master and status before the repair
@@ -372,6 +475,9 @@ proc eco_round { label repairs } {
   estimate_parasitics -placement
   eco_read_spef
   eco_summary "$label, before repair, on the extracted parasitics"
+  if { [lsearch $repairs clock] >= 0 } {
+    match_clk_d2
+  }
   if { [lsearch $repairs drivers] >= 0 } {
     buffer_overloaded_drivers
   }
@@ -434,7 +540,7 @@ proc eco_round { label repairs } {
   }
 }
 
-eco_round "first round" {drivers design setup hold corners}
+eco_round "first round" {clock drivers design setup hold corners}
 eco_extract 5_2_route_eco_out
 eco_summary "after the first round and routing"
 report_check_types -max_slew -max_capacitance -violators -digits 3

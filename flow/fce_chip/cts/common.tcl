@@ -214,3 +214,59 @@ proc clock_input { inst } {
   }
   return ""
 }
+
+# clk_d2's partners: the register pairs that a timed path joins across
+# clk_d2 and the top's clk_core, as "clk_core pin, clk_d2 pin", and the
+# spread of clk_core's arrival minus clk_d2's over them (late arrivals,
+# as the crossing skew counts them). Pairs with a partition or the
+# generator's island are left out: the partitions have no clk_d2, and the
+# island is timed against nothing. Used by the clock step (top_match.tcl)
+# and by the repair after routing (route_post.tcl).
+proc clock_pin_of { cell } {
+  foreach name {CLK A_CLK B_CLK GATE} {
+    set pin [get_pins -quiet $cell/$name]
+    if { [llength $pin] == 1 } {
+      return [get_full_name $pin]
+    }
+  }
+  return ""
+}
+proc partner_pairs {} {
+  set pairs [dict create]
+  foreach { from to } {clk_d2 clk_core clk_core clk_d2} {
+    foreach path [find_timing_paths -path_delay max -from [get_clocks $from] -to [get_clocks $to] \
+                    -group_path_count 100000 -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+      set start [get_property $path startpoint]
+      set capture [get_property $path endpoint_clock_pin]
+      if { [get_property $start is_port] || $capture eq "NULL" } {
+        continue
+      }
+      set launch [clock_pin_of [get_full_name [get_cells -of_objects $start]]]
+      set capture [get_full_name $capture]
+      if { $launch eq "" || [regexp {^u_(chan|clkgen)} $launch] || [regexp {^u_(chan|clkgen)} $capture] } {
+        continue
+      }
+      if { $from eq "clk_d2" } {
+        dict set pairs "$capture $launch" 1
+      } else {
+        dict set pairs "$launch $capture" 1
+      }
+    }
+  }
+  return [dict keys $pairs]
+}
+proc partner_spread {} {
+  set low 1e9
+  set high -1e9
+  foreach pair $::d2_pairs {
+    lassign $pair core d2
+    set skew [expr { [arrival $core] - [arrival $d2] }]
+    set low [expr { min($low, $skew) }]
+    set high [expr { max($high, $skew) }]
+  }
+  return [list $low $high]
+}
+proc partner_gap {} {
+  lassign [partner_spread] low high
+  return [expr { ($low + $high) / 2 }]
+}
