@@ -61,8 +61,10 @@ within the limit in func at both corners with margin. Two figures now
 miss. In shift every clock is clk_core, so the top's group spans the
 former clk_d2 sinks: u_rstgen.u_d2_reset.stage1 on the clk_d2 tree
 arrives 0.828 ns before u_bank2's read registers. In func the clk_d2
-tree arrives 0.530 ns after the spill unit's clk_core registers it feeds
-(done_toggle into spill_lines). Both come from the clk_d2 tree, whose own
+tree arrives 0.530 ns before the spill unit's clk_core registers that its
+registers feed (done_toggle into spill_lines; the crossing skew is the
+capturing register's clock arrival minus the launching one's, and an
+earlier text of this record had the direction reversed). Both come from the clk_d2 tree, whose own
 skew is 0.431 ns and which the clock step matches to the top's clk_core
 mean rather than to the registers it exchanges data with; the late end of
 the top's clk_core tree (u_bank2's read registers, in the fold that run
