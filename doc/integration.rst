@@ -197,8 +197,8 @@ IOVSS   7    sg13g2_IOPadIOVss   I/O ground
 The I/O cells join their supply rails by abutment around the ring. The
 core supply pads feed a TopMetal1 and TopMetal2 ring between the pads and
 the core, from which TopMetal2 straps cross the core to the partitions'
-TopMetal1 straps. Sign-off of run chip-g7 found a static IR drop of 0.41%
-(4.91 mV on VDD) in the top, against its share of 1.5%. Every supply pad should
+TopMetal1 straps. Sign-off of run chip-h2 found a static IR drop of 0.28% (3.32 mV, the worse rail)
+in the top, against its share of 1.5%. Every supply pad should
 be bonded.
 
 Site board
@@ -293,10 +293,10 @@ them. Once the clock tree is built the clocks are propagated, so the
 forwarded edge includes the real generator, tree and pad delays. Before
 the tree, 3.4 ns (the 16 mA pad into 5 pF at the slow corner) stands in
 for the pad. In ``shift`` the pads forward ``clk_core`` and the fail pins
-keep the same budget against it. The final reports of run chip-g7
+keep the same budget against it. The final reports of run chip-h2
 (``make final-reports``, one corner a session) give the margin left at
-the chip's fail pins: setup +10.35 ns (slow) and hold +3.88 ns (fast) on
-the west pair, +10.22 ns and +3.99 ns on the east pair.
+the chip's fail pins: setup +10.35 ns (slow) and hold +3.87 ns (fast) on
+the west pair, +10.46 ns and +3.81 ns on the east pair.
 
 Power-up and reset
 ------------------
@@ -320,8 +320,8 @@ The chip needs both resets at power-up, with its clocks running:
    configuration takes its reset values (seed 0xFFFF, enable 1, chain
    limit 4 lines), so no ring access is needed before traffic.
 
-The four-state reset check (``make four-state``, which passed again with
-run chip-g7) holds both resets low for eight ``rclk`` cycles (about 56
+The four-state reset check (``make four-state``, which passed again in
+release 1.1's ``make signoff``) holds both resets low for eight ``rclk`` cycles (about 56
 ``clk_core`` cycles), releases ``ring_rst_n``, and releases ``rst_n`` two
 ``rclk`` cycles later. It then finds no control output unknown. Each reset
 also works alone and in mid-traffic, as the interface describes. A later
@@ -342,6 +342,19 @@ of their own cycles after that. The one-cycle difference moves the first
 ``fmt_clk`` edge by a cycle but leaves the acceptance rule, the spill port
 and the stop of the forwarded clocks as the interface gives them
 (Resets).
+
+Inside the chip ``clk_core`` reaches its registers through six skew
+groups, each within the specification's 0.8 ns on its own: the tree of
+each of the four partitions, the top's tree, and the clock generator's
+island (the
+dividers, the reset age and the generator's synchronizer on two buffers
+at the trunk's end, 1.28 ns from the pad, which no timed path joins to
+another tree). The top's ``clk_d2`` tree is matched to the ``clk_core``
+registers that it exchanges data with. In run chip-h2 the latest register
+takes ``clk_core`` 4.39 ns after the pad (slow), inside the 6.0 ns
+insertion limit, so a board that times the chip's inputs and outputs from
+the pad's clock uses the interface's budgets unchanged; the figures per
+group are in the specification (As built, Clock structure).
 
 Register ring
 -------------
@@ -411,13 +424,13 @@ chain ``scan_in``   ``scan_out``   through      registers
 1     x = 1,604 um  x = 2,134 um   ``u_chan1``  3,350
 2     x = 1,692 um  x = 2,222 um   ``u_chan2``  3,350
 3     x = 1,781 um  x = 2,311 um   ``u_chan3``  3,350
-4     x = 1,869 um  x = 2,399 um   top          1,003
-5     x = 1,957 um  x = 2,487 um   top          1,004
+4     x = 1,869 um  x = 2,399 um   top          1,008
+5     x = 1,957 um  x = 2,487 um   top          1,008
 ===== ============= ============== ============ =========
 
 Each partition chain holds two lockup latches, and the two top chains
-hold four between them. These figures are those of run chip-g7's final
-netlists, whose six chains the scan shift simulation (``make
+hold four between them (three in chain 4, one in chain 5). These figures
+are those of run chip-h2's final netlists, whose six chains the scan shift simulation (``make
 scan-shift``) shifted as traced. A full load of the longest chain takes
 3,350 cycles, 134 us at 25 MHz. Every ``scan_out`` pad is gated by
 ``test_mode`` and reads 0 in ``func``.
@@ -450,23 +463,22 @@ resets stay inactive. Capture is not one of the specification's two modes
 
 Scan capture is timed by the project's own flat timing at the slow and
 fast corners (``make flat-capture``, ``flow/fce_chip/capture.sdc``). On run
-chip-g7's final netlists setup holds with +4.667 ns at the shift clock
-(slow, in the top) and hold with +0.010 ns inside the partitions, +0.077
-ns in the top and +0.113 ns at the boundary (fast): capture is met at
+chip-h2's final netlists setup holds with +2.750 ns at the shift clock
+(slow, in the top) and hold with +0.010 ns inside the partitions, +0.065
+ns in the top and +0.048 ns at the boundary (fast): capture is met at
 both corners. The kit's scan flops check D and SCD alike, so capture
 reads the same hold figures as shift.
 
 Open items and unchecked checks
 -------------------------------
 
-The design is not signed off. The partition is (runs chan-f7 and chan-f8,
-SIGNOFF PASS, also with the release bars). Run chip-g7's sign-off of the
-top passes every item but routing (SIGNOFF OPEN, 30 passed), which stays
-open on sign-off's count of the bond pads' own TopMetal2 shapes (a
-'tool:' row): setup, hold, DRC, LVS, IR drop, electrical, clocks and
-crossings pass. The items
-below stand open in the project's list of pending items, or are not
-checked at all, and the last column says what each means for
+The partition is signed off (runs chan-f8 and chan-f11, SIGNOFF PASS,
+also with the release bars). Run chip-h2's sign-off of the top (release
+1.1) passes every item but routing (SIGNOFF OPEN, 30 passed), which stays open
+on sign-off's count of the bond pads' own TopMetal2 shapes (a 'tool:'
+row): setup, hold, DRC, LVS, IR drop, electrical, clocks and crossings
+pass. The items below stand open in the project's list of pending items,
+or are not checked at all, and the last column says what each means for
 integration.
 
 .. list-table::
@@ -481,31 +493,30 @@ integration.
        counts; no signal wire or via lies on TopMetal2 (own check).
      - At the pads alone.
    * - DRC
-     - Run chip-g7: no marker. The Pad.fR markers where a bond pad meets its
+     - Run chip-h2: no marker. The Pad.fR markers where a bond pad meets its
        I/O cell (1,322 in run chip-g2) are not counted by sign-off.
      - The Pad.fR markers concern every bond pad.
    * - clock skew
-     - Flat timing on run chip-h1 (the generator's island, not yet signed
-       off): the top's ``clk_core`` skew 0.584 ns in ``func`` (slow) but
-       0.828 ns in ``shift``, and the crossing from ``clk_d2`` into
-       ``clk_core`` 0.530 ns against 0.5. The generator's island reads
-       0.005 ns, the partitions' skew passes. Release 1.0 (run chip-g7):
-       0.943 ns in the top and 3.280 ns among the generator's registers.
-     - Inside the chip.
+     - Met in run chip-h2 (flat timing, release 1.1): the top's
+       ``clk_core`` skew 0.664 ns in ``func`` and ``shift`` (slow), the
+       generator's island 0.003 ns, crossings within 0.125 ns. Release
+       1.0 (run chip-g7) missed it: 0.943 ns in the top and 3.280 ns
+       among the generator's registers.
+     - None.
    * - flat timing
-     - Run chip-g7: met in every region, both modes, slow and fast (func
-       slow setup +0.067 ns in the top, fast hold +0.010 ns inside the
-       partitions).
+     - Run chip-h2: met in every region, both modes, slow and fast (func
+       slow setup +0.048 ns at the boundary, fast hold +0.010 ns inside
+       the partitions).
      - None.
    * - scan capture
      - Timed by the flat timing only, see Scan capture; met.
      - None beyond the shift settings.
    * - scan description
-     - ``make scan-description`` passes on run chip-g7's final netlists.
-     - The files under Chains are those of run chip-g7.
+     - ``make scan-description`` passes on run chip-h2's final netlists.
+     - The files under Chains are those of run chip-h2.
    * - fail input hold
      - The board's 2 ns minimum is an assumption of the budget; the final
-       reports of run chip-g7 give +3.88 ns of hold at the fail pins
+       reports of run chip-h2 give +3.81 ns of hold at the fail pins
        (fast), against that minimum.
      - The board must keep the 2 ns minimum.
    * - supply order

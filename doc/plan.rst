@@ -1377,8 +1377,9 @@ As built
 
 This section gives the design as the flow builds it and the measured
 figures against the plan above. The partition's figures are those of run
-chan-f8 and the top's those of run chip-g7, each with the run that made
-it; sign-off figures come from
+chan-f11 (release 1.1, equal to run chan-f8 of release 1.0) and the
+top's those of run chip-h2 (release 1.1), each with the run that made it;
+sign-off figures come from
 ``signoff run``, flat figures from the project's flat timing of both final
 netlists and SPEFs.
 
@@ -1391,9 +1392,9 @@ bank 1 in the north-west corner, the 2x2 array with 50 um channels, the
 top strip of 630 um with the pool banks, the pool band, the spill buffers
 and the spill band, and a die of 2,856 x 3,446 um with the pads in the
 order given under Pads. The partition places 22,225 cells after routing
-and the top 15,694, 104,594 in
-the chip with the pad ring's cells (``make cells``, runs chan-f8 and
-chip-g7).
+and the top 15,767, 104,667 in
+the chip with the pad ring's cells (``make cells``, runs chan-f11 and
+chip-h2).
 
 Clock structure
 ^^^^^^^^^^^^^^^
@@ -1416,42 +1417,59 @@ Clock structure
   to earlier leaves, the register tree is delayed to a floor 0.55 ns
   before the 98th percentile of the sinks, and early SRAM pins move to
   register leaves of like arrival.
+- The top's ``clk_d2`` tree is matched to the ``clk_core`` registers that
+  it exchanges data with (the spill unit's own and the reset generator's
+  spill clear), not to the mean of the top's ``clk_core`` tree: delay
+  cells ahead of its branch buffer bring the middle of the crossing pairs'
+  skews to zero, once at the clock step on the placement estimate and
+  again on the extracted parasitics before the first repair after
+  routing, since the estimate reads the gated tree's long wires short.
+  In ``shift`` the same tree carries ``clk_core``, so the match also sets
+  where its sinks stand within the top's group.
 - Inside the partition the tree builder builds ``clk_core`` with the banks
   on the register tree, and ``clk_d4`` is delayed to ``clk_core``'s
   latency.
 
-The clock structure above is that of commit 986f23b, built as run chip-h1
-(routed and extracted, not yet signed off); release 1.0's run chip-g7 is
+The clock structure above is that of commit ed30984, built as run chip-h2
+(release 1.1, routed, extracted and signed off); run chip-h1 (the island
+with the former match of ``clk_d2``) and release 1.0's run chip-g7 are
 given beside it.
 
 ==============================================  ===============  ===============  ==========
-figure (flat timing, func unless named)         chip-h1 slow     chip-h1 fast     limit
-                                                (chip-g7 slow)
+figure (flat timing, func unless named)         chip-h2 slow     chip-h2 fast     limit
+                                                (chip-h1 slow,
+                                                chip-g7 slow)
 ==============================================  ===============  ===============  ==========
-partition ``clk_core`` insertion, u_chan0..3    4.135-4.201      -                6.0 (slow)
+partition ``clk_core`` insertion, u_chan0..3    4.216-4.246      -                6.0 (slow)
 partition ``clk_core`` skew                     0.223            0.107            0.8
-partition ``clk_d4`` insertion / skew           3.966 / 0.044    - / 0.028        6.0 / 0.8
-partition crossing ``clk_d4`` to ``clk_core``   0.176-0.235      -                0.5
-top ``clk_core`` insertion / skew               4.589 / 0.584    - / 0.283        6.0 / 0.8
-                                                (4.633 / 0.943)
-top ``clk_core`` skew in ``shift``              0.828            0.442            0.8
-top ``clk_d2`` insertion / skew                 4.230 / 0.431    - / 0.190        6.0 / 0.8
-generator's island insertion / skew             1.244 / 0.005    - / 0.004        6.0 / 0.8
-                                                (4.530 / 3.280)
+partition ``clk_core`` skew in ``shift``        0.296-0.315      0.144            0.8
+partition ``clk_d4`` insertion / skew           4.034 / 0.044    - / 0.028        6.0 / 0.8
+partition crossing ``clk_d4`` to ``clk_core``   0.209-0.212      up to 0.133      0.5
+top ``clk_core`` insertion / skew               4.393 / 0.664    - / 0.325        6.0 / 0.8
+                                                (4.589 / 0.584,
+                                                4.633 / 0.943)
+top ``clk_core`` skew in ``shift``              0.664            0.325            0.8
+                                                (0.828, 0.943)
+top ``clk_d2`` insertion / skew                 4.235 / 0.441    - / 0.197        6.0 / 0.8
+generator's island insertion / skew             1.284 / 0.003    - / 0.003        6.0 / 0.8
+                                                (1.244 / 0.005,
+                                                4.530 / 3.280)
 timed paths between the island and other trees  0 pairs          0 pairs          none
-top crossings ``clk_core``-``clk_d2``           -0.485, +0.530   -0.271, +0.272   0.5
-                                                (+0.455, -0.438)
-north partition pins, ``clk_core`` behind       0.124            -                0.15
-``clk_d4``
+top crossings ``clk_core``-``clk_d2``           -0.095, +0.125   -0.079, +0.078   0.5
+                                                (-0.485 +0.530;
+                                                +0.455 -0.438)
+north / south partition pins, ``clk_core``      0.102 / 0.099    -                0.15
+behind ``clk_d4``
 ==============================================  ===============  ===============  ==========
 
-Two of these figures miss the plan, both from the top's ``clk_d2`` tree:
-in ``shift``, where every clock is ``clk_core``, the top's group spans the
-``clk_d2`` sinks, and the reset generator's ``clk_d2`` synchronizer
-arrives 0.828 ns before u_bank2's read registers; in ``func`` the
-``clk_d2`` tree reaches the spill unit's registers 0.530 ns after the
-``clk_core`` registers they feed. Both stand open in the project's list of
-pending items with their cause.
+Every figure meets the plan. In ``shift``, where every clock is
+``clk_core``, the top's group spans the former ``clk_d2`` sinks and still
+reads 0.664 ns: its ends are those of ``func`` (``u_pool/first_result[1]``
+and ``u_spill.write_word[61]`` behind the spill unit's write gate). A
+crossing skew counts the capturing register's clock arrival minus the
+launching one's; in run chip-h1 the ``clk_d2`` tree reached the spill
+unit's registers up to 0.530 ns before the ``clk_core`` registers they
+feed.
 
 Budgets against the measured timing
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1459,19 +1477,18 @@ Budgets against the measured timing
 ================================  ==============  =============================  =========
 budget                            planned         measured (slack, ns)           run
 ================================  ==============  =============================  =========
-fail inputs at the chip pins      12.0 / 2.0 ns   setup +10.22 slow, hold        chip-g7
-                                                  +3.88 fast
-fail inputs at the partition      20.0 / 2.0 ns   setup +7.71 slow, hold +2.00   chan-f8
+fail inputs at the chip pins      12.0 / 2.0 ns   setup +10.35 slow, hold        chip-h2
+                                                  +3.81 fast
+fail inputs at the partition      20.0 / 2.0 ns   setup +7.71 slow, hold +2.00   chan-f11
                                                   fast
-spill outputs                     5.7 / -2.0 ns   setup +0.067 slow (flat and    chip-g7
-                                                  final reports), hold +4.79
-                                                  fast
-ring in at the chip pins          20.0 / 0.0 ns   setup +21.90 slow, hold        chip-g7
-                                                  +0.756 fast
-ring out at the chip pin          20.0 / 0.0 ns   setup +18.81 slow, hold        chip-g7
-                                                  +3.68 fast
-partition pool port, responses    3.6 / 0.0 ns    boundary setup +0.147 slow     chip-g7
-                                                  (flat), hold +0.113 fast
+spill outputs                     5.7 / -2.0 ns   setup +0.135 slow (final       chip-h2
+                                                  reports), hold +4.81 fast
+ring in at the chip pins          20.0 / 0.0 ns   setup +22.02 slow, hold        chip-h2
+                                                  +0.686 fast
+ring out at the chip pin          20.0 / 0.0 ns   setup +19.27 slow, hold        chip-h2
+                                                  +3.58 fast
+partition pool port, responses    3.6 / 0.0 ns    boundary setup +0.048 slow     chip-h2
+                                                  (flat), hold +0.198 fast
 ================================  ==============  =============================  =========
 
 Each row gives the worst slack of the paths that its budget constrains
@@ -1480,5 +1497,5 @@ final-reports``), one corner a session, the partition's from its own
 final reports, and the pool port from the flat timing's boundary region
 (paths from the top's registers into the partitions' registers). The worst
 slack over all endpoints, per mode and corner, is sign-off's (*Dezful-FCE*,
-Targets and results). The spill outputs keep the least room, as the budget above
-foresaw: 0.067 ns at the slow corner.
+Targets and results). The spill outputs and the pool port keep the least room: 0.135 ns
+and 0.048 ns at the slow corner.

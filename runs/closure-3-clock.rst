@@ -118,3 +118,46 @@ which the clock step matches to the mean of the top's clk_core registers
 rather than to the spill unit's clk_core registers it exchanges data
 with, and u_bank2's read registers at the late end (run chip-x3's sixth
 try removes the fold that makes them late; not yet routed).
+
+Release 1.1: clk_d2 matched to its partners
+-------------------------------------------
+
+Run chip-h2 (commit ed30984) takes the folds of the gated tree out (run
+chip-x3's sixth try) and matches the clk_d2 tree to the clk_core
+registers it exchanges data with: the spill unit's own and the reset
+generator's spill_clear_q, 270 register pairs that the timer finds
+between the two clocks. Delay cells ahead of clk_d2_top bring the middle
+of clk_core's arrival minus clk_d2's over those pairs to zero, at the
+clock step on the placement estimate and again on the extracted
+parasitics before the first repair after routing (``route_post.tcl``).
+On this tree the clock step's match put one delay cell there (the pairs
+at -0.137 to +0.077 ns), the same cell that the former match to the mean
+of the top's clk_core registers gives: the clock step of commit d402045
+on the same placement built the same tree, and both read the same
+figures at global route. After detailed routing the extracted pairs read
+-0.065 to +0.130 ns, so the second match added and removed nothing. The
+crossing's fall from run chip-h1 therefore comes from the tree, whose
+folds are out, and not from the new match, which stands guard for a tree
+whose extracted arrivals stray from the estimate as run chip-h1's did
+(0.42 to 0.53 ns at the pairs once extracted). Why that tree strayed so
+far was not examined further.
+
+=====================================  ========  ========  ========
+figure (flat timing, slow)             chip-g7   chip-h1   chip-h2
+=====================================  ========  ========  ========
+generator skew (limit 0.8)             3.280     0.005     0.003
+island paths to other trees            33        0         0
+top clk_core skew, func (limit 0.8)    0.943     0.584     0.664
+top clk_core skew, shift (limit 0.8)   0.943     0.828     0.664
+top clk_d2 skew (limit 0.8)            0.324     0.431     0.441
+crossing clk_core to clk_d2 (0.5)      +0.455    -0.485    -0.095
+crossing clk_d2 to clk_core (0.5)      -0.438    +0.530    +0.125
+=====================================  ========  ========  ========
+
+In shift the top's group now runs from u_pool/first_result[1] to
+u_spill.write_word[61] (a register of the spill unit's write gate), the
+same ends as in func: the clk_d2 tree's sinks lie inside the clk_core
+tree's spread. At global route the same tree read 0.708 ns (func and
+shift, slow) and 0.373 ns fast; routed and extracted, 0.664 and 0.325 ns.
+Every clock figure of the specification meets in run chip-h2 (the
+release record, ``runs/release-1.1.rst``).

@@ -61,3 +61,5 @@ chip-g9,fce_chip,6_final,func,,10296,15580,,0.026,,,,,87,chip-g9.rst
 chan-f10,fce_chan,6_final,func,40,17650,22225,,0.476,,,,,,chip-h1.rst
 chip-x3,fce_chip,5_1_grt,func,,,,,0.000,,,,,,chip-x3.rst
 chip-h1,fce_chip,6_final,func,,,,,0.009,,,,,88,chip-h1.rst
+chan-f11,fce_chan,6_final,func,40,17650,22225,,0.476,,,,,17,release-1.1.rst
+chip-h2,fce_chip,6_final,func,,10313,15653,,0.107,,,,,28,release-1.1.rst
