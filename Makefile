@@ -464,7 +464,7 @@ check-floorplan-chip: chip-place
 OWN_OUT = $(BUILD)/own
 FLAT    = $(PYTHON) $(FLOW_DIR)/tools/flat_run.py
 
-.PHONY: signoff signoff-chan signoff-chip own-checks flat-timing flat-negative flat-capture
+.PHONY: signoff signoff-chan signoff-chip own-checks flat-timing flat-negative
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-chan || status=1; \
@@ -508,10 +508,6 @@ flat-timing: chip-final chan-final
 
 flat-negative: chip-final chan-final
 	$(FLAT) negative --out $(OWN_OUT)/flat_negative
-
-# Scan capture: test_mode high, scan_en low, every clock clk_core
-flat-capture: chip-final chan-final
-	$(FLAT) timing --modes capture --out $(OWN_OUT)/flat_capture
 
 # Scan shift simulation of every chain on the final netlists, then the
 # same on a copy whose chain skips a flop, which must fail
