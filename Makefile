@@ -58,7 +58,7 @@ CHAN_ORFS     = $(ORFS) DESIGN_CONFIG=$(FLOW_DIR)/fce_chan/config.mk WORK_HOME=$
 FLOORPLAN_LIB = $(addprefix $(FLOW_DIR)/lib/,floorplan.tcl keep.tcl keep_pads.tcl rows.tcl scan.tcl \
                   scan_ports.tcl tracks.tcl fastroute.tcl)
 PLACE_LIB     = $(addprefix $(FLOW_DIR)/lib/,global_place_post.tcl scan_stitch.tcl ties.tcl \
-                  place_repair.tcl)
+                  spares.tcl place_repair.tcl)
 CTS_LIB       = $(addprefix $(FLOW_DIR)/lib/,cts_pre.tcl cts_leaves.tcl scan_free.tcl)
 GRT_LIB       = $(FLOW_DIR)/lib/grt_layers.tcl
 CHAN_FLOORPLAN_SCRIPTS = $(FLOORPLAN_LIB) $(addprefix $(FLOW_DIR)/fce_chan/,floorplan.tcl pins.tcl pdn.tcl)
@@ -80,14 +80,14 @@ chan-floorplan: chan-synth
 
 chan-place: chan-floorplan
 	$(STAGE) --stamp $(CHAN_STAMPS)/place --stage placement --after $(CHAN_STAMPS)/floorplan \
-	  --inputs $(PLACE_LIB) --settings $(CHAN_SETTINGS) \
+	  --inputs $(PLACE_LIB) $(FLOW_DIR)/fce_chan/global_place_post.tcl --settings $(CHAN_SETTINGS) \
 	  --outputs $(CHAN_RESULTS)/3_place.odb -- \
 	  $(CHAN_ORFS) do-place
 
 # Through global placement only, for the flow checks
 chan-gp: chan-floorplan
 	$(STAGE) --stamp $(CHAN_STAMPS)/gp --stage placement --after $(CHAN_STAMPS)/floorplan \
-	  --inputs $(PLACE_LIB) --settings $(CHAN_SETTINGS) \
+	  --inputs $(PLACE_LIB) $(FLOW_DIR)/fce_chan/global_place_post.tcl --settings $(CHAN_SETTINGS) \
 	  --values "$(GPL_TIMING_DRIVEN) $(GPL_ROUTABILITY_DRIVEN)" \
 	  --outputs $(CHAN_RESULTS)/3_3_place_gp.odb -- \
 	  $(CHAN_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -414,7 +414,7 @@ BAD_FLOORPLAN   = $(PROJECT_DIR)/tests/cases/bank0_flipped.tcl
 # for a space)
 SCAN_CASES      = scan.coverage:scan_skip scan.chain.count:scan_break lockup.latches:scan_lockup \
                   lockup.reset:scan_reset scan.enable:scan_enable scan.chain.ends:scan_ends \
-                  scan.chain.ends:scan_source
+                  scan.chain.ends:scan_source scan.coverage:scan_spare_named
 CHIP_SCAN_CASES = $(SCAN_CASES) scan.link.u_chan0:scan_link scan.gate:scan_gate scan.balance:scan_balance
 # and the top's spoiled floorplans
 CHIP_CASES      = $(CHIP_SCAN_CASES) fail.pads.u_chan0:fail_pads_swapped
@@ -540,7 +540,7 @@ CI_SYNTH  = $(CI_CHIP)/$(RESULTS)/fce_chip/base/1_2_yosys.v
 
 # The README's test command
 .PHONY: ci ci-bench ci-floorplan ci-early
-ci: ci-bench ci-flow ci-floorplan ci-early
+ci: ci-bench ci-flow ci-floorplan ci-early metal-rev
 
 # Bench, coverage and mutants at both levels
 ci-bench:
@@ -609,7 +609,14 @@ four-state:
 	  echo "four-state check failed on the spoiled clk_gen.sv for another reason"; status=1; \
 	fi; \
 	exit $$status
+
+# Chip testbench with METAL_REV at 5 and +metal_rev=5, then the unwired
+# field and a wrong expectation, each of which must fail on metal_rev
+.PHONY: metal-rev
+metal-rev:
+	METAL_REV_OUT=$(BUILD)/metal_rev sh $(PROJECT_DIR)/tests/metal_rev/run.sh
 include $(FLOW_DIR)/final_reports.mk
 include $(FLOW_DIR)/scan_description.mk
 include $(FLOW_DIR)/handoff.mk
 include $(FLOW_DIR)/top_layer.mk
+include $(FLOW_DIR)/spares.mk

@@ -7,7 +7,9 @@ worked concrete cases through it, and every fault below was shown with
 such a case. A second reading of the plan and the requirements added
 R9 to R13, the specification work added R14 to R16, the four-state
 reset simulation found R17, and the protocol models found R18 to R23 in
-the specification as first written. The fix of each
+the specification as first written. A reading of the release 1.2 work
+(spare cells and the metal revision) against the sign-off command, the
+flow and the own checks added E1 to E5. The fix of each
 row is part of *Dezful-FCE specification*, and the last column names the
 bench run, model or check that covers it.
 
@@ -236,3 +238,61 @@ bench run, model or check that covers it.
      - APPEND takes lines only from the stock, never the head that a FREE
        of the same cycle links behind the freed line.
      - the pool protocol model; bench run ``test=pool_spill``
+   * - E1
+     - high
+     - A comparison of base layers between two GDS files, written by the
+       project, would judge a metal-only change beside sign-off's own
+       frozen check of the base layers, as a copy of that check.
+     - No own comparison. The next metal-only change is held to release
+       1.2 by sign-off's frozen check from release 1.2's final database,
+       which ``make`` rebuilds byte for byte.
+     - release 1.2's rebuild from a clean checkout (*Release 1.2* record);
+       the next release's sign-off
+   * - E2
+     - high
+     - A spare flop with its clock pin open or tied is an unclocked
+       register, and a dont_touch spare flop stops the tree builder. A
+       dont_touch spare gate is skipped by global_connect, so its supply
+       pins stay open and the grid check fails.
+     - Spare flops are left free, each with its clock pin on its level's
+       ``clk_core`` net before the tree is built, so that it gets a leaf.
+       Spare gates, diodes and ties are marked dont_touch only after their
+       supply pins are joined.
+     - ``make spare-check`` (``spares.clocks``, ``spares.marks``,
+       ``spares.supplies``, which reject ``spare_unclocked`` and
+       ``spare_supply_open``); the flow checks and sign-off's grid and
+       clocks on both levels
+   * - E3
+     - medium
+     - Spare scan flops kept off the chains fail the floorplan check's scan
+       coverage, and a check that simply skips them by name would pass an
+       ordinary flop off its chain.
+     - Spare flops stay off the chains. The floorplan check counts a flop
+       apart only by its name together with its data, scan data and scan
+       enable on tie cells.
+     - ``make check-floorplan`` on both levels, rejecting ``scan_skip`` and
+       ``scan_spare_named``
+   * - E4
+     - high
+     - The metal revision's tie cells, kept through synthesis, are replaced
+       by the floorplan's tie repair or merged by the project's tie merge,
+       so the metal-programmable points never reach the GDS. A bench that
+       reads the field as 0 passes with the field unwired, since the bits
+       read 0 anyway.
+     - Both ties of each bit are marked dont_touch before the floorplan
+       with their supplies joined, left out of the tie merge and fixed
+       beside the bit's ring register. The value is a parameter, and the
+       chip bench runs at 0 and at 5.
+     - ``make spare-check`` (``metal_rev.bit0`` to ``bit2`` on the final
+       database, rejecting ``metal_rev_lost``); ``make metal-rev`` (value 5,
+       with the unwired copy rejected); sign-off's bench at 0
+   * - E5
+     - medium
+     - A metal-only change routes a spare's input a few hundred microns and
+       breaks an antenna rule. The usual fix inserts a diode, a base-layer
+       change that the frozen check rejects. The top needed 789 diodes in
+       release 1.1.
+     - Spare antenna diodes in each cluster: 45 in a partition, 28 in the
+       top.
+     - the spare tables of release 1.2; the next release's antenna and
+       frozen checks

@@ -233,10 +233,12 @@ bits   field           reset   meaning
 26:16  pool_in_use     0       pool lines allocated and not freed
 27     fifo_full_seen  0       the spill FIFO has been full since reset
 28     pool_empty_seen 0       ``pool_empty`` has been high since reset
-31:29  zero
+31:29  metal_rev       0       metal revision, 0 in this release
 ====== =============== ======= =============================================
 
 The top's segment has no configuration, and an update does not change it.
+A capture loads ``metal_rev`` along with the status. Its value comes from
+tie cells, so a metal-only revision of the chip can change it.
 Pool lines are freed only by a drain, so ``pool_in_use`` reads 0 after every
 channel has drained and stays at 1,024 once the pool has run out until
 then.

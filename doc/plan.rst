@@ -34,9 +34,10 @@ fce_chip    pool, spill, clk_gen, rst_gen,      4 x RM_IHPSG13_1P_256x64
                                                 (spill FIFO)
 =========== ================================== =========================
 
-Every SRAM, clock gate, clock mux, clock buffer, synchronizer and pad is
-instantiated through a wrapper module in ``rtl/`` (``sram_*``, ``clk_*``,
-``sync_*``, ``pad_*``), so the rest of the RTL names no kit cell.
+Every SRAM, clock gate, clock mux, clock buffer, synchronizer, pad and
+revision tie cell is instantiated through a wrapper module in ``rtl/``
+(``sram_*``, ``clk_*``, ``sync_*``, ``pad_*``, ``metal_rev``), so the rest
+of the RTL names no kit cell.
 
 Formats
 -------
@@ -527,6 +528,18 @@ The ring head is the top's 32-bit segment of the ring. It carries the
 top's status and no configuration, and takes its snapshot by the same
 request and acknowledge as a partition segment.
 
+Bits 31:29 are ``metal_rev``, the metal revision, which the segment loads
+with the snapshot at every capture. It reads 0 in this release and is set
+by the top's parameter ``METAL_REV``. Each bit has a ``metal_rev`` module
+of its own with one ``sg13g2_tiehi`` and one ``sg13g2_tielo``, both kept
+through synthesis, and the parameter picks the tie whose output drives the
+bit while the other output stays open. Because the kit cells are black
+boxes to synthesis, no constant reaches the ring logic, and a later
+revision only moves each changed bit's net from one tie to the other on
+Metal1 and above. The chip testbench takes the expected value from
+``+metal_rev=N`` (0 when absent), and ``make metal-rev`` runs the capture
+test on a copy of the RTL with ``METAL_REV`` at 5.
+
 Service and queue depth
 -----------------------
 
@@ -999,6 +1012,97 @@ A supply pair here is a core pair (VDD, VSS) and an I/O pair (IOVDD,
 IOVSS), four pads. The north edge is full with 18 signal pads and two of
 each pair. The south edge has 21 signal pads, which leave room for only
 one core and one I/O pair, while every other edge has two of each.
+
+Spare cells
+^^^^^^^^^^^
+
+Both levels carry spare cells, so that a later change in metal alone finds
+gates, flops and antenna diodes near the logic it changes. We aim for
+about 2% of each level's synthesized cells without buffers and ties: 320 in
+a partition (of 15,982) and 180 in the top (of 9,093). They stand in
+clusters, and every register of the level must have a spare within 150 um.
+Placement puts a cluster at the register nearest the centre of each 200 um
+square that holds registers, and adds one at any register still farther
+than 150 um from a cluster (in the top, one inside the clock generator's
+fence, whose registers lie 500 um from any other logic). A partition then
+has 25 clusters of 12 or 13 cells, and the top 28 clusters of 6 or 7,
+because the top's registers are spread thinly along the strip, the margins
+and the generator.
+
+A cluster takes its cells in this order, and a cluster of n cells has the
+first n:
+
+===== ======================== ==========================================
+order cell                     use in a metal change
+===== ======================== ==========================================
+1     ``sg13g2_inv_1``         inversion, a polarity fix
+2     ``sg13g2_nand2_1``       two-input logic
+3     ``sg13g2_nor2_1``        two-input logic
+4     ``sg13g2_sdfrbpq_1``     a register, with reset and scan pins
+5     ``sg13g2_antennanp``     an antenna diode for a rerouted input
+6     ``sg13g2_mux2_1``        a select or a bypass
+7     ``sg13g2_a21oi_1``       AND-OR, three inputs
+8     ``sg13g2_o21ai_1``       OR-AND, three inputs
+9     ``sg13g2_sdfrbpq_1``     a second register
+10    ``sg13g2_xor2_1``        a parity or compare bit
+11    ``sg13g2_buf_1``         a small buffer, or a hold delay
+12    ``sg13g2_buf_4``         a buffer for a long rerouted net
+13    ``sg13g2_antennanp``     a second diode
+14    ``sg13g2_dlygate4sd3_1`` a hold delay
+15-17 inverter, NAND2, NOR2    again
+===== ======================== ==========================================
+
+Release 1.2's clusters stop at 13 cells, so the delay cell and the
+entries after it serve only a larger cluster, and ``sg13g2_buf_1`` is the
+hold delay at hand.
+
+Counters, the register ring and the lookup's control get no extra
+clusters. The 150 um reach already puts a cluster beside each of them, and
+their registers do not cluster more tightly than the rest of the level.
+The diodes are there because a metal-only change cannot add one: a spare's
+input routed a few hundred microns can break an antenna rule, and the
+top's release 1.1 needed 789 diodes. A partition has 45 of them and the
+top 28.
+
+Spare cells are named ``chan_spare_CC_NN`` in a partition and
+``top_spare_CC_NN`` in the top (CC the cluster, NN the cell), and their tie
+cells ``..._CC_tieN``. Every input of a spare but a flop's clock is held low
+by a tie cell of its cluster, at most eight inputs a tie, and every output
+stays open. A spare flop's reset is held active, so its output stays low
+and it draws only clock power. The spares are created after global
+placement and fixed there (``FIRM``), and detailed placement legalizes the
+other cells around them. Spare gates, diodes and their ties are marked
+dont_touch once their supply pins are joined, because global_connect skips
+dont_touch cells; repair, the hold stage and the repair rounds after
+routing then neither resize, remove nor buffer them. Spare flops are left
+free, because a dont_touch flop stops the tree builder, and each flop's
+clock pin is on the ``clk_core`` net of its level before the tree is
+built, so that the tree builder gives it a leaf like any other register.
+
+Spare flops stay off the scan chains. A metal change that puts one to use
+would otherwise have to cut it out of its chain, and that changes the
+chain's length, the scan description and every pattern written for
+release 1.2. A spare's own faults matter only once it is used, and the
+change that uses it can stitch it in then. The floorplan check counts a
+flop as a spare only by its name and with its data, scan data and scan
+enable all on tie cells, and fails an ordinary flop off its chain whatever
+its name.
+
+The flow writes the spare table (instance, master, location, orientation
+and cluster) at placement, and ``make spare-check`` compares each level's
+final database with it, checks supplies, marks, ties, clocks and open
+outputs, and measures the reach.
+
+Metal revision
+^^^^^^^^^^^^^^
+
+Bits 31:29 of the ring head carry ``metal_rev``. Each bit has a high and a
+low tie cell of its own, kept through synthesis, the floorplan's tie repair
+and the project's tie merge, and fixed beside the bit's ring register
+(``u_ring_head.shift[29]`` to ``[31]``). The RTL parameter ``METAL_REV``
+picks the tie that drives the bit, and the other tie's output stays open,
+so a new value needs only the bit's net moved from one tie's output to the
+other's on Metal1 and above. Release 1.2 reads 0.
 
 Sizes and margins
 -----------------

@@ -41,3 +41,8 @@ export POST_FLOORPLAN_TCL = $(LIB_DIR)/scan.tcl
 # placement
 export POST_GLOBAL_PLACE_TCL = $(LIB_DIR)/global_place_post.tcl
 export POST_RESIZE_TCL       = $(LIB_DIR)/place_repair.tcl
+
+# spare clusters: every register within SPARE_RADIUS um of one, anchors on
+# a grid of SPARE_PITCH um
+export SPARE_RADIUS = 150
+export SPARE_PITCH  = 200

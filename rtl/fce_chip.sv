@@ -2,7 +2,9 @@
 // spill unit, the clock generator, the reset synchronizers, the ring head
 // and the pad ring. Every pin passes a pad wrapper named after it, and every
 // clock in the core comes from the clock generator.
-module fce_chip (
+module fce_chip #(
+    parameter logic [2:0] METAL_REV = 3'd0
+) (
     input  logic        clk_core,
     input  logic [9:0]  fail0_data,
     input  logic        fail0_frame,
@@ -329,7 +331,9 @@ module fce_chip (
     );
 
     // Ring head
-    ring_head u_ring_head (
+    ring_head #(
+        .METAL_REV(METAL_REV)
+    ) u_ring_head (
         .rclk           (rclk_tree),
         .ring_rst_n     (ring_rst_n_rclk),
         .clk_core       (clk_core_tree),

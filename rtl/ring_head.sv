@@ -2,8 +2,11 @@
 // carries the top's status and nothing else. A capture flips a request
 // toggle, clk_core freezes the status in a snapshot and returns the request
 // level as its acknowledge, and the segment loads the snapshot once the
-// synchronized acknowledge matches its request.
-module ring_head (
+// synchronized acknowledge matches its request. Bits 31:29 carry the metal
+// revision from tie cells.
+module ring_head #(
+    parameter logic [2:0] METAL_REV = 3'd0
+) (
     input  logic        rclk,
     input  logic        ring_rst_n,
     input  logic        clk_core,
@@ -36,6 +39,7 @@ module ring_head (
     logic [28:0] status;
     logic        snapshot_clk;
     logic [28:0] snapshot;
+    logic [2:0]  metal_rev;
 
     // Ring commands
     assign shift_cmd   = ring_en & ~ring_upd;
@@ -51,11 +55,20 @@ module ring_head (
         end else if (shift_cmd) begin
             shift <= {ring_in, shift[31:1]};
         end else if (snapshot_load) begin
-            shift <= {3'd0, snapshot};
+            shift <= {metal_rev, snapshot};
         end
     end
 
     assign ring_out = shift[0];
+
+    // Metal revision
+    for (genvar i = 0; i < 3; i++) begin : g_metal_rev
+        metal_rev #(
+            .VALUE(METAL_REV[i])
+        ) u_bit (
+            .value(metal_rev[i])
+        );
+    end
 
     // Capture request
     always_ff @(posedge rclk) begin

@@ -3,6 +3,7 @@
 // Runs: +test=workload +test=exact +test=hazards +test=pool_spill +test=drain
 //       +test=reset +test=ring_reset +test=spill_reset +test=capture +test=frame
 // Programs and expected results: tests/cases/TEST.hex
+// +metal_rev=N: the metal revision the top segment must read, 0 by default
 module fce_chip_tb;
 
     localparam int PROGRAM_WORDS = 65536;
@@ -120,11 +121,15 @@ module fce_chip_tb;
     // clocks and static pins
 
     real period_ns = 7.14;
+    int metal_rev = 0;
 
     initial begin
         if (!$value$plusargs("test=%s", test_name))
             test_name = "workload";
         void'($value$plusargs("period_ns=%f", period_ns));
+        void'($value$plusargs("metal_rev=%d", metal_rev));
+        if (metal_rev < 0 || metal_rev > 7)
+            fail($sformatf("+metal_rev=%0d lies outside 0 to 7", metal_rev));
     end
 
     initial begin
@@ -774,8 +779,9 @@ module fce_chip_tb;
         check_range("pool_in_use", 64'(top[26:16]), words[1]);
         check_range("fifo_full_seen", 64'(top[27]), words[2]);
         check_range("pool_empty_seen", 64'(top[28]), words[3]);
-        if (top[31:29] != 0)
-            fail("top segment bits 31:29 are not zero");
+        if (32'(top[31:29]) != metal_rev)
+            fail($sformatf("metal_rev (top segment bits 31:29) reads %0d, expected %0d",
+                           top[31:29], metal_rev));
     endtask
 
     int order_last [4];

@@ -427,7 +427,31 @@ if { $design == "fce_chip" } {
 }
 
 # Scan flip-flops and lockup latches
+# Spare flops stay off the chains. A flop counts as a spare only by its
+# name and with its data, scan data and scan enable all on tie cells.
+proc tied_spare { inst } {
+  if { ![info exists ::env(SPARE_PREFIX)] || ![string match "$::env(SPARE_PREFIX)_*" [$inst getName]] } {
+    return 0
+  }
+  foreach pin {D SCD SCE} {
+    set net [[$inst findITerm $pin] getNet]
+    if { $net == "NULL" } {
+      return 0
+    }
+    set tied 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] && [string match "sg13g2_tie*" [[[$iterm getInst] getMaster] getName]] } {
+        set tied 1
+      }
+    }
+    if { !$tied } {
+      return 0
+    }
+  }
+  return 1
+}
 set scan_flops {}
+set spare_flops {}
 set lockups {}
 set plain {}
 foreach inst [$block getInsts] {
@@ -435,7 +459,9 @@ foreach inst [$block getInsts] {
   if { [$master isBlock] || ![$master isSequential] } {
     continue
   }
-  if { [$master findMTerm SCD] != "NULL" } {
+  if { [$master findMTerm SCD] != "NULL" && [tied_spare $inst] } {
+    lappend spare_flops $inst
+  } elseif { [$master findMTerm SCD] != "NULL" } {
     lappend scan_flops $inst
   } elseif { [string match "sg13g2_dllrq_*" [$master getName]] } {
     lappend lockups $inst
@@ -444,7 +470,7 @@ foreach inst [$block getInsts] {
   }
 }
 result "scan flops" [expr { [llength $scan_flops] > 0 && [llength $plain] == 0 }] \
-  "[expr { [llength $scan_flops] + [llength $plain] }] flip-flops, [llength $plain] without scan[expr { [llength $plain] ? ", first [lindex $plain 0]" : "" }]"
+  "[expr { [llength $scan_flops] + [llength $plain] }] flip-flops, [llength $plain] without scan[expr { [llength $plain] ? ", first [lindex $plain 0]" : "" }], and [llength $spare_flops] spare scan flops with tied inputs counted apart"
 
 # Driver of a net through buffers, delay cells and inverters, as a kind
 # (port, pin or open), the port or pin, and the inversions on the way

@@ -33,3 +33,9 @@ export MAX_ROUTING_LAYER   = Metal5
 export PLACE_DENSITY = 0.60
 export SCAN_PORTS    = scan_in scan_out
 export SCAN_LAST     = rclk*
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/fce_chan/global_place_post.tcl
+
+# spare cells, about 2% of the synthesized cells
+export SPARE_PREFIX = chan_spare
+export SPARE_CLOCK  = clk_core
+export SPARE_CELLS  = 320

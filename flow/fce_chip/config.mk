@@ -47,3 +47,8 @@ export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/fce_chip/global_place_post.tcl
 export SCAN_PORTS        = scan_in[4] scan_out[4] scan_in[5] scan_out[5]
 export SCAN_LAST         = rclk*
+
+# spare cells, about 2% of the synthesized cells
+export SPARE_PREFIX = top_spare
+export SPARE_CLOCK  = clk_core_tree
+export SPARE_CELLS  = 180

@@ -3,6 +3,7 @@ CHIP_RTL = $(sort $(wildcard $(PROJECT_DIR)/rtl/*_pkg.sv)) \
            $(PROJECT_DIR)/rtl/fce_chip.sv \
            $(sort $(wildcard $(PROJECT_DIR)/rtl/pool*.sv)) \
            $(sort $(wildcard $(PROJECT_DIR)/rtl/spill*.sv)) \
+           $(PROJECT_DIR)/rtl/metal_rev.sv \
            $(PROJECT_DIR)/rtl/ring_head.sv \
            $(PROJECT_DIR)/rtl/rst_gen.sv \
            $(sort $(wildcard $(PROJECT_DIR)/rtl/clk_*.sv)) \

@@ -231,3 +231,30 @@ foreach inst [$block getInsts] {
   incr buffered
 }
 puts "Input pads buffered: $buffered"
+
+# Metal revision ties
+# Both ties of each revision bit are fixed beside the bit's ring register
+# (flow/lib/spares.tcl), so that a revision change moves only the bit's net
+# from one tie's output to the other's.
+set beside {}
+for { set bit 0 } { $bit < 3 } { incr bit } {
+  set register ""
+  set ties {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    set output [$inst findITerm Q]
+    if { $output ne "NULL" && [$output getNet] ne "NULL" &&
+         [string map {\\ ""} [[$output getNet] getName]] eq "u_ring_head.shift\[[expr { 29 + $bit }]\]" } {
+      set register $inst
+    } elseif { $name in [list "u_ring_head.g_metal_rev\[$bit\].u_bit.u_high" "u_ring_head.g_metal_rev\[$bit\].u_bit.u_low"] } {
+      lappend ties $inst
+    }
+  }
+  if { $register eq "" || [llength $ties] != 2 } {
+    utl::error FLW 749 "Metal revision bit $bit: ring register or ties not found."
+  }
+  lappend beside [list $register {*}$ties]
+}
+
+source $::env(LIB_DIR)/spares.tcl
+

@@ -29,6 +29,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     continue
   }
   set output [[$inst findITerm Y] getNet]
+  if { $output == "NULL" } {
+    continue
+  }
   set drives_pad 0
   foreach load [$output getITerms] {
     if { [[[$load getInst] getMaster] getType] eq "PAD_OUTPUT" ||

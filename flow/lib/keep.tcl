@@ -4,6 +4,8 @@
 # leave them alone. Clock gates stay free, since a dont_touch gate would stop
 # buffering of scan_en, and so do the pads, whose wrappers name their cells
 # alike.
+# The metal revision's tie cells are kept the same way, so that neither
+# the tie repair nor the tie merge replaces them.
 # global_connect skips dont_touch cells, so their supply pins are joined to
 # VDD and VSS here, before the mark is set.
 set block [ord::get_db_block]
@@ -21,8 +23,9 @@ foreach { name type } {VDD POWER VSS GROUND} {
 set kept 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if { ![string match "*u_cell" [$inst getName]] || $master == "sg13g2_slgcp_1" ||
-       [string match "sg13g2_IOPad*" $master] } {
+  set revision [expr { [string match "*metal_rev*" [$inst getName]] && [string match "sg13g2_tie*" $master] }]
+  if { !$revision && (![string match "*u_cell" [$inst getName]] || $master == "sg13g2_slgcp_1" ||
+                      [string match "sg13g2_IOPad*" $master]) } {
     continue
   }
   dict for { pin net } $supplies {
@@ -31,4 +34,4 @@ foreach inst [$block getInsts] {
   $inst setDoNotTouch 1
   incr kept
 }
-puts "Kept $kept kit clock cells"
+puts "Kept $kept kit clock and revision cells"

@@ -87,13 +87,13 @@ for test in sparse full reset bypass; do
     run_bench spill_$test spill_tb +test=$test
 done
 
-# Whole chip lint, with the behavioural clock cells and pads; the kit's SRAM
-# models are not linted
+# Whole chip lint, with the behavioural clock cells, pads and tie cells; the
+# kit's SRAM models are not linted
 printf '`verilator_config\nlint_off -file "%s/*"\n' "$sram" > "$build/kit.vlt"
 chip_rtl=$(ls $rtl/*.sv | grep -v -E '/(clk_(buf|mux|inv|delay|gate)|pad_[a-z0-9]+)\.sv$')
 if verilator --lint-only -Wno-TIMESCALEMOD --timescale 1ns/1ps \
     +define+FUNCTIONAL --top-module fce_chip "$build/kit.vlt" \
-    $chip_rtl $clock_models $unit/pad_models.sv \
+    $chip_rtl $clock_models $unit/pad_models.sv $unit/tie_models.sv \
     $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
     $sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     > "$build/fce_chip_lint.log" 2>&1; then

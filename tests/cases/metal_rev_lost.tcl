@@ -1,0 +1,9 @@
+# Bit 0's high tie lost, as the tie repair would replace it
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if { [string match "*g_metal_rev*0*u_high" [$inst getName]] } {
+    puts "Removed [$inst getName]"
+    odb::dbInst_destroy $inst
+    break
+  }
+}
