@@ -105,6 +105,7 @@
    "rtl/spill.sv",
    "rtl/clk_gen.sv",
    "rtl/rst_gen.sv",
+   "rtl/metal_rev.sv",
    "rtl/ring_head.sv",
    "rtl/fce_chip.sv",
    "tb/fce_chip_tb.sv"
