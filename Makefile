@@ -620,3 +620,4 @@ include $(FLOW_DIR)/scan_description.mk
 include $(FLOW_DIR)/handoff.mk
 include $(FLOW_DIR)/top_layer.mk
 include $(FLOW_DIR)/spares.mk
+include $(FLOW_DIR)/em_check.mk

@@ -17,6 +17,7 @@ STYLE = {
     "TopMetal1": (0xe08020, 0xe08020, 0),
     "TopMetal2": (0xa040a0, 0xa040a0, 0),
     "pin": (0xd00000, 0xd00000, 0),
+    "spare": (0x00b000, 0x00b000, 0),
     "die": (0xffffff, 0x000000, 1),
 }
 

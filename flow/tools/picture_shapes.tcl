@@ -17,6 +17,8 @@ foreach inst [$block getInsts] {
     set kind pad
   } elseif { [$master isBlock] } {
     set kind [expr { [string match "RM_IHPSG13_*" [$master getName]] ? "sram" : "block" }]
+  } elseif { [info exists ::env(SPARE_PREFIX)] && [string match "$::env(SPARE_PREFIX)_*" [$inst getName]] } {
+    set kind spare
   } else {
     set kind cell
   }
