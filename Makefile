@@ -523,7 +523,8 @@ scan-shift: chip-final chan-final
 
 own-checks:
 	@status=0; \
-	for target in flat-timing flat-negative scan-shift four-state check-floorplan; do \
+	for target in flat-timing flat-negative scan-shift four-state check-floorplan spare-check \
+	    metal-rev em-check; do \
 	  $(MAKE) --no-print-directory $$target || { echo "FAIL $$target"; status=1; }; \
 	done; \
 	exit $$status

@@ -469,6 +469,62 @@ ns in the top and +0.048 ns at the boundary (fast): capture is met at
 both corners. The kit's scan flops check D and SCD alike, so capture
 reads the same hold figures as shift.
 
+Metal-only changes
+------------------
+
+Release 1.2 puts the base layers in order for a later change in metal
+alone. Such a change starts from each level's final database of release
+1.2, ``6_final.odb`` in ``build/fce_chan/results/ihp-sg13g2/fce_chan/base``
+and ``build/fce_chip/results/ihp-sg13g2/fce_chip/base``, which ``make
+chan-final`` and ``make chip-final`` rebuild byte for byte from the release
+commit (``make chip-signoff-gds`` for the top's finished GDS). The change is
+a script on that database, and sign-off's frozen check with
+``keep = ["base_layers"]`` holds it to release 1.2.
+
+Spare cells
+^^^^^^^^^^^
+
+Each partition has 320 spare cells in 25 clusters and the top 180 in 28
+clusters, with every register of the level within 150 um of a spare. The
+mix, the naming (``chan_spare_CC_NN``, ``top_spare_CC_NN`` and their tie
+cells ``..._CC_tieN``) and the rules are in *Dezful-FCE specification*,
+section Spare cells. ``make spare-check`` writes the table of each level
+(instance, master, location, orientation, cluster) from the final
+database, and the release commits them as ``runs/spares-fce_chan.csv``
+and ``runs/spares-fce_chip.csv``. In a partition the names are local, so
+the top sees ``u_chan0/chan_spare_03_07`` and the like.
+
+To use a spare, take its inputs off their tie (each tie drives at most
+eight spare inputs of its cluster) and join them to the new signals, and
+join its output to the new load. A spare flop's clock pin is already on a
+leaf of its level's ``clk_core`` tree, and its reset is held active by a
+tie, so a change that uses it also moves ``RESET_B`` to the domain's reset.
+Spare flops are off the scan chains; a change that puts one to use may
+stitch it in on metal, and the scan description then changes with it. Each
+cluster has one or two antenna diodes (``sg13g2_antennanp``) whose pin is on
+a tie: join a diode to an input whose new route breaks an antenna rule,
+since no diode can be added in metal alone. Spare gates, diodes and ties
+are dont_touch with their supplies joined; keep them so, because
+global_connect skips dont_touch cells.
+
+Metal revision
+^^^^^^^^^^^^^^
+
+The metal revision (``metal_rev``, ring head bits 31:29) comes from six tie
+cells in the ring head, two for each bit i from 0 to 2:
+``u_ring_head.g_metal_rev[i].u_bit.u_high`` (``sg13g2_tiehi``, pin
+``L_HI``) and ``u_ring_head.g_metal_rev[i].u_bit.u_low``
+(``sg13g2_tielo``, pin ``L_LO``). Bit i is segment bit 29 + i. Release 1.2
+reads 0, so each bit's net runs from its ``u_low`` pin to the load logic of
+``u_ring_head.shift[29+i]`` and the three ``u_high`` outputs are open. Both
+ties of a bit stand within 20 um of its ring register. To change a bit in
+a metal-only revision, move its net from the connected tie's output to the
+other tie of the same bit. Only Metal1 and above change, and the cells
+stay where they are. Revision 5 (binary 101), for example, moves bits 0 and
+2 onto their ``u_high`` ties. The RTL follows by setting ``METAL_REV`` in
+``fce_chip`` to the new value, ``make spare-check`` then expects it, and the
+chip testbench runs with ``+metal_rev=N``, as ``make metal-rev`` does for 5.
+
 Open items and unchecked checks
 -------------------------------
 
