@@ -39,3 +39,8 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/fce_chan/global_place_post.tcl
 export SPARE_PREFIX = chan_spare
 export SPARE_CLOCK  = clk_core
 export SPARE_CELLS  = 320
+
+# abstract
+# The slew that the top must deliver at every data input, within which the
+# views' sharp-edge constraints hold to about 0.12 ns
+export VIEW_MAX_TRANSITION = 0.3

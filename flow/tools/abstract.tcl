@@ -143,5 +143,35 @@ if { $view == "lef" } {
     estimate_parasitics -placement
   }
   set_clock_latency -source 0 [all_clocks]
-  write_timing_model -library_name ${name}_$view -scene $view $::env(ABSTRACT_DIR)/${name}_$view.lib
+  set library $::env(ABSTRACT_DIR)/${name}_$view.lib
+  write_timing_model -library_name ${name}_$view -scene $view $library
+
+  # The model's constraints are scalars taken at a sharp edge, so an input
+  # reached by a slow edge at the top is later inside than the view says:
+  # run chip-i1's flat timing read a 2.05 ns slew at u_chan3/rsp_data[12]
+  # and -0.140 ns where the top's sign-off read +0.264. Every data input
+  # gets a max_transition, which the top's repair and sign-off then hold.
+  if { [info exists ::env(VIEW_MAX_TRANSITION)] } {
+    set handle [open $library r]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set kept {}
+    set limited 0
+    for { set index 0 } { $index < [llength $lines] } { incr index } {
+      set line [lindex $lines $index]
+      lappend kept $line
+      if { [string trim $line] eq "direction : input;" &&
+           [string trim [lindex $lines [expr { $index + 1 }]]] ne "clock : true;" } {
+        lappend kept "      max_transition : $::env(VIEW_MAX_TRANSITION);"
+        incr limited
+      }
+    }
+    if { $limited == 0 } {
+      utl::error FLW 780 "No data input found in $library."
+    }
+    set handle [open $library w]
+    puts -nonewline $handle [join $kept "\n"]
+    close $handle
+    puts "Limited the slew at $limited data inputs of $library to $::env(VIEW_MAX_TRANSITION) ns."
+  }
 }
