@@ -42,5 +42,5 @@ export SPARE_CELLS  = 320
 
 # abstract
 # The slew that the top must deliver at every data input, within which the
-# views' sharp-edge constraints hold to about 0.12 ns
-export VIEW_MAX_TRANSITION = 0.3
+# views' sharp-edge constraints hold to about 0.2 ns
+export VIEW_MAX_TRANSITION = 0.5

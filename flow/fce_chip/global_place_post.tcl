@@ -232,6 +232,64 @@ foreach inst [$block getInsts] {
 }
 puts "Input pads buffered: $buffered"
 
+# Long nets into the partitions
+# The partitions' views give each input's constraints for a sharp edge and
+# allow at most VIEW_MAX_TRANSITION there. A net from the top's logic that
+# runs more than 300 um to a partition crosses the array on TopMetal1 or a
+# channel, where no repeater can stand, so it gets a buf_16 beside its
+# driver for its far partition pins. In run chip-i1 an a21oi_2 drove
+# u_chan3/rsp_data[12] over that distance with 2.05 ns of slew, and in run
+# chip-i2 the repair at global route chased such nets with 324 buffers
+# that legalization then moved away from their wires.
+set far_limit [expr { 300 * $units }]
+set long_nets {}
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "SIGNAL" } {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    }
+  }
+  if { $driver eq "" } {
+    continue
+  }
+  set source [$driver getInst]
+  set master [[$source getMaster] getName]
+  if { [[$source getMaster] getType] ne "CORE" || [$source isDoNotTouch] ||
+       [regexp {^sg13g2_(buf_16|tie)} $master] } {
+    continue
+  }
+  set box [$driver getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set far {}
+  foreach iterm [$net getITerms] {
+    if { [[[$iterm getInst] getMaster] getName] ne "fce_chan" || ![$iterm isInputSignal] ||
+         [string match "*clk*" [[$iterm getMTerm] getName]] } {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if { abs(([$pin xMin] + [$pin xMax]) / 2 - $x) + abs(([$pin yMin] + [$pin yMax]) / 2 - $y) > $far_limit } {
+      lappend far [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  if { [llength $far] } {
+    lappend long_nets [list [$net getName] $x $y $far]
+  }
+}
+set index 0
+foreach item $long_nets {
+  lassign $item name x y far
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $far] \
+    -location [list [expr { double($x) / $units }] [expr { double($y) / $units }]] \
+    -buffer_name partition_drive_$index -net_name partition_drive_net_$index
+  incr index
+}
+puts "Long nets into the partitions: $index driven by a buf_16 beside their drivers."
+
 # Metal revision ties
 # Both ties of each revision bit are fixed beside the bit's ring register
 # (flow/lib/spares.tcl), so that a revision change moves only the bit's net

@@ -150,7 +150,8 @@ if { $view == "lef" } {
   # reached by a slow edge at the top is later inside than the view says:
   # run chip-i1's flat timing read a 2.05 ns slew at u_chan3/rsp_data[12]
   # and -0.140 ns where the top's sign-off read +0.264. Every data input
-  # gets a max_transition, which the top's repair and sign-off then hold.
+  # gets a max_transition, which the top's repair and sign-off then hold,
+  # and flat timing measures what is left.
   if { [info exists ::env(VIEW_MAX_TRANSITION)] } {
     set handle [open $library r]
     set lines [split [read $handle] "\n"]
