@@ -1462,6 +1462,19 @@ nothing reaches a partition pin before the partition's mean clock edge,
 and where its own tree or pads would allow an earlier arrival, as for
 ``ring_en`` and ``ring_upd`` at the fast corner, it adds the delay. Its hold
 check against the partition's timing view enforces this.
+check against the partition's timing view enforces this.
+
+The partition's Liberty views give every input's setup and hold constraint
+as one number, taken at a sharp edge, and the partition's input path then
+depends on the edge the top delivers. A slow edge makes the input buffer
+and the hold delay cells behind it slower (about 0.4 ns per ns of slew at
+the slow corner), which the views do not show. Each data input of the
+views therefore carries a max_transition of 0.5 ns, so that the top's
+repair and sign-off hold the edge within the range where the views are off
+by at most about 0.2 ns, and the flat timing measures what remains. The
+top drives every net that runs more than 300 um from its logic to a
+partition through a buf_16 placed beside the net's driver, since nothing
+can be placed over the array or in its channels along the way.
 
 Switches
 ^^^^^^^^

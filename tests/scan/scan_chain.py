@@ -600,6 +600,22 @@ class Tracer:
         return roots, errors
 
 
+# Spare flops stay off the chains: a flop counts as one only by its name and
+# with its data, scan data and scan enable all on tie cells.
+SPARE_PREFIXES = ("chan_spare_", "top_spare_")
+
+
+def tied_spare(tracer, instance):
+    if not plain(instance.name).startswith(SPARE_PREFIXES):
+        return False
+    for pin in ("D", "SCD", "SCE"):
+        drivers = tracer.connect.drivers.get(tracer.connect.net(instance, pin), [])
+        if len(drivers) != 1 or drivers[0][0] in ("port", "assign") or \
+                not tracer.instances[drivers[0][0]].cell.startswith("sg13g2_tie"):
+            return False
+    return True
+
+
 def chain_ports(module):
     if module.direction.get("scan_in") != "input" or module.direction.get("scan_out") != "output":
         raise NetlistError("%s has no scan_in input and scan_out output" % module.name)
@@ -630,9 +646,13 @@ def trace_level(module, library, segments, report):
     missing = []
     doubled = []
     flop_count = 0
+    spare_count = 0
     partition_count = 0
     for index, instance in enumerate(tracer.instances):
         pins = library.pins(instance.cell)
+        if scan_flop(pins) and index not in owner and tied_spare(tracer, instance):
+            spare_count += 1
+            continue
         if scan_flop(pins):
             flop_count += 1
         elif instance.cell in segments:
@@ -668,9 +688,10 @@ def trace_level(module, library, segments, report):
         report("FAIL %s: %s" % (module.name, error))
     failures += len(clock_errors)
     partitions = " and %d partitions" % partition_count if partition_count else ""
-    report("%s %s: %d scan flops%s, %d on chains, clock loads in shift %s"
+    report("%s %s: %d scan flops%s, %d on chains, %d spare flops with tied inputs apart, "
+           "clock loads in shift %s"
            % ("FAIL" if failures else "PASS", module.name, flop_count, partitions,
-              flop_count + partition_count - len(missing),
+              flop_count + partition_count - len(missing), spare_count,
               ", ".join("%s (%d)" % item for item in sorted(roots.items()))))
     return chains, roots, failures
 
