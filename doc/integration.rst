@@ -528,12 +528,15 @@ chip testbench runs with ``+metal_rev=N``, as ``make metal-rev`` does for 5.
 Open items and unchecked checks
 -------------------------------
 
-The partition is signed off (runs chan-f8 and chan-f11, SIGNOFF PASS,
-also with the release bars). Run chip-h2's sign-off of the top (release
-1.1) passes every item but routing (SIGNOFF OPEN, 30 passed), which stays open
-on sign-off's count of the bond pads' own TopMetal2 shapes (a 'tool:'
-row): setup, hold, DRC, LVS, IR drop, electrical, clocks and crossings
-pass. The items below stand open in the project's list of pending items,
+The partition is signed off (run chan-g2 of release 1.2, SIGNOFF PASS,
+also with the release bars). Run chip-i4's sign-off of the top (release
+1.2) fails on the spill output budget (spill_data[4], -0.014 ns at the
+slow corner) and on the slew at the static ``test_mode`` pins of u_chan0
+and u_chan2 (0.97 ns against the partition views' new 0.5 ns input
+limit), besides the routing row, which stays open on sign-off's count of
+the bond pads' own TopMetal2 shapes (a 'tool:' row). DRC, LVS, IR drop,
+hold, clocks and crossings pass, and flat timing meets every region. Release 1.1
+(run chip-h2) passed every item but routing. pass. The items below stand open in the project's list of pending items,
 or are not checked at all, and the last column says what each means for
 integration.
 

@@ -63,3 +63,9 @@ chip-x3,fce_chip,5_1_grt,func,,,,,0.000,,,,,,chip-x3.rst
 chip-h1,fce_chip,6_final,func,,,,,0.009,,,,,88,chip-h1.rst
 chan-f11,fce_chan,6_final,func,40,17650,22225,,0.476,,,,,17,release-1.1.rst
 chip-h2,fce_chip,6_final,func,,10313,15653,,0.107,,,,,28,release-1.1.rst
+chan-g1,fce_chan,6_final,func,40,17650,22754,,0.582,,,,,20,release-1.2.rst
+chip-i1,fce_chip,6_final,func,,10357,,,0.066,,,,,51,release-1.2.rst
+chip-i2,fce_chip,5_1_grt,func,,10357,,,,,,,,,release-1.2.rst
+chip-i3,fce_chip,6_final,func,,10357,,,-0.024,,,,,50,release-1.2.rst
+chan-g2,fce_chan,6_final,func,40,17650,22754,,0.582,,,,,19,release-1.2.rst
+chip-i4,fce_chip,6_final,func,,10357,16107,,-0.014,,,,,43,release-1.2.rst

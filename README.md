@@ -10,26 +10,25 @@ tester asks for a drain. Four hardened channel partitions (`fce_chan`) sit in a
 2x2 array under the top (`fce_chip`), which holds the overflow pool, the spill
 unit, the clock generator and the pad ring.
 
-![fce_chip, finished GDS of run chip-h2](runs/chip-h2.png)
+![fce_chip, placement of run chip-i4 with the spare cells in green](runs/chip-i4.png)
 
-Release 1.1 is recorded in `runs/release-1.1.rst`: the design and flow of
-commit ed30984, built by `make signoff SIGNOFF_FLAGS=--record` in a clean
-checkout whose build folder started empty (runs chan-f11 and chip-h2).
-The partition `fce_chan` is signed off (`SIGNOFF PASS`, 30 passed, and 31
-with the release bars); it did not change from release 1.0, and every
-figure of sign-off's record equals run chan-f8's. The top `fce_chip`
-passes every sign-off check but one: the routing item stays open on
-sign-off's count of the bond pads' own TopMetal2 shapes, a 'tool:' row
-(`SIGNOFF OPEN fce_chip: 30 passed; open: routing`, DRC 0 markers). The project's own clock check passes every skew group
-per instance in both modes at both corners, and flat timing meets setup
-and hold in every region: release 1.1 closes the top's clock skew, the
-one target that release 1.0 (commit a73d528, `runs/release-1.0.rst`)
-missed. For that the clock generator became an island at the root of the
-clk_core tree (its own synchronizer of `rst_n`, the spill outputs' clear
-moved to the reset generator; an RTL change after the freeze), the top's
-clock step was split by purpose, its clk_core tree balanced across the
-gated subtrees, and its clk_d2 tree matched to the clk_core registers it
-exchanges data with (`runs/closure-3-clock.rst`).
+Release 1.2 is recorded in `runs/release-1.2.rst`: the design and flow of
+commit ea1af4e, built in a clean checkout whose build folder started
+empty (runs chan-g2 and chip-i4). It adds spare cells to both levels, a
+metal-programmable revision field (`metal_rev`, ring head bits 31:29,
+reading 0) and a check of the supply current density, so that the next
+change can be made in metal alone from the two `6_final.odb` files,
+which `make chan-final` and `make chip-final` rebuild byte for byte. The
+partition `fce_chan` is signed off (`SIGNOFF PASS`, 30 passed, and 31
+with the release bars). The top `fce_chip` is not: besides the routing
+'tool:' row its sign-off fails the spill output budget by 0.014 ns
+(spill_data[4], slow corner) and the partition views' new 0.5 ns input
+slew limit at the static `test_mode` pins of u_chan0 and u_chan2 (0.97
+ns). Both are listed in `signoff/pending` with the fix that was not yet
+run. Flat timing passes in every region, both modes and corners, and
+every skew, crossing and insertion limit is met. Release 1.1 (commit
+ed30984, `runs/release-1.1.rst`) stays as it was: both levels signed
+off but for the routing row.
 
 ## Targets and results
 
@@ -37,7 +36,11 @@ Slow corner (1.08 V, 125 C) with 5% derates and 0.2 ns setup uncertainty
 unless stated; hold at the fast corner (1.32 V, -40 C). Sign-off figures
 come from `signoff run` on the routed layouts, with parasitics extracted
 by sign-off itself; flat figures from the project's flat timing of both
-final netlists and SPEFs (`make flat-timing`).
+final netlists and SPEFs (`make flat-timing`). Rows that name runs
+chan-f11 and chip-h2 give release 1.1's figures where release 1.2 did not
+change or did not measure them; the partition's release 1.2 sign-off
+(run chan-g2) reads setup +0.582 / +2.092 / +2.292 ns and hold +0.236 /
++0.110 / +0.026 ns (slow, typical, fast), DRC 0, LVS 10 of 10, IR 0.064%.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
@@ -52,19 +55,19 @@ final netlists and SPEFs (`make flat-timing`).
 | setup, fce_chan, all endpoints | 0 | func +0.476 slow, +2.111 typ, +2.304 fast; shift +7.753 slow (table below) | chan-f11 | met |
 | hold, fce_chan, all endpoints | 0 | func +0.216 slow, +0.075 typ, +0.007 fast; shift the same (table below) | chan-f11 | met |
 | DRC, LVS, IR, fce_chan | clean, 1.5% | 0 markers, LVS clean, 0.054% (0.64 mV) | chan-f11 | met |
-| setup, fce_chip, all endpoints | 0 | func +0.107 slow, +0.549 typ, +0.788 fast; shift +2.530 slow (table below) | chip-h2 | met |
-| hold, recovery, removal, fce_chip, all endpoints | 0 | func +0.448 slow, +0.260 typ, +0.132 fast, shift +0.310 / +0.179 / +0.095; recovery and removal met | chip-h2 | met |
-| spill output budget | 5.7 ns | setup +0.135 ns slow (final reports; release 1.0, run chip-g7: +0.067) | chip-h2 | met |
-| pins over slew or capacitance, fce_chip | 0 | 0 at every corner (sign-off) | chip-h2 | met |
+| setup, fce_chip, all endpoints | 0 | func -0.014 slow (the spill output spill_data[4]; release 1.1 +0.107), +0.482 typ, +0.754 fast; shift +4.169 slow | chip-i4 | missed by 0.014 ns |
+| hold, recovery, removal, fce_chip, all endpoints | 0 | func +0.247 slow, +0.220 typ, +0.090 fast, shift the same; recovery and removal met | chip-i4 | met |
+| spill output budget | 5.7 ns | setup -0.014 ns slow at spill_data[4] (sign-off); release 1.1 +0.135 ns | chip-i4 | missed |
+| pins over slew or capacitance, fce_chip | 0 | 2 pins: u_chan0/test_mode and u_chan2/test_mode at 0.97 ns against the views' 0.5 ns input limit (new in release 1.2) | chip-i4 | missed |
 | clock-pin slew, typical | 150 ps | every pin within | chip-h2 | met |
-| DRC, fce_chip | clean | 0 markers (1,322 Pad.fR markers where a bond pad meets its I/O cell lie inside the kit's pad cells and are not counted); 0 router violations | chip-h2 | met |
-| LVS, fce_chip | clean | 25 of 25 items | chip-h2 | met |
-| static IR drop, fce_chip | 1.5% per rail | 0.28% (3.32 mV, the worse rail) from the pads | chip-h2 | met |
+| DRC, fce_chip | clean | 0 markers (1,322 Pad.fR markers inside the kit's pad cells not counted); 0 router violations | chip-i4 | met |
+| LVS, fce_chip | clean | 25 of 25 items | chip-i4 | met |
+| static IR drop, fce_chip | 1.5% per rail | 0.30% (3.58 mV, the worse rail) from the pads | chip-i4 | met |
 | routing layers | Metal5 in the partition, TopMetal1 at the top | no signal wire or via above TopMetal1 (own check, run chip-h2); sign-off counts the 86 bond pads' TopMetal2 pins (tried again in run chip-h2 with sign-off 1.6d: the same 86 nets) | chip-h2 | met by the own check; sign-off row 'tool:' |
-| clock insertion, pad to any register | 6.0 ns | partitions 4.22 to 4.25 ns (clk_core), 4.30 ns in shift; top 4.39 ns (clk_d2 4.24 ns); generator's island 1.28 ns | chip-h2, flat | met |
-| skew per domain and instance, both modes | 0.8 ns | top clk_core 0.664 ns func and shift slow, 0.325 ns fast; top clk_d2 0.441 ns; generator's island 0.003 ns, with no timed path to another tree; partitions 0.223 ns func, 0.315 ns shift (release 1.0, run chip-g7: top clk_core 0.943 ns, generator 3.280 ns) | chip-h2, flat | met |
-| crossing skew clk_core to clk_d2 or clk_d4 | 0.5 ns | top clk_core to clk_d2 -0.095 ns, clk_d2 to clk_core +0.125 ns slow, -0.079 and +0.078 ns fast; partitions clk_d4 to clk_core up to 0.212 ns slow, 0.133 fast (run chip-g7: +0.455 and -0.438 ns; run chip-h1: -0.485 and +0.530 ns) | chip-h2, flat | met |
-| flat setup and hold across the hierarchy, register to register and at the ports, by region | 0 | met in every region, both modes, slow and fast: func slow setup top +0.135 ns, boundary +0.048 ns, partitions +0.446 ns; fast hold partitions +0.010 ns, top +0.134 ns, boundary +0.198 ns; capture setup +2.750 ns slow, hold +0.010 ns fast | chip-h2, flat | met |
+| clock insertion, pad to any register | 6.0 ns | partitions 4.11 to 4.16 ns (clk_core), 4.25 ns in shift; top 4.49 ns; generator's island 1.24 ns | chip-i4, flat | met |
+| skew per domain and instance, both modes | 0.8 ns | top clk_core 0.635 ns slow, 0.312 ns fast; top clk_d2 0.414 ns; generator's island 0.006 ns with no timed path to another tree; partitions 0.206 ns func, 0.359 ns shift | chip-i4, flat | met |
+| crossing skew clk_core to clk_d2 or clk_d4 | 0.5 ns | top clk_core to clk_d2 +0.245 ns, clk_d2 to clk_core -0.259 ns slow; partitions clk_d4 to clk_core up to 0.265 ns slow | chip-i4, flat | met |
+| flat setup and hold across the hierarchy, register to register and at the ports, by region | 0 | met in every region, both modes, slow and fast: func slow setup top +0.023 ns, boundary +0.236 ns; fast hold all +0.032 ns (run chip-i1, before the views' input limit: boundary -0.140 ns); capture not run for release 1.2 (release 1.1: met) | chip-i4, flat | met |
 | partition clock pin budget | 0.15 ns between clk_core and clk_d4 | north pair 0.102 ns, south pair 0.099 ns slow (flat timing) | chip-h2 | met |
 | scan chains | one per partition, two in the top, shifted through | six chains of the final netlist shift as traced; described for test link by link | chip-h2 | met |
 
@@ -99,6 +102,31 @@ ns):
 | shift | fast | +5.438 | +0.095 |
 
 Recovery and removal pass at every corner.
+
+### Release 1.2: spare cells, metal revision, current density
+
+| item | figure | run |
+|---|---|---|
+| spare cells, fce_chan | 320 in 25 clusters (50 scan flops, 45 antenna diodes, 100 ties), farthest register 134.7 um from a spare (limit 150) | chan-g2 |
+| spare cells, top | 180 in 28 clusters (28 scan flops, 28 diodes, 56 ties), farthest register 142.4 um | chip-i4 |
+| spare tables | `runs/spares-fce_chan.csv`, `runs/spares-fce_chip.csv`, written by flow/tools/spare_cells.tcl (`make spare-check`) | chan-g2, chip-i4 |
+| metal_rev | 0 through the ring in sign-off's bench; 5 in `make metal-rev`, which rejects the unwired field | chip-i4 |
+| cost of the spares | partition power 10.04 mW against 8.87 mW (0.30 mW spare flops, 0.85 mW the ungated clock leaves reaching them) | chan-g2 |
+| supply current density, worst ratio to the kit's DC limit | fce_chan Metal1 0.157; top VSS Metal5 0.472, Metal4 0.415, TopMetal1 0.360, TopMetal2 0.182, TopVia2 0.151 | chan-g2, chip-i4 |
+
+`make em-check` compares the current in every supply segment and via of
+each level's sign-off power run with the DC current-density limits of the
+kit's technology LEF (DCCURRENTDENSITY AVERAGE, mA per um of width or per
+cut). Widths and cut counts come from the layout that sign-off analysed;
+a via row whose array cannot be told apart counts as one cut. The
+currents are static averages at sign-off's power: mode func, the typical
+corner (typ_1p20V_25C), and the activity of the bench run test=workload
+over its whole 265.5 us, without cell delays. The kit's limits are the
+maxima of the SG13G2 process specification for fewer than 0.01% failures
+in 11 years at 105 C, so currents taken at 25 C are judged against limits
+for 105 C. The LEF gives average DC limits only, with no peak or RMS
+limit, so the kit sets no limit for clock and signal nets and they are not
+checked. A copy with one VDD row at twice its limit is rejected.
 
 ### Size
 
@@ -175,8 +203,11 @@ Each is seen to fail on a spoiled input, which the same target runs.
 
 | check | target | state |
 |---|---|---|
-| floorplan and scan targets | `make check-floorplan`; in CI on the CI placement | passes on both levels (chip-h2), ten spoiled scan cases, a flipped bank and swapped fail pads rejected |
-| scan shift simulation through every chain | `make scan-shift` | both levels pass (chip-h2), spoiled netlists rejected |
+| floorplan and scan targets | `make check-floorplan`; in CI on the CI placement | passes on both levels (chip-i4, 18 of 18 and 54 of 54), spare flops counted apart; eleven spoiled scan cases (a spare-named flop off its chain among them), a flipped bank and swapped fail pads rejected |
+| spare cells and metal_rev ties on the final databases | `make spare-check` | passes on both levels (chan-g2, chip-i4); a resized, an unclocked, an unsupplied and an untied spare and a lost revision tie rejected |
+| chip bench at METAL_REV 5 | `make metal-rev`; in CI | passes; the unwired field and a wrong expectation rejected |
+| supply current density | `make em-check` | passes (chan-g2, chip-i4); a doubled current rejected |
+| scan shift simulation through every chain | `make scan-shift` | failed in release 1.2's `make own-checks` on the partition's spare flops; with commit 17231d0's trace, which counts them apart, both levels pass on the same netlists (chip-i3, the bytes of chip-i4) |
 | scan chain description for test | `make scan-description` | six chains, every link found in the final netlist (chip-h2); a skipped flop and a garbled record rejected |
 | four-state reset simulation | `make four-state` | passes (release 1.1's `make signoff`), with the spill outputs zero 16 cycles into the power-up reset; uncleared dividers rejected |
 | unit benches | `make units` | every bench passes but one check: clk_gen_tb's bypass hand-back check ("divided clock edge off a clk_core edge" when test_mode falls with rst_n low) fails once in each of its 11 runs, since test_mode now holds the generator's own reset inactive as it held core_sync_rst_n before; the chip's behaviour at the pins is unchanged and the specification has the tester apply both resets after a scan session. A listed miss |
