@@ -44,3 +44,6 @@ export SPARE_CELLS  = 320
 # The slew that the top must deliver at every data input, within which the
 # views' sharp-edge constraints hold to about 0.2 ns
 export VIEW_MAX_TRANSITION = 0.5
+# Inputs left without that limit: the supplies, and test_mode, which no cell
+# of the partition reads (the top gates scan_out with it)
+export VIEW_UNLIMITED_INPUTS = test_mode VDD VSS

@@ -151,18 +151,30 @@ if { $view == "lef" } {
   # run chip-i1's flat timing read a 2.05 ns slew at u_chan3/rsp_data[12]
   # and -0.140 ns where the top's sign-off read +0.264. Every data input
   # gets a max_transition, which the top's repair and sign-off then hold,
-  # and flat timing measures what is left.
+  # and flat timing measures what is left. The inputs in
+  # VIEW_UNLIMITED_INPUTS get no limit: the supply pins, and inputs that no
+  # cell of the partition reads, whose slew times nothing. In run chip-i4
+  # test_mode, which case analysis holds in every mode, reached u_chan0
+  # with 0.97 ns and failed the limit, and no repair buffers such a net.
   if { [info exists ::env(VIEW_MAX_TRANSITION)] } {
+    set unlimited [expr { [info exists ::env(VIEW_UNLIMITED_INPUTS)] ? $::env(VIEW_UNLIMITED_INPUTS) : {} }]
     set handle [open $library r]
     set lines [split [read $handle] "\n"]
     close $handle
     set kept {}
     set limited 0
+    set left_out {}
+    set pin ""
     for { set index 0 } { $index < [llength $lines] } { incr index } {
       set line [lindex $lines $index]
       lappend kept $line
+      regexp {^\s*(?:pin|bus)\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin
       if { [string trim $line] eq "direction : input;" &&
            [string trim [lindex $lines [expr { $index + 1 }]]] ne "clock : true;" } {
+        if { $pin in $unlimited } {
+          lappend left_out $pin
+          continue
+        }
         lappend kept "      max_transition : $::env(VIEW_MAX_TRANSITION);"
         incr limited
       }
@@ -170,6 +182,12 @@ if { $view == "lef" } {
     if { $limited == 0 } {
       utl::error FLW 780 "No data input found in $library."
     }
+    foreach name $unlimited {
+      if { $name ni $left_out } {
+        utl::error FLW 781 "VIEW_UNLIMITED_INPUTS names $name, which is no input of $library."
+      }
+    }
+    puts "Left without a slew limit: [join $left_out { }]."
     set handle [open $library w]
     puts -nonewline $handle [join $kept "\n"]
     close $handle
