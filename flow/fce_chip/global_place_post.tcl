@@ -232,53 +232,6 @@ foreach inst [$block getInsts] {
 }
 puts "Input pads buffered: $buffered"
 
-# Registered outputs
-# An output pad's delay follows the slew at its c2p pin (0.37 ns more at
-# 0.53 ns than at 0.07 ns, slow corner, 5 pF), and its c2p takes 37 fF. In
-# run chip-i4 the spill data registers (sdfrbpq_1) drove that pin over
-# their wire with 0.53 ns of slew and spill_data[4] missed its output
-# budget by 0.014 ns, while spill_clk, driven by an inv_4, reached its pad
-# with 0.07 ns. Every output pad whose c2p a register drives gets a buf_8
-# beside the pin, so that the register drives only the wire to it and the
-# pad sees a sharp edge, as the forwarded clock's pad does.
-set registered 0
-foreach inst [$block getInsts] {
-  if { ![string match "sg13g2_IOPadOut*" [[$inst getMaster] getName]] } {
-    continue
-  }
-  set c2p [$inst findITerm c2p]
-  set net [$c2p getNet]
-  if { $net eq "NULL" } {
-    continue
-  }
-  set sequential 0
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential] } {
-      set sequential 1
-    }
-  }
-  if { !$sequential } {
-    continue
-  }
-  set pin [$c2p getBBox]
-  set x [expr { min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin] + 5 * $units), [$core xMax] - 5 * $units) }]
-  set y [expr { min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin] + 5 * $units), [$core yMax] - 5 * $units) }]
-  set name [string map {\\ "" [ _ ] _ . _} [$inst getName]]
-  set buffer [odb::dbInst_create $block [[$block getDataBase] findMaster sg13g2_buf_8] ${name}_c2p_drive]
-  set driven [odb::dbNet_create $block ${name}_c2p_driven]
-  [$buffer findITerm A] connect $net
-  $c2p disconnect
-  $c2p connect $driven
-  [$buffer findITerm X] connect $driven
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  incr registered
-}
-if { $registered == 0 } {
-  utl::error FLW 750 "No output pad driven by a register found."
-}
-puts "Registered output pads given a buf_8 beside c2p: $registered"
-
 # Long nets into the partitions
 # The partitions' views give each input's constraints for a sharp edge and
 # allow at most VIEW_MAX_TRANSITION there. A net from the top's logic that
