@@ -9,7 +9,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / 'tests' / 'scan'))
-from scan_chain import Library, NetlistError, Parser, Tracer, chain_ports, load, plain, scan_flop  # noqa: E402
+from scan_chain import (Library, NetlistError, Parser, Tracer, chain_ports, load, plain, scan_flop,  # noqa: E402
+                        tied_spare)
 
 SHIFT_PERIOD_NS = 40
 # Clock ports that carry the shift clock at each level
@@ -269,12 +270,21 @@ def check_clocks(level, names, report):
 
 
 def unchained(level, names, report):
-    """Scan flops and partitions of the level on no described chain"""
+    """Scan flops and partitions of the level on no described chain
+
+    Spare flops stay off the chains, as the scan shift trace counts them:
+    by their name and with data, scan data and scan enable on tie cells.
+    """
     left = []
+    spares = 0
     for instance in level.instances:
         pins = level.library.pins(instance.cell)
         if (scan_flop(pins) or instance.cell in level.segments) and plain(instance.name) not in names:
+            if scan_flop(pins) and tied_spare(level.tracer, instance):
+                spares += 1
+                continue
             left.append(plain(instance.name))
+    report(f"coverage {level.module.name}: {spares} spare flops with tied inputs, off the chains")
     if left:
         report(f"FAIL coverage {level.module.name}: {len(left)} scan flops or partitions on no chain "
                f"({', '.join(left[:4])}{' ...' if len(left) > 4 else ''})")
