@@ -174,8 +174,9 @@ puts "Reset trees: [dict size $reset_buffers] buffers, $resized raised to buf_4.
 estimate_parasitics -placement
 
 # Registered outputs
-# An output pad's delay follows the slew at its c2p pin (0.37 ns more at
-# 0.53 ns than at 0.07 ns, slow corner, 5 pF), and its c2p takes 37 fF. In
+# An output pad's delay follows the slew at its c2p pin (its slow table
+# gives 0.21 ns more at 0.53 ns than at 0.07 ns into 5 pF, and run chip-i4's
+# sign-off read 0.29 ns), and its c2p takes 37 fF. In
 # run chip-i4 the spill data registers (sdfrbpq_1) drove that pin over
 # their wire with 0.53 ns of slew and spill_data[4] missed its output
 # budget by 0.014 ns, while spill_clk, driven by an inv_4, reached its pad
