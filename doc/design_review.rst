@@ -9,7 +9,8 @@ R9 to R13, the specification work added R14 to R16, the four-state
 reset simulation found R17, and the protocol models found R18 to R23 in
 the specification as first written. A reading of the release 1.2 work
 (spare cells and the metal revision) against the sign-off command, the
-flow and the own checks added E1 to E5. The fix of each
+flow and the own checks added E1 to E5, and its first record added E6
+to E8. The fix of each
 row is part of *Dezful-FCE specification*, and the last column names the
 bench run, model or check that covers it.
 
@@ -296,3 +297,33 @@ bench run, model or check that covers it.
        top.
      - the spare tables of release 1.2; the next release's antenna and
        frozen checks
+   * - E6
+     - medium
+     - The scan shift trace and the scan description count the spare flops
+       as scan flops on no chain and fail, although the floorplan check
+       counts them apart; release 1.2's first ``make signoff`` failed
+       scan-shift on the partition's 50 spare flops.
+     - Both count a flop apart by the floorplan check's rule: its name and
+       its data, scan data and scan enable on tie cells.
+     - ``make scan-shift`` and ``make scan-description`` on release 1.2's
+       netlists, each of which still rejects its spoiled netlist
+   * - E7
+     - medium
+     - The partition views' input slew limit also lands on ``test_mode``,
+       which no cell of the partition reads and which case analysis holds
+       in every mode. No repair buffers such a net, and sign-off failed the
+       top on 0.97 ns at two partitions' ``test_mode`` pins.
+     - The views leave ``test_mode`` and the supplies without the limit
+       (VIEW_UNLIMITED_INPUTS); the abstract stops if a name in that list
+       is no input of the view.
+     - sign-off's electrical check of the top (release 1.2)
+   * - E8
+     - medium
+     - A register far from its output pad drives the pad's 37 fF input over
+       its wire with a slow edge, and the pad's delay grows with that
+       slew. With the spare clusters in the spill band, spill_data[4]
+       reached its pad with 0.53 ns and missed the output budget by 0.014
+       ns.
+     - After the clock tree, every output pad that a register drives gets
+       a buf_8 beside its input.
+     - sign-off's slack check of the top (output_setup, release 1.2)

@@ -477,7 +477,7 @@ alone. Such a change starts from each level's final database of release
 1.2, ``6_final.odb`` in ``build/fce_chan/results/ihp-sg13g2/fce_chan/base``
 and ``build/fce_chip/results/ihp-sg13g2/fce_chip/base``, which ``make
 chan-final`` and ``make chip-final`` rebuild byte for byte from the release
-commit (``make chip-signoff-gds`` for the top's finished GDS). The change is
+commit, c2ceded (``make chip-signoff-gds`` for the top's finished GDS). The change is
 a script on that database, and sign-off's frozen check with
 ``keep = ["base_layers"]`` holds it to release 1.2.
 
@@ -528,15 +528,15 @@ chip testbench runs with ``+metal_rev=N``, as ``make metal-rev`` does for 5.
 Open items and unchecked checks
 -------------------------------
 
-The partition is signed off (run chan-g2 of release 1.2, SIGNOFF PASS,
-also with the release bars). Run chip-i4's sign-off of the top (release
-1.2) fails on the spill output budget (spill_data[4], -0.014 ns at the
-slow corner) and on the slew at the static ``test_mode`` pins of u_chan0
-and u_chan2 (0.97 ns against the partition views' new 0.5 ns input
-limit), besides the routing row, which stays open on sign-off's count of
-the bond pads' own TopMetal2 shapes (a 'tool:' row). DRC, LVS, IR drop,
-hold, clocks and crossings pass, and flat timing meets every region. Release 1.1
-(run chip-h2) passed every item but routing. pass. The items below stand open in the project's list of pending items,
+The partition is signed off (run chan-g3 of release 1.2, SIGNOFF PASS,
+also with the release bars). The top (run chip-j3 of release 1.2) is at
+SIGNOFF OPEN: every item passes but the routing row, which stays open on
+sign-off's count of the bond pads' own TopMetal2 shapes (a 'tool:' row).
+DRC, LVS, IR drop, setup and hold at every corner in both modes, the
+spill output budget (+0.022 ns, slow), electrical, clocks and crossings
+pass, and flat timing meets every region. Release 1.1 (run chip-h2)
+passed every item but routing as well. The items below stand open in the
+project's list of pending items,
 or are not checked at all, and the last column says what each means for
 integration.
 
@@ -552,31 +552,36 @@ integration.
        counts; no signal wire or via lies on TopMetal2 (own check).
      - At the pads alone.
    * - DRC
-     - Run chip-h2: no marker. The Pad.fR markers where a bond pad meets its
-       I/O cell (1,322 in run chip-g2) are not counted by sign-off.
+     - Run chip-j3 (release 1.2): no marker. The Pad.fR markers where a bond
+       pad meets its I/O cell (1,322 in run chip-g2) are not counted by
+       sign-off.
      - The Pad.fR markers concern every bond pad.
    * - clock skew
-     - Met in run chip-h2 (flat timing, release 1.1): the top's
-       ``clk_core`` skew 0.664 ns in ``func`` and ``shift`` (slow), the
-       generator's island 0.003 ns, crossings within 0.125 ns. Release
+     - Met in run chip-j3 (flat timing, release 1.2): the top's
+       ``clk_core`` skew 0.651 ns in ``func`` and ``shift`` (slow),
+       ``clk_d2`` 0.407 ns, the partitions' crossings within 0.269 ns and
+       the top's within 0.237 ns. Release 1.1 (run chip-h2) read 0.664 ns
+       in the top. Release
        1.0 (run chip-g7) missed it: 0.943 ns in the top and 3.280 ns
        among the generator's registers.
      - None.
    * - flat timing
-     - Run chip-h2: met in every region, both modes, slow and fast (func
-       slow setup +0.048 ns at the boundary, fast hold +0.010 ns inside
-       the partitions).
+     - Run chip-j3: met in every region, both modes, slow and fast (func
+       slow setup +0.064 ns in the top and +0.284 ns at the boundary, fast
+       hold +0.032 ns inside the partitions).
      - None.
    * - scan capture
      - Timed by the flat timing only, see Scan capture; met.
      - None beyond the shift settings.
    * - scan description
-     - ``make scan-description`` passes on run chip-h2's final netlists.
-     - The files under Chains are those of run chip-h2.
+     - ``make scan-description`` passes on release 1.2's final netlists
+       (run chip-j2, the bytes of chip-j3), with the spare flops off the
+       chains.
+     - The chain lengths under Chains hold for release 1.2 as well.
    * - fail input hold
      - The board's 2 ns minimum is an assumption of the budget; the final
-       reports of run chip-h2 give +3.81 ns of hold at the fail pins
-       (fast), against that minimum.
+       reports of release 1.2 (run chip-j2's databases) give +3.854 ns of
+       hold at the fail pins (fast), against that minimum.
      - The board must keep the 2 ns minimum.
    * - supply order
      - The order in which VDD and IOVDD come up is not examined.

@@ -1392,7 +1392,12 @@ about 0.5 ns and the 5% derates on the two 3.4 ns pads take about 0.34 ns,
 which leaves about 0.4 ns for the rest. On the synthesized netlist, with
 propagated but not yet buffered clocks, the slack was 0.3 ns. The output
 registers must therefore sit next to their pads on the same branch of the
-``clk_d2`` tree as the inverter.
+``clk_d2`` tree as the inverter. Where placement leaves a register away
+from its pad, its wire and the pad's 37 fF input give the pad a slow edge,
+and the pad's delay grows by about 0.45 ns per ns of that slew at the slow
+corner. After the clock tree, every output pad that a register drives
+therefore gets a buf_8 beside its input, so that each data pad sees an
+edge as sharp as the clock pad's inverter gives.
 
 Partition ports
 ^^^^^^^^^^^^^^^
@@ -1471,7 +1476,10 @@ and the hold delay cells behind it slower (about 0.4 ns per ns of slew at
 the slow corner), which the views do not show. Each data input of the
 views therefore carries a max_transition of 0.5 ns, so that the top's
 repair and sign-off hold the edge within the range where the views are off
-by at most about 0.2 ns, and the flat timing measures what remains. The
+by at most about 0.2 ns, and the flat timing measures what remains.
+``test_mode`` and the supplies carry no limit: no cell of the partition
+reads ``test_mode``, and case analysis holds it in every mode, so its slew
+times nothing and no repair would buffer it. The
 top drives every net that runs more than 300 um from its logic to a
 partition through a buf_16 placed beside the net's driver, since nothing
 can be placed over the array or in its channels along the way.

@@ -69,3 +69,7 @@ chip-i2,fce_chip,5_1_grt,func,,10357,,,,,,,,,release-1.2.rst
 chip-i3,fce_chip,6_final,func,,10357,,,-0.024,,,,,50,release-1.2.rst
 chan-g2,fce_chan,6_final,func,40,17650,22754,,0.582,,,,,19,release-1.2.rst
 chip-i4,fce_chip,6_final,func,,10357,16107,,-0.014,,,,,43,release-1.2.rst
+chip-j1,fce_chip,4_1_cts,func,,10357,,,,,,,,,release-1.2.rst
+chip-j2,fce_chip,6_final,func,,10357,16177,,0.022,,,,,45,release-1.2.rst
+chan-g3,fce_chan,6_final,func,40,17650,22754,,0.582,,,,,17,release-1.2.rst
+chip-j3,fce_chip,6_final,func,,10357,16177,,0.022,,,,,37,release-1.2.rst
