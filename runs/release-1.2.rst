@@ -24,11 +24,11 @@ What was run
 - A clean clone of commit 88edb5c with an empty build folder, with
   ``make signoff SIGNOFF_FLAGS=--record NUM_CORES=8``. During the
   partition's detailed routing the clone was brought forward to commit
-  1ff7215, which changes only the top's tree step, and before the top's
-  sign-off to c2ceded, which changes only ``signoff/pending``. Every stage
+  1ff7215, which changes only the top's tree step, and as the top's
+  sign-off began to c2ceded, which changes only ``signoff/pending``. Every stage
   reads the same content before and after those steps, and the top was
   built once, from commit 1ff7215's flow (run chip-j3). The top's record
-  run inside ``make signoff`` had read the pending list before the
+  run inside ``make signoff`` had read the pending list just before the
   second step, so it failed the two removed rows' items with "nothing
   fails under the pending row". It was run again on the same build, as
   ``signoff run signoff/fce_chip.toml --record`` into a folder of its
