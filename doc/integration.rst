@@ -385,7 +385,9 @@ In ``test_mode`` the bypass muxes of the clock generator hand ``clk_core``
 to the ``clk_d2``, ``clk_d4`` and ring clock nets, so every register of
 the chip and of the four partitions runs on the bypassed ``clk_core`` from
 the pad. ``test_mode`` also holds the synchronized resets inactive, and
-``scan_en`` opens every clock gate through its test enable.
+``scan_en`` opens every clock gate through its test enable. ``rst_n`` is
+held high, because it still clears the flops of the reset synchronizers,
+which lie on the top's chains.
 
 ======================================= ============== ====================
 pin                                     shift          capture
@@ -394,7 +396,8 @@ pin                                     shift          capture
 ``scan_en``                             1              0
 ``clk_core``                            25 MHz (40 ns) capture pulse
 ``rclk``                                low            low
-``rst_n``, ``ring_rst_n``               no effect      no effect
+``rst_n``                               high           high
+``ring_rst_n``                          no effect      no effect
 ``ring_en``, ``ring_upd``, ``ring_in``  steady         as the patterns
                                                        assume
 fail inputs                             not used       as the patterns

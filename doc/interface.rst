@@ -46,8 +46,9 @@ given in the specification under Floorplan, Pads.
 Scan chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``: chains 0 to 3
 are those of ``u_chan0`` to ``u_chan3``, and chains 4 and 5 are the top's.
 In ``func`` (``test_mode`` low) the partitions' chain outputs,
-``scan_out[3:0]``, read 0. In ``test_mode`` ``rst_n`` and ``ring_rst_n``
-have no effect.
+``scan_out[3:0]``, read 0. In ``test_mode`` ``ring_rst_n`` has no effect,
+and ``rst_n`` must be held high, because it still clears the flops of the
+reset synchronizers, which lie on the top's chains.
 
 Fail port
 ---------

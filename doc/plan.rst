@@ -783,13 +783,15 @@ In ``shift`` the tester drives 25 MHz (40 ns) on the ``clk_core`` pad with
 ``test_mode`` and ``scan_en`` high. The bypass muxes hand ``clk_core`` to
 every divided and ring clock net and the pads forward it in place of
 ``clk_d4`` and ``clk_d2``, the synchronized resets are held inactive by
-``test_mode`` after their synchronizers, so ``rst_n`` and ``ring_rst_n``
-have no effect, and every clock gate is opened by its test enable on
-``scan_en``. There are six scan chains, one in each partition, crossing its
-clock domains through lockup latches, and two in the top, which the flow
-stitches. The partition does not read ``test_mode``. ``test_mode`` is
-static, and after a scan session the chip holds whatever the patterns left,
-so the tester applies ``rst_n`` and ``ring_rst_n`` before functional use.
+``test_mode`` after their synchronizers, so ``ring_rst_n`` has no effect,
+and ``rst_n`` must be held high, because it still clears the flops of the
+reset synchronizers, which lie on the top's chains. Every clock gate is
+opened by its test enable on ``scan_en``. There are six scan chains, one in
+each partition, crossing its clock domains through lockup latches, and two
+in the top, which the flow stitches. The partition does not read
+``test_mode``. ``test_mode`` is static, and after a scan session the chip
+holds whatever the patterns left, so the tester applies ``rst_n`` and
+``ring_rst_n`` before functional use.
 
 Scan chains
 ^^^^^^^^^^^

@@ -91,7 +91,7 @@ reason = "reset pins, each synchronized once per domain in rst_gen, and rst_n on
 scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
-reason = "test_mode holds every synchronized reset inactive in shift"
+reason = "rst_n is held high in test_mode, and test_mode holds every synchronized reset inactive"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -509,8 +509,8 @@ def write_chip(out, result, partition):
              '  scan_en     1 while shifting',
              f'  clk_core    {1000 // SHIFT_PERIOD_NS} MHz ({SHIFT_PERIOD_NS} ns) on the clk_core pad',
              '  rclk        not used, held low (the ring clock takes clk_core through its bypass mux)',
-             '  resets      rst_n and ring_rst_n have no effect, test_mode holds the synchronized resets '
-             'inactive',
+             "  resets      rst_n high, since it still clears the reset synchronizers' flops on the top's "
+             'chains; ring_rst_n has no effect; test_mode holds the synchronized resets inactive',
              '  forwarded   fmt_clk_w, fmt_clk_e and spill_clk (inverted) carry clk_core',
              '  scan_out    every scan_out pad is held low while test_mode is low', '',
              'Bypass muxes, select on test_mode (A1 in shift)']
