@@ -171,6 +171,8 @@ spacing of captures                              at least 3 ``rclk`` cycles;
                                                  return the first snapshot
 ``ring_rst_n`` low                               at least 4 ``rclk`` cycles
                                                  with ``rclk`` running
+first access after ``ring_rst_n`` rises          on the fourth ``rclk``
+                                                 rising edge or later
 update while ``rst_n`` is low                    lost; repeat it after the
                                                  release
 ring contents at power-up                        undefined until
@@ -402,9 +404,9 @@ takes the reset column of the segment tables (configuration fields at
 their reset values, status fields zero), the held configuration takes its
 reset values, and a capture in progress is abandoned. An update made at
 least one ``rclk`` cycle before ``ring_rst_n`` falls always takes effect,
-and one made on the last ``rclk`` edge before it may or may not. After the
-release the ring works normally, and the first update loads whatever
-configuration has been shifted in.
+and one made on the last ``rclk`` edge before it may or may not. The ring
+leaves reset on the third ``rclk`` rising edge after ``ring_rst_n`` rises,
+or the fourth, and ignores ``ring_en`` and ``ring_upd`` before it.
 
 Power-up
 ^^^^^^^^
