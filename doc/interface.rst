@@ -210,12 +210,12 @@ segment whose configuration bits are shifted without an update keeps
 working with its held configuration.
 
 Every update loads all four configuration fields. An update with the drain
-bit set starts a drain unless one is running, in which case the drain bit
-is ignored and the other fields still load. To change the other fields
-without starting a drain, the tester shifts in the drain bit as 0. The
-tester reads the end of a drain by repeated captures until ``drain_done``
-reads 1. A capture made on any ``rclk`` edge after the update reads
-``drain_done`` as 0 until that drain has finished.
+bit set starts a drain. A drain runs until it sets ``drain_done``, and a
+drain command before then is ignored, while the other fields still load.
+To change the other fields without starting a drain, the tester shifts in
+the drain bit as 0. The tester reads the end of a drain by repeated
+captures until ``drain_done`` reads 1. A capture made on any ``rclk`` edge
+after the update reads ``drain_done`` as 0 until that drain has finished.
 
 The counters hold these relations, counted modulo their widths:
 

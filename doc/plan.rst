@@ -322,9 +322,10 @@ Drain
 ^^^^^
 
 An update with the drain bit set starts a drain one ``clk_core`` cycle
-after the working configuration has loaded. A drain command during a drain
-is ignored, but the same update still loads the other configuration
-fields. ``drain_done`` clears when the drain starts.
+after the working configuration has loaded. A drain runs until it sets
+``drain_done``, and a drain command before then is ignored, but the same
+update still loads the other configuration fields. ``drain_done`` clears
+when the drain starts.
 
 Every record received before the command is finished first, as usual.
 These are the records in the lookup at that cycle and the number of
