@@ -100,11 +100,11 @@ A line leaves for one of three reasons, given in its word:
 
 Lines of all channels share the port in the order in which the pool grants
 their evictions. The lines of one bucket leave oldest first. A drain sends
-each channel's buckets in order from 0 to 511, each chain head first, but
-the lines of two neighbouring buckets may interleave (a bucket line may
-leave after that of the next bucket with lines, never after those of two
-later ones), and other lines of
-the channel (reasons 0 and 1) and of other channels may come between them.
+each channel's buckets in order from 0 to 511, each chain head first. A
+bucket line may leave after the bucket line of the next bucket with lines,
+never after those of two later ones, and a chain's pool lines may leave
+after lines of later buckets. Other lines of the channel (reasons 0 and 1)
+and of other channels may come between them.
 A row and column can appear in several lines over time, because a record
 for an address that has left starts a new line, so the tester merges lines
 of one address by OR of their masks and sum of their counts. A count of

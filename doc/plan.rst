@@ -342,10 +342,10 @@ Only one drain step is in the pipeline at a time, and the next issues as
 soon as the last has passed L3, so empty buckets pass at one per four
 cycles and a drain of an empty store takes about 2,050 cycles. While one
 slot drains a chain the other can take the next bucket. Buckets therefore
-start in order and each chain leaves head first, but the lines of two
-neighbouring buckets may interleave on the spill port. A bucket line may
-leave after the bucket line of the next bucket with lines, never after
-those of two later ones (checked by the bench in every drain).
+start in order and each chain leaves head first. A bucket line may leave
+after the bucket line of the next bucket with lines, never after those of
+two later ones (checked by the bench in every drain), and a chain's pool
+lines may leave after lines of later buckets.
 
 Records that arrive after the command keep issuing between the drain's
 steps and go first when both wait. A later record whose bucket has not
