@@ -173,6 +173,10 @@ spacing of captures                              at least 3 ``rclk`` cycles;
                                                  with ``rclk`` running
 first access after ``ring_rst_n`` rises          on the fourth ``rclk``
                                                  rising edge or later
+``rclk`` stopped between accesses                allowed once the update or
+                                                 capture edge has been
+                                                 given; a capture's status
+                                                 load waits for ``rclk``
 update while ``rst_n`` is low                    lost; repeat it after the
                                                  release
 ring contents at power-up                        undefined until

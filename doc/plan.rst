@@ -775,10 +775,10 @@ path through a lockup latch.
 Modes
 -----
 
-In ``func`` ``test_mode`` and ``scan_en`` are low, the divided clocks and
-``rclk`` run, and the chip works as described above. Every ``scan_out`` pin
-is held low by ``test_mode``, so no chain reaches a pin that is timed only
-in ``shift``.
+In ``func`` ``test_mode`` and ``scan_en`` are low, the divided clocks run,
+``rclk`` runs while the ring is used, and the chip works as described
+above. Every ``scan_out`` pin is held low by ``test_mode``, so no chain
+reaches a pin that is timed only in ``shift``.
 
 In ``shift`` the tester drives 25 MHz (40 ns) on the ``clk_core`` pad with
 ``test_mode`` and ``scan_en`` high. The bypass muxes hand ``clk_core`` to
