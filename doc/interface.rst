@@ -228,7 +228,10 @@ The counters hold these relations, counted modulo their widths:
 * processed equals accepted once the lookup is idle,
 * busy_cycles over processed is the mean service of a record in
   ``clk_core`` cycles, which bench run ``test=workload`` reports for the
-  worst channel as ``FIGURE cycles_per_record``.
+  worst channel as ``FIGURE cycles_per_record``. Where records overlap in
+  the lookup it reads less than their service, down to the spacing of
+  their arrivals, so at full rate it shows only whether the lookup keeps
+  up.
 
 Top segment
 ^^^^^^^^^^^
