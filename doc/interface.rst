@@ -226,12 +226,14 @@ The counters hold these relations, counted modulo their widths:
 * accepted, dropped and refused add up to the records that the receive
   domain assembled,
 * processed equals accepted once the lookup is idle,
-* busy_cycles over processed is the mean service of a record in
-  ``clk_core`` cycles, which bench run ``test=workload`` reports for the
-  worst channel as ``FIGURE cycles_per_record``. Where records overlap in
-  the lookup it reads less than their service, down to the spacing of
-  their arrivals, so at full rate it shows only whether the lookup keeps
-  up.
+* busy_cycles over processed is the mean time that a record spends in
+  the lookup, in ``clk_core`` cycles, which bench run ``test=workload``
+  reports for the worst channel as ``FIGURE cycles_per_record``. Where
+  records overlap in the lookup it reads less than that time, down to the
+  spacing of their arrivals, so at full rate it shows only whether the
+  lookup keeps up. It differs from the service in the specification
+  (Service and queue depth, Service cycles), which counts records back to
+  back.
 
 Top segment
 ^^^^^^^^^^^
